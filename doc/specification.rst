@@ -1,0 +1,813 @@
+Specification
+=============
+
+The block ``irb_host`` is the host lookup and rewrite stage of the EVPN leaf
+switch for asymmetric integrated routing and bridging. It takes IPv4 and IPv6
+headers that the FIB stage has already routed to a stretched subnet, finds the
+destination host's MAC address and its VTEP or local port, and emits one
+rewrite descriptor for every header. The chip has four of these blocks, one
+for each ingress pipeline.
+
+The block contains four identical lookup lanes and a top. Each lane holds its
+own copy of the subnet table and the ARP/ND adjacency table and does all of
+the per-header work. The top holds the shared MAC-VRF table in eight banks,
+the request and response crossbars between the lanes and the banks, the
+AXI4-Lite slave and the configuration broadcast. The lane is one hardened
+partition, placed four times. The block is built in ASAP7 for a core clock of
+1.06 GHz (943 ps).
+
+What is seen at the ports and registers (field layouts, hashes, register map,
+orderings and reset edges) is specified in *Interface*. This document gives
+the design behind it.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Block, top level
+     - ``irb_host``
+   * - Lane partition, four instances
+     - ``irb_lane`` (``u_lane0`` to ``u_lane3``)
+   * - Clocks
+     - ``core_clk`` (943 ps) and ``axi_clk`` (1886 ps)
+   * - Resets, active low
+     - ``core_rst_n`` and ``axi_rst_n``
+   * - Modes
+     - ``func`` and ``shift`` (scan shift, both clocks at 10 ns)
+   * - Sizing parameter
+     - ``ADJ_WAYS``, 2 to 4, planned 4
+   * - Revisions
+     - A0, and the metal-only stepping A1
+   * - Testbench figures
+     - ``headers_per_cycle``, ``latency_cycles``, ``load_start_ns``,
+       ``load_end_ns``, ``idle_start_ns``, ``idle_end_ns``
+
+Lane pipeline
+-------------
+
+Each lane accepts one header per cycle. Edge 0 is the rising edge of
+``core_clk`` at which ``hdr_valid`` and ``hdr_ready`` are both sampled high,
+and edge n is the n-th edge after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Edge
+     - Level
+     - Stage
+   * - 0
+     - lane
+     - Header enters the input register behind a two-entry skid buffer.
+       ``hdr_ready`` is registered.
+   * - 1
+     - lane
+     - Both subnet SRAMs latch the subnet index. One adjacency index per way,
+       hashed from subnet and destination address, is registered.
+   * - 2
+     - lane
+     - Subnet entry registered. Each adjacency SRAM latches its own way's
+       index.
+   * - 3
+     - lane
+     - Compare of all ways, with an IPv6 entry spanning ways 2k and 2k+1. The
+       per-way hit vector, the selected entry and its ``no_flood`` bit are
+       registered.
+   * - 4
+     - lane
+     - MAC-VRF hash of L2VNI and host MAC gives bank (3 bits) and bucket index
+       (8 bits). The request register drives ``mreq_*``, a credit is spent
+       and the header's rewrite context is written to the pending buffer.
+   * - 5
+     - top
+     - Request enters the lane's request queue (six entries) beside the
+       lane's pins.
+   * - 6
+     - top
+     - Queue head wins its bank's round-robin arbitration and leaves the
+       queue. The bank SRAM latches the bucket index.
+   * - 7
+     - top
+     - Both 128-bit entries of the bucket are compared with the 72-bit key.
+       The response is registered beside the bank.
+   * - 8
+     - lane
+     - The response crossbar delivers ``mrsp_*`` to the lane response
+       register.
+   * - 9
+     - lane
+     - Rewrite of MACs, TTL or hop limit, incremental IPv4 checksum, L2VNI,
+       VTEP or port, and action.
+   * - 10
+     - lane
+     - Descriptor enters the two-entry output skid buffer, which drives
+       ``desc_*``.
+
+With no bank conflict the downstream takes the descriptor at edge 11, so the
+latency is 11 cycles. A header that sends no MAC-VRF request (an invalid
+subnet, a TTL trap or an adjacency miss) takes the same 11 cycles and leaves
+in order with the others.
+
+The pending buffer holds the rewrite context of every header from edge 4
+until its descriptor, twelve entries in header order. It fills the output skid
+buffer, so ``desc_ready`` acts only on the skid buffer and, through it, on the
+pending buffer. A bank read, once granted, is never stalled.
+
+The lane never receives a grant. The front of the lane (edges 0 to 4) stops
+on one registered condition, no credit or no free pending entry, which needs
+only fanout buffering. The input skid buffer takes the headers that arrive
+while the registered ``hdr_ready`` falls. A request that loses arbitration is
+seen only by its queue head, which competes again in the next cycle without a
+bubble.
+
+MAC-VRF path
+------------
+
+Each MAC-VRF bank word is a bucket of two 128-bit entries, each keyed on
+L2VNI and MAC (72 bits). One hash of the key gives the bank and the bucket,
+so a lookup reads one bank word and nothing else. The hash and the entry
+layout are given in *Interface*, section *MAC-VRF table*.
+
+Request queues and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps one request queue of six entries per lane, placed at the band's
+edge below that lane's pins. Its entries are clock gated on write. The lane
+issues a request only while it holds a credit, and starts with six. The loop
+of one credit runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Edge
+     - Level
+     - Credit
+   * - 4
+     - lane
+     - The request register loads and the lane's credit count falls by one.
+   * - 5
+     - top
+     - The request is written into the queue.
+   * - 6
+     - top
+     - The request wins its bank and leaves the queue. The top registers one
+       credit onto ``mreq_credit``.
+   * - 7
+     - lane
+     - The lane registers ``mreq_credit``.
+   * - 8
+     - lane
+     - The returned credit is counted and can be spent by the next request.
+
+The loop is four cycles long, so four credits would just sustain one request
+per cycle with no slack. One register added on ``mreq_credit`` in closure
+would make it five cycles and cap the lane at 4/5 = 0.8 requests per cycle,
+which is just the 0.8 per lane that 3.2 needs, with nothing left for bank
+conflicts. Six credits cover a loop of up to six cycles, a register on each side of
+the credit included, and let the queue hold two requests behind a head that
+lost arbitration while the lane keeps issuing. The queue has as many entries
+as there are credits, so it cannot overflow. A credit held by the lane and an
+entry in its queue are counted together, and the sum stays between 0 and 6.
+
+Arbitration
+~~~~~~~~~~~
+
+Arbitration is replicated so that no path runs from a bank back to a queue in
+one cycle. Every queue site and every bank receives the four queue heads'
+valid bits and 3-bit bank ids and the table-write request, and each holds its
+own copy of all eight round-robin pointers. Every site therefore computes the
+same grants in the same cycle. A queue pops on its own copy of the result, and
+a bank steers its request multiplexer on its own copy. The table-write port
+has priority at its bank. After a lookup grant a bank's pointer moves to the
+lane after the one granted.
+
+No register may be added inside this arbitration, because a registered grant
+would halve throughput. Spare latency cycles go only on the request payload
+and response wires.
+
+Request crossbar and banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request crossbar is a 5:1 multiplexer per bank, for four lanes and the
+table-write port, placed in the pair channel beside that bank and steered by
+that bank's copy of the arbitration. The granted bucket index drives the
+bank's address pins at edge 6, and the key and the request's flag bit enter
+the bank's key register, which is clock gated on grant.
+
+Bank compare and response
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both entries of the bucket are compared with the key. A hit returns the
+entry's local or remote action and its ``egress`` field. A miss returns the
+flood action, which the lane turns into a flood in the subnet's L2VNI. The
+request's
+flag bit, which carries the adjacency entry's ``no_flood`` bit, is registered
+through this stage and returned in ``mrsp_flags``, so that revision A1 changes
+only gates here. The response register beside each bank is clock gated on a
+valid response.
+
+Response crossbar
+~~~~~~~~~~~~~~~~~
+
+The response crossbar is an 8:1 multiplexer per lane, placed beside that
+lane's pins and selected by the bank id that travels with the grant. A
+response reaches the lane exactly two cycles after its request wins its bank.
+Each queue is served in order and that delay is fixed, so responses of one
+lane return in the order of its requests and need no tag.
+
+Table writes
+------------
+
+The SRAMs have no write mask, so every table write is staged through the
+AXI slave's 256-bit staging buffer and committed whole. A subnet entry or an
+adjacency word is one 128-bit commit. An IPv6 adjacency pair (ways 2k and
+2k+1) is one 256-bit commit that writes both ways in the same cycle, because
+the lanes' write bus ``cfg_wr_data`` carries 256 bits, so a lookup sees
+either the whole old pair or the whole new one. A MAC-VRF commit replaces a
+whole bucket, both of its entries. Tables cannot be read back, so software
+keeps its own copy.
+
+Lane table writes are broadcast to the four lanes over ``cfg_*``. Every lane
+captures a write into its one-entry write register on the same edge and
+writes its SRAMs in the next cycle. That cycle holds the header that would
+have read the written SRAM, and the headers behind it, for one cycle. A write
+is therefore complete two cycles after it was presented, whatever the
+backpressure, so its AXI response never waits on a lane and an AXI reset
+cannot leave the four copies different. The top presents at most one lane
+table write every four cycles, the length of one handshake between the
+domains (section *Clocks*).
+
+A write can meet a header that a stall holds with its read data still on an
+SRAM's outputs. Writing that SRAM destroys the data, so the lane reads the
+SRAM again at the held header's index after the write and before the header
+advances. A table write therefore never changes a lookup's result except as
+*Interface*, section *Orderings*, allows, however long the header is held.
+
+A MAC-VRF commit takes one cycle of its bank with priority over lookups, and
+a lookup that loses to it competes again in the next cycle like any other
+conflict.
+
+Table capacity
+--------------
+
+Hashing sets the usable capacity of both tables. In the adjacency table each
+way has its own hash, and an IPv6 pair uses the hash of its even way, so
+software can move an entry between its candidate ways to make room. A single
+hash for all ways would overflow a set long before 1,024 IPv4 hosts. The
+MAC-VRF table keeps one hash into buckets of two entries, because a second
+probe would double bank traffic. A host that cannot be placed takes the miss
+action.
+
+The usable load of each table is stated as the number of entries at which the
+first insert fails with uniformly hashed keys, and as the share of entries
+that cannot be placed when the table is filled to its full size (1,024 IPv4
+hosts and 4,096 MAC-VRF entries). Both figures are given by the table model
+of ``make model`` in the section *Figures from the runs*.
+
+``ADJ_WAYS`` is 4 in the RTL, as planned. The architecture accepts 2 to 4,
+with capacity following the choice and throughput unchanged. The choice is
+confirmed here from the table model and the lane's cell count when both have
+been run.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 14 18
+
+   * - Table
+     - Macro
+     - Size (um)
+     - Count
+     - Where
+   * - Subnet to L2VNI, bridge domain and gateway MAC, one 128-bit entry
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 2 per lane
+     - lane
+   * - ARP/ND adjacency, 1,024 IPv4 or 512 IPv6 hosts
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - ``ADJ_WAYS`` per lane
+     - lane
+   * - MAC-VRF, 4,096 entries
+     - ``fakeram7_256x256``
+     - 33.25 x 84
+     - 8
+     - top
+
+With four ways the block has 32 SRAMs, six in each lane and eight in the top.
+Every SRAM sits behind a wrapper, with a behavioural model of the project's
+own that writes whole words, and is clocked from the register tree. Every
+macro has all its pins on one edge on M4, so macros stand in mirrored pairs
+whose pin edges face a logic channel of about 10 um.
+
+The macros' timing views are given at the typical corner only, with read data
+218 ps after the clock and 50 ps of setup and hold at every input. Slack on
+paths into and out of the SRAMs is therefore an estimate.
+
+Clocks
+------
+
+``core_clk`` runs at 943 ps. ``axi_clk`` runs at 1886 ps and is divided from
+``core_clk`` outside the block, with its rising edges on every second rising
+edge of ``core_clk``. The two clocks are synchronous. Paths between them are
+timed with no synchronizer, and the shortest distance between an edge of one
+clock and the next edge of the other is 943 ps.
+
+Every handshake between the domains is level based. The sending side holds
+its request and its data until it sees the acknowledge, and only then drops
+the request. The receiving side acts once on each request, at the first of its
+own edges at which it sees it, and holds the acknowledge until the request
+falls. A transfer therefore does not depend on which core edge an AXI edge
+falls on. A full handshake takes at least four core cycles.
+
+An AXI write to ``CONFIG``, ``COMMIT`` or a ``STATUS`` register is handed to
+the core domain in this way. The core side acknowledges only once the write
+has taken effect at every lane, and the slave raises ``BVALID`` after that. A
+status clear becomes a single-cycle ``cfg_status_we`` at the addressed lane
+only. Configuration and status values are read across directly, because those
+paths are timed.
+
+Resets and modes
+----------------
+
+Each domain has its own reset. ``core_rst_n`` and ``axi_rst_n`` are sampled by
+plain two-flop synchronizers on their own clocks, with no asynchronous clear,
+so assertion reaches the logic on a clock edge just as release does and no
+register sees its reset change inside its setup window. Only control
+registers are reset, synchronously. SRAM contents, the staging buffer and
+data registers keep their values through either reset.
+
+A reset pulse must last at least 4 cycles of its own clock, with that clock
+running. A shorter pulse is either taken by the first synchronizer flop or
+missed, and only the second flop fans out, so it resets the whole domain or
+nothing, never part of it.
+
+The core reset runs from its synchronizer through two further stages. The
+first of them reaches the lanes as ``rst_n`` and clears ``hdr_ready``. Every
+control register of the core domain, in the top and in the four lanes, is
+reset from the second stage, whose copies in the top and in each lane are fed
+from that one first stage and change on the same edge. Credits, queues and
+pending buffers therefore start together, and no header is accepted by logic
+that is entering reset.
+
+Core reset alone. Counting from the first core edge at which ``core_rst_n``
+is sampled low, ``hdr_ready`` falls at the third edge and every control
+register is reset at the fourth. Every header accepted before the fourth edge
+whose descriptor has not been taken is then discarded without a descriptor,
+and ``descK_valid`` is low until the domain leaves reset. The AXI slave takes
+no address or data while the core domain is in reset. A write that it took
+before the reset and that still needs the core domain takes effect after
+release and is answered then. After the first edge at which ``core_rst_n`` is
+sampled high, ``hdr_ready`` rises at the third edge and a header offered at
+the fourth is accepted and looked up in the unchanged tables.
+
+AXI reset alone. The slave is idle from the second AXI edge after
+``axi_rst_n`` is first sampled low, and a transaction that was not complete is
+dropped without a response. A table commit that has reached the core domain
+completes at every lane, because the core side of the handshake and the
+lanes' write registers are in the core domain, which the AXI reset does not
+touch. The four lanes therefore never hold different tables. Headers keep flowing in
+every lane throughout. The slave accepts an address from the third AXI edge
+after ``axi_rst_n`` is sampled high again.
+
+*Interface*, section *Resets*, is the contract for these edges.
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1. ``test_mode`` bypasses
+both reset synchronizers, so the resets come straight from the pins, and
+``scan_en`` opens every clock gate.
+
+Scan
+----
+
+The design is full scan with ASAP7 scan flops, which have no asynchronous
+reset, so the synchronous resets above suit them. Shift runs both clocks at
+100 MHz (10 ns). Each chain is on one clock, holds at most 500 flops and never
+crosses a lane boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 20 40
+
+   * - Level
+     - Chains
+     - Clock
+     - Block scan bits
+   * - Lane k (k = 0 to 3)
+     - 10
+     - ``core_clk``
+     - ``scan_in`` and ``scan_out`` bits 10k to 10k+9
+   * - Top
+     - 9
+     - ``core_clk``
+     - bits 40 to 48
+   * - Top
+     - 1
+     - ``axi_clk``
+     - bit 49
+
+A lane can thus hold 5,000 scan flops, and the top 4,500 on ``core_clk`` and
+500 on ``axi_clk``. The spare flops sit on the chains like any other. Chains
+are stitched by location after a first placement, and no chain ends on the
+first stage of a reset synchronizer.
+
+Floorplan
+---------
+
+The die is a rectangle 1.3 times as wide as it is tall. A horizontal band
+across the middle holds the top. Lanes 0 and 1 are placed north of the band
+in R0, and lanes 2 and 3 south of it in MX, so every lane has its headers on
+its west edge, its descriptors on its east edge and its MAC and configuration
+pins facing the band. The two lanes of a row are separated by a plain channel
+of 12 um. A strip of top rows runs along the die edge for port buffers.
+
+.. image:: images/floorplan.svg
+   :width: 90%
+   :alt: Floorplan of irb_host with four lanes and the MAC-VRF band
+
+Lane size
+~~~~~~~~~
+
+A lane contains six macros, 2 x 702 um² of subnet SRAM and 4 x 1,404 um² of
+adjacency SRAM, 7,022 um² in all, and an estimated 20,000 cells. At 53%
+utilization (cells and macros over the lane's core) a core of about 195 x 100
+um (19,500 um²) holds 10,335 um² of both, which leaves 3,313 um² for the cells, an
+average of 0.17 um² a cell. The first synthesis checks that average and sets
+the final size. The 100 um height holds the 84 um adjacency macros with rows
+beside them.
+
+Band height and the centre cut
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The band holds the eight 84 um tall banks in one row of four mirrored pairs.
+Each pair channel holds its banks' compare logic, arbitration copies and
+request multiplexers. The request queues and response multiplexers sit at the
+band's north and south edges below each lane's pins, and the AXI slave at the
+south centre.
+
+The band's height is set by the horizontal wires that cross it. A cut
+through the band's centre is crossed by about 1,440 horizontal nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Nets across the centre cut
+     - Count
+   * - Headers of lanes 1 and 3, 2 x (200 + 2)
+     - 404
+   * - Request payload, 4 x (8 index + 72 key + 1 flag)
+     - 324
+   * - Responses from the banks to the lanes' multiplexers
+     - 448
+   * - MAC-VRF write data and bucket index, 256 + 8 + 1
+     - 265
+   * - Total
+     - 1,441
+
+The descriptors of lanes 0 and 2 (2 x 182 wires) leave the channels and run
+east, so a cut just east of the centre sees them in place of the headers,
+which is fewer. Over a bank M2 to M4 are blocked and only M6 runs
+horizontally, so M6 is the band's horizontal budget. At a pitch of 64 nm a
+band of 115 um offers about 1,800 M6 tracks, less those under its M6 straps,
+and the 1,440 nets take about 80% of them. The banks and their logic rows need
+only about 105 um, whose 1,640 tracks would be 88% full. The band is
+therefore about 10 um taller than its cells need, and that strip is kept free
+of cells for the crossing headers and descriptors.
+
+Channels
+~~~~~~~~
+
+Each channel mouth turns 384 wires onto M3, M5 and M7, the header of the
+lane on the channel's east side (202 wires) and the descriptor of the lane on
+its west side (182 wires). A 12 um channel offers 333 M3 tracks, 250 M5 and
+187 M7, 770 in all, so the turning wires take half of them. A 10 um channel
+would offer about 640, of which only about 480 remain after straps and vias, so the
+channels take the full 12 um.
+
+Die
+~~~
+
+The die height is two lanes, the band and two edge strips of about 5 um,
+2 x 100 + 115 + 10 = 325 um. The 1.3:1 outline then sets the width at
+1.3 x 325 = 423 um. Two lanes and a channel take 2 x 195 + 12 = 402 um of it,
+which leaves strips of about 10 um on the west and east edges for the header
+and descriptor port buffers. The die is about 423 x 325 um (137,500 um²), and
+its 32 SRAMs cover about 50,400 um² of it.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Lanes route on M2 to M6. The top routes on M2 to M7, and over a lane only on
+M7, which is vertical. The headers of lanes 1 and 3 and the descriptors of
+lanes 0 and 2 therefore run through the band and up the channels, and the
+AXI, scan and reset wires run north over lanes 2 and 3 on M7. M8 and M9
+carry power only.
+
+Utilization, pin sides, macro orientation and keep-outs are held by a
+project script in CI.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south edge in the channel between lanes 2 and 3
+and is rooted at the band's centre. The top's tree drives the four lane clock
+pins, the banks and the top registers. It is balanced to the lanes' internal
+insertion delay, taken from their timing views, so that lane and top
+registers see the same arrival. The SRAM clock pins hang on the register tree
+rather than on a tree of their own, because the paths into and out of the
+banks are among the critical ones. ``axi_clk`` also enters at the south edge
+and feeds the AXI slave at the south centre. Its tree is balanced to the core
+tree at the slave, because the paths between the domains are timed as
+ordinary single-cycle paths.
+
+Inside a lane the pipeline registers are clock gated by their stage valid
+through the clock-gate wrapper, so an idle lane clocks only its control
+registers. In the top the queue entries are gated on write, and the bank key
+and response registers on grant and on a valid response.
+
+Power grid and IR drop
+----------------------
+
+The lane's grid has M1 and M2 rails, M5 and M6 straps, and M5 straps over the
+SRAMs. Its supply pins are its M6 straps. The top adds M5 and M6 straps in
+the band, M7 straps over the whole die that land on the lane pins, and an M8
+and M9 mesh whose M9 straps are the block's supply pins.
+
+The drops of the two levels add, so the 2.5% static limit per rail is shared
+out between them. The top is allowed 1.5% from its M9 pins to its own cells
+and to the lane pins, and the lane 1.0% from its M6 pins to its cells. At the
+nominal 0.7 V these are 10.5 mV and 7 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - SRAM power for IR
+     - Each
+     - Per level
+     - Block
+   * - ``fakeram_256x64``
+     - 0.8 mW
+     - 1.6 mW a lane
+     - 6.4 mW
+   * - ``fakeram_256x128``
+     - 1.2 mW
+     - 4.8 mW a lane
+     - 19.2 mW
+   * - ``fakeram7_256x256``
+     - 2.0 mW
+     - 16.0 mW
+     - 16.0 mW
+   * - Total
+     -
+     - 6.4 mW a lane, 16.0 mW top
+     - 41.6 mW
+
+The eight banks put 16 mW into one row across the band, which is why the top
+adds its own M5 and M6 straps there. The standard-cell power is taken from
+the ``workload`` run's activity.
+
+Idle power
+----------
+
+Idle standard-cell power must be at most 15% of its value at full load. It is
+set by the clock branches that keep running, not by leakage. SLVT leaks about
+100 times as much as RVT at the typical corner, yet the leakage of 35% SLVT
+among 95,000 cells is estimated at well under 1% of full load. The budget is therefore shared out by clock
+branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Branch running while idle
+     - Share of full-load power
+   * - Top trunk of ``core_clk`` to the lane pins, bank clock pins and top
+       leaves, padded to the lanes' insertion delay
+     - 5%
+   * - Lane trunks above the clock gates, four lanes
+     - 4%
+   * - Ungated control registers of both levels, with the ``axi_clk`` tree
+       and the AXI slave
+     - 3%
+   * - Leakage of every cell
+     - 1%
+   * - Reserve
+     - 2%
+   * - Total
+     - 15%
+
+Idle is the ``workload`` run's window from ``idle_start_ns`` to
+``idle_end_ns``, with no header offered and both clocks running, and full load
+its window from ``load_start_ns`` to ``load_end_ns``. The ratio is measured by
+the project's idle-ratio script on the routed netlist. SLVT is used only
+where timing needs it, on at most 35% of cells.
+
+Critical paths
+--------------
+
+Every path closes at the slow corner with 30 ps of setup uncertainty and 5%
+OCV, which leaves at most 913 ps before derating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - Path
+     - From and to
+     - Budget
+   * - 1
+     - Queue head bank ids broadcast to every copy of the arbitration, and the
+       granted payload through the request multiplexer to a bank's address
+       pins, up to about 300 um one way
+     - 913 ps less the bank's 50 ps setup
+   * - 2
+     - Bank read data through the compare of both entries to the response
+       register
+     - 913 ps less the 218 ps read
+   * - 3
+     - Bank response register through the response multiplexer to the lane
+       response register, up to about 300 um
+     - 913 ps
+   * - 4
+     - Adjacency read data through the compare of all ways to the hit
+       register
+     - 913 ps less the 218 ps read
+   * - 5
+     - Header ports of lanes 1 and 3 and descriptor ports of lanes 0 and 2,
+       across the band (about 260 um)
+     - 533 ps after the 380 ps header input delay, 493 ps before the 420 ps
+       descriptor output delay
+
+The lane's share of path 5 is derived in *Constraints*. The lane-wide stall
+after a lost arbitration is not among these paths, because the lane never
+receives a grant and its stall is a registered condition. The figures for
+paths 1, 2 and 4 rest on the SRAMs' typical-only timing views and are
+estimates.
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Contribution
+     - Cycles
+     - Total
+   * - Header to descriptor, no bank conflict
+     - 11
+     - 11
+   * - Registers added in closure on request payload or response wires
+     - at most 2
+     - 13
+   * - Lane table write holding a header
+     - 1
+     - 14
+   * - Bound set by the switch pipeline's lookup budget
+     -
+     - 14
+
+Latency is 11 cycles without bank conflicts and at most 12 when a lane table
+write holds a header. Of the three spare cycles below the 14-cycle bound,
+closure may spend at most two on registers. The third is kept for the table
+write, so the bound holds with table writes running, and the ``latency`` run
+measures it that way.
+
+Pending entries
+~~~~~~~~~~~~~~~
+
+At one header per cycle a lane needs one pending entry for every cycle of
+latency after edge 3, eight at 11 cycles. Every spare cycle spent adds one, so
+the 14-cycle bound needs eleven. Twelve entries cover the bound with one entry
+left for backpressure.
+
+Throughput
+~~~~~~~~~~
+
+The block must sustain 3.2 headers per cycle on uniformly hashed destinations,
+0.8 per lane. Four lanes on eight banks under per-bank round-robin lose
+throughput to head-of-line blocking, and the margin above 3.2 is small, so
+the design loses no cycle on a conflict beyond the retry itself, and each lane
+keeps its queue from running empty. The throughput at saturation of the
+untimed arbitration, and that of the timed pipeline at 14-cycle latency with
+six credits, twelve pending entries and lane table writes, are given by the
+model runs of ``make model`` in the section *Figures from the runs*. The
+``workload`` run measures the same on the RTL.
+
+Revision A1 provisions
+----------------------
+
+Revision A1 is metal-only. Every layer through V0 matches A0, and no instance
+is added, moved or resized. Each change is a script on the routed A0
+database that rewires spare cells from M1 up, and is proved equivalent to the
+patched RTL.
+
+A0 carries spare gates and spare scan flops, at least 2% of cell area in the
+lane and in the top. They stand in groups beside the bank compare logic in
+every pair channel, beside the lane's adjacency compare and beside the lane's
+status registers. The spare flops are on clock leaves and on scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 35 35
+
+   * - Change
+     - Level
+     - A0
+     - A1
+   * - a
+     - top, bank compare and return
+     - A MAC-VRF miss floods in its L2VNI.
+     - A miss is trapped to the CPU when the request's flag (the adjacency
+       entry's ``no_flood`` bit) is set.
+   * - b
+     - lane
+     - Status bit 3 is reserved and reads 0.
+     - Status bit 3 is a sticky flag, set when two adjacency ways or pairs hit
+       one header and cleared by writing 1.
+
+Each change must fit in 30 spare gates, so A0 already registers every signal
+that the changes tap.
+
+For change a, the request's flag is registered through the bank compare stage
+beside every bank. The flood and trap responses differ only in the low bit of
+``mrsp_action``, so the change costs about two gates at each of the eight
+banks. The lane decodes ``mrsp_action`` 3 into the trap action in A0 already,
+and the change touches only the top.
+
+For change b, the lane registers its hit vector per way. An IPv6 pair hit is
+recorded on the pair's even way only, so two set bits mean two hits whatever
+the address family. The vector is qualified by its stage valid, because the
+clock-gated register holds stale hits while the lane is idle. The per-lane
+status write strobe and all four status data bits already reach the lane and
+are registered there. Synthesis must keep the registers of these taps, bit 3
+of the status data included, although A0 leaves some of them unused.
+
+Figures from the runs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 24 20
+
+   * - Figure
+     - Target
+     - Run
+     - Value
+   * - Arbitration throughput at saturation, untimed, headers per cycle
+     - at least 3.2
+     - ``make model``
+     - not yet run
+   * - Timed throughput at 14-cycle latency, headers per cycle
+     - at least 3.2
+     - ``make model``
+     - not yet run
+   * - Adjacency table, entries at first insert failure
+     -
+     - ``make model``
+     - not yet run
+   * - Adjacency table, share not placed at 1,024 hosts
+     -
+     - ``make model``
+     - not yet run
+   * - MAC-VRF table, entries at first insert failure
+     -
+     - ``make model``
+     - not yet run
+   * - MAC-VRF table, share not placed at 4,096 entries
+     -
+     - ``make model``
+     - not yet run
+   * - ``headers_per_cycle``
+     - at least 3.2
+     - testbench ``workload``
+     - not yet run
+   * - ``latency_cycles``
+     - at most 14
+     - testbench ``latency``
+     - not yet run
+   * - Cells, ``irb_lane``
+     - about 20,000
+     - synthesis
+     - not yet run
+   * - Cells, ``irb_host`` own
+     - about 15,000
+     - synthesis
+     - not yet run
+   * - Idle ratio
+     - at most 15%
+     - idle-ratio script
+     - not yet run
