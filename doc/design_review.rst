@@ -1,0 +1,173 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work
+started. Concrete cases were worked through it step by step: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. Each row below is a
+fault shown by a failing case, with the fix now in the *Specification* and
+the test or run that covers it. The last four rows come from a second reading
+of the architecture.
+
+Testbench runs are selected by ``+test=NAME``. A cover that has not been run
+is marked so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - With eight pending entries, an entry is held from edge 4 until its
+       descriptor leaves, eight cycles at 11-cycle latency, so nothing is
+       spare. Every spare latency cycle spent in closure needs one more entry,
+       and at the 14-cycle bound a lane falls below one header per cycle.
+     - high
+     - Twelve pending entries.
+     - ``workload`` run, ``headers_per_cycle`` at least 3.2. The timed model
+       of ``make model`` at 14-cycle latency, at least 3.2. Not yet run.
+   * - Four credits on a four-cycle credit loop. One register on
+       ``mreq_credit`` makes the loop five cycles and caps each lane at 0.8
+       requests per cycle, with nothing left for conflicts or table writes.
+     - high
+     - Six credits and six queue entries per lane. The loop is given edge by
+       edge in *Specification*, section *Request queues and credits*.
+     - RTL assertion that credits held plus queue occupancy stay within 0 to
+       6 on every lane. ``bank_conflict`` and ``workload`` runs. Not yet run.
+   * - Host B was committed into entry 1 of a MAC-VRF bucket that also held
+       host A. With no write mask, entry 0 was rewritten from stale staging,
+       so host A missed from then on, and the table cannot be read back to
+       find out.
+     - high
+     - A MAC-VRF commit replaces the whole 256-bit bucket, staged as eight
+       words. Software keeps its own copy of every bucket.
+     - ``table_writes`` run, two hosts in one bucket with one replaced, both
+       looked up. Not yet run.
+   * - ``desc_ready`` fell while the registered stall still held the previous
+       cycle's value. One descriptor was overwritten by the next, and that one
+       was delivered twice.
+     - high
+     - A two-entry skid buffer in front of ``desc_*``, filled from the
+       pending buffer. Backpressure reaches the front of the lane only as no
+       free pending entry.
+     - ``backpressure`` run, random ``desc_ready`` on every lane, one
+       descriptor per header in order. Not yet run.
+   * - With one hash per table, uniform keys overflow a 4-way adjacency set
+       long before 1,024 IPv4 hosts, and buckets of two overflow far below
+       4,096 MAC-VRF entries.
+     - high
+     - One hash per adjacency way, an IPv6 pair on its even way's hash, so
+       software can relocate entries to about 90% load. The MAC-VRF table
+       keeps one probe per lookup, because a second would double bank
+       traffic, and the specification states its usable load and its failure
+       rate at full size.
+     - Table model of ``make model``, load at first insert failure and
+       failure rate at full size. ``adjacency_load`` run, about 90% loaded
+       with relocation and every host found. Not yet run.
+   * - A header was accepted on the edge at which the lane's ``rst_n`` was
+       already low, and was lost. After a short ``core_rst_n`` pulse the top
+       left reset two edges before the lanes, a request queued in between
+       returned one credit too many, and every later descriptor took the wrong
+       pending entry or the lane hung.
+     - high
+     - Every control register of both levels resets from one stage of one
+       reset pipeline, and ``hdr_ready`` is cleared from the stage one edge
+       earlier. The edges are given in *Interface*, section *Resets*.
+     - ``reset_core`` run, core reset alone in mid-traffic with a pulse
+       shorter than one cycle, credits, queues and descriptors checked after
+       it, and a header in the first cycle after release. Not yet run.
+   * - Lane 2, held by ``desc_ready`` low, never made a bubble for a broadcast
+       table write, so the AXI response and every later write hung. An AXI
+       reset in that window left lane 2 with the old entry and the others
+       with the new one.
+     - high
+     - Every lane captures the write into a one-entry write register on the
+       same edge and writes it in the next cycle, holding one header. A write
+       completes within two cycles whatever the backpressure.
+     - ``reset_axi`` run, an adjacency write committed while one lane's
+       ``desc_ready`` is held low, an AXI reset alone in mid-traffic, all four
+       lanes agreeing on the host, and an access in the first cycle after
+       release. Not yet run.
+   * - The A1 sticky flag must be cleared lane by lane, but only broadcast
+       writes reached the lanes. Clearing the flag of lane 0 needed new top
+       logic, beyond a lane-only change, or also cleared the unread flag of
+       lane 3.
+     - high
+     - In A0 ``cfg_*`` carries a per-lane status write strobe, status bits
+       are write-one-to-clear and reserved bits ignore writes. The per-way hit
+       vector is qualified by its stage valid, because the gated register
+       holds stale hits while idle.
+     - ``axi_regs`` run, a write of 1 to one lane's status leaving the other
+       lanes unchanged and the reserved bit at 0. Not yet run.
+   * - The path from a queue head to a far bank's arbiter and the grant back
+       to the queue ran about 600 um in one 943 ps cycle and did not close at
+       the slow corner. A register in that loop would halve throughput.
+     - high
+     - Replicated arbitration. Every queue site and every bank computes the
+       same grants from the broadcast head bank ids and its own copies of the
+       round-robin pointers, so the path runs one way, with no register in
+       it.
+     - RTL assertion that every copy of the grants agrees in every cycle.
+       ``bank_conflict`` run. Placed and routed timing of the replicated
+       arbitration path at the slow corner. Not yet run.
+   * - About 1,440 horizontal nets cross the band's centre against about
+       1,700 to 1,900 usable tracks, and 384 wires turn into each 10 um
+       channel against about 480 usable vertical tracks.
+     - medium
+     - Channels of 12 um and a strip of about 10 um in the band kept free of
+       cells. The die grows to about 423 x 325 um.
+     - The top's global route with no overflow, and its congestion map
+       committed. Not yet run.
+   * - Idle power was budgeted by threshold voltage. Leakage is under 1% of
+       full load, but the ungated top registers, the padded top trunk and the
+       trunks above the lane clock gates could take the idle ratio past 15%.
+     - medium
+     - Top queue entries gated on write, and bank key and response registers
+       on grant and valid. Idle power is budgeted by clock branch in
+       *Specification*, section *Idle power*.
+     - The idle-ratio script on the routed netlist with the ``workload``
+       run's idle window. Not yet run.
+   * - A lane table write during a stall wrote an SRAM whose read data still
+       belonged to the stalled header, which then went on with the destroyed
+       data.
+     - high
+     - The SRAM is read again at the held header's index after the write,
+       before the header advances.
+     - ``table_writes`` run, table writes during lookups and during long
+       backpressure. Not yet run.
+   * - An IPv6 adjacency entry written as two 128-bit commits let a lookup
+       between them match the even word of one host and the odd word of
+       another, and forward to a mixture of the two.
+     - high
+     - The pair is committed in one write cycle over the 256-bit lane write
+       bus, so a lookup sees the whole old pair or the whole new one.
+     - ``table_writes`` run, IPv6 pair replacement under traffic. Not yet
+       run.
+   * - Resets asserted asynchronously drove registers that reset
+       synchronously. A reset edge inside a register's setup window, or a
+       short pulse, could clear some registers and not others.
+     - high
+     - Both resets are sampled by plain two-flop synchronizers with no
+       asynchronous clear, so assertion is synchronous too, and
+       ``test_mode`` bypasses them. The minimum pulse is 4 cycles of the
+       reset's clock, and a shorter pulse resets the whole domain or nothing.
+     - ``reset_core`` run, including a pulse shorter than one cycle, and
+       ``reset_axi`` run. Not yet run.
+   * - Spending all three spare latency cycles on registers in closure left
+       14 cycles with no table write, so a lane table write holding a header
+       broke the 14-cycle bound.
+     - high
+     - At most two spare cycles go on registers, and the third is kept for
+       the table-write hold. Latency is 11 cycles without conflicts and at
+       most 12 with a table write.
+     - ``latency`` run, conflict-free traffic with lane table writes running,
+       ``latency_cycles`` at most 14. Not yet run.
+
+Checked and found sound: macro sizes and pin edges, the count of 32 SRAMs,
+the 1.3:1 outline, the 11-cycle latency, response order and the 8:1 response
+multiplexers, the field widths of every table entry, request, response,
+header and descriptor, the SRAM and port paths at the slow corner, scan chain
+capacity, the IR split, the 2% of spare cells, the 943 ps between the aligned
+clocks, and the A1 rewiring from M1 up.
