@@ -169,11 +169,12 @@ The loop is four cycles long, so four credits would just sustain one request
 per cycle with no slack. One register added on ``mreq_credit`` in closure
 would make it five cycles and cap the lane at 4/5 = 0.8 requests per cycle,
 which is just the 0.8 per lane that 3.2 needs, with nothing left for bank
-conflicts. Six credits cover a loop of up to six cycles, a register on each side of
-the credit included, and let the queue hold two requests behind a head that
-lost arbitration while the lane keeps issuing. The queue has as many entries
-as there are credits, so it cannot overflow. A credit held by the lane and an
-entry in its queue are counted together, and the sum stays between 0 and 6.
+conflicts. Six credits cover a loop of up to six cycles, a register on each
+side of the credit included, and let the queue hold two requests behind a head
+that lost arbitration while the lane keeps issuing. The queue has as many
+entries as there are credits, so it cannot overflow. A credit held by the lane
+and an entry in its queue are counted together, and the sum stays between 0
+and 6.
 
 Arbitration
 ~~~~~~~~~~~
@@ -206,11 +207,10 @@ Bank compare and response
 Both entries of the bucket are compared with the key. A hit returns the
 entry's local or remote action and its ``egress`` field. A miss returns the
 flood action, which the lane turns into a flood in the subnet's L2VNI. The
-request's
-flag bit, which carries the adjacency entry's ``no_flood`` bit, is registered
-through this stage and returned in ``mrsp_flags``, so that revision A1 changes
-only gates here. The response register beside each bank is clock gated on a
-valid response.
+request's flag bit, which carries the adjacency entry's ``no_flood`` bit, is
+registered through this stage and returned in ``mrsp_flags``, so that revision
+A1 changes only gates here. The response register beside each bank is clock
+gated on a valid response.
 
 Response crossbar
 ~~~~~~~~~~~~~~~~~
@@ -356,28 +356,30 @@ first of them reaches the lanes as ``rst_n`` and clears ``hdr_ready``. Every
 control register of the core domain, in the top and in the four lanes, is
 reset from the second stage, whose copies in the top and in each lane are fed
 from that one first stage and change on the same edge. Credits, queues and
-pending buffers therefore start together, and no header is accepted by logic
-that is entering reset.
+pending buffers therefore start together, and no header is accepted on the
+edge at which the registers behind it are reset.
 
-Core reset alone. Counting from the first core edge at which ``core_rst_n``
-is sampled low, ``hdr_ready`` falls at the third edge and every control
-register is reset at the fourth. Every header accepted before the fourth edge
-whose descriptor has not been taken is then discarded without a descriptor,
-and ``descK_valid`` is low until the domain leaves reset. The AXI slave takes
-no address or data while the core domain is in reset. A write that it took
-before the reset and that still needs the core domain takes effect after
-release and is answered then. After the first edge at which ``core_rst_n`` is
-sampled high, ``hdr_ready`` rises at the third edge and a header offered at
-the fourth is accepted and looked up in the unchanged tables.
+Core reset alone. With E the first core edge at which ``core_rst_n`` is
+sampled low, ``hdr_ready`` is 0 after edge E+3, although a header can still
+be accepted at E+3 itself, and every control register is reset at E+4. Every header
+accepted before E+4 whose descriptor has not been taken is then discarded
+without a descriptor, and ``descK_valid`` is low until the domain leaves
+reset. The AXI slave takes no address or data while the core domain is in
+reset. A write that it took before the reset and that still needs the core
+domain takes effect after release and is answered then. With R the first edge
+at which ``core_rst_n`` is sampled high again, ``hdr_ready`` is 1 from edge
+R+3, and a header offered at R+4 is accepted and looked up in the unchanged
+tables.
 
-AXI reset alone. The slave is idle from the second AXI edge after
-``axi_rst_n`` is first sampled low, and a transaction that was not complete is
-dropped without a response. A table commit that has reached the core domain
-completes at every lane, because the core side of the handshake and the
-lanes' write registers are in the core domain, which the AXI reset does not
-touch. The four lanes therefore never hold different tables. Headers keep flowing in
-every lane throughout. The slave accepts an address from the third AXI edge
-after ``axi_rst_n`` is sampled high again.
+AXI reset alone. With A the first AXI edge at which ``axi_rst_n`` is sampled
+low, the slave is idle from AXI edge A+2, and a transaction that was not
+complete is dropped without a response. A table commit that has reached the
+core domain completes at every lane, because the core side of the handshake
+and the lanes' write registers are in the core domain, which the AXI reset
+does not touch. The four lanes therefore never hold different tables. Headers
+keep flowing in every lane throughout. With B the first AXI edge at which
+``axi_rst_n`` is sampled high again, the slave accepts an address from AXI
+edge B+3.
 
 *Interface*, section *Resets*, is the contract for these edges.
 
@@ -439,10 +441,10 @@ Lane size
 A lane contains six macros, 2 x 702 um² of subnet SRAM and 4 x 1,404 um² of
 adjacency SRAM, 7,022 um² in all, and an estimated 20,000 cells. At 53%
 utilization (cells and macros over the lane's core) a core of about 195 x 100
-um (19,500 um²) holds 10,335 um² of both, which leaves 3,313 um² for the cells, an
-average of 0.17 um² a cell. The first synthesis checks that average and sets
-the final size. The 100 um height holds the 84 um adjacency macros with rows
-beside them.
+um (19,500 um²) holds 10,335 um² of both, which leaves 3,313 um² for the
+cells, an average of 0.17 um² a cell. The first synthesis checks that average
+and sets the final size. The 100 um height holds the 84 um adjacency macros
+with rows beside them.
 
 Band height and the centre cut
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,7 +477,7 @@ through the band's centre is crossed by about 1,440 horizontal nets.
 
 The descriptors of lanes 0 and 2 (2 x 182 wires) leave the channels and run
 east, so a cut just east of the centre sees them in place of the headers,
-which is fewer. Over a bank M2 to M4 are blocked and only M6 runs
+which is fewer. Over a bank M1 to M4 are blocked and only M6 runs
 horizontally, so M6 is the band's horizontal budget. At a pitch of 64 nm a
 band of 115 um offers about 1,800 M6 tracks, less those under its M6 straps,
 and the 1,440 nets take about 80% of them. The banks and their logic rows need
@@ -486,11 +488,11 @@ of cells for the crossing headers and descriptors.
 Channels
 ~~~~~~~~
 
-Each channel mouth turns 384 wires onto M3, M5 and M7, the header of the
-lane on the channel's east side (202 wires) and the descriptor of the lane on
-its west side (182 wires). A 12 um channel offers 333 M3 tracks, 250 M5 and
-187 M7, 770 in all, so the turning wires take half of them. A 10 um channel
-would offer about 640, of which only about 480 remain after straps and vias, so the
+Each channel mouth turns 384 wires onto M3, M5 and M7, the header of the lane
+on the channel's east side (202 wires) and the descriptor of the lane on its
+west side (182 wires). A 12 um channel offers 333 M3 tracks, 250 M5 and 187
+M7, 770 in all, so the turning wires take half of them. A 10 um channel would
+offer about 640, of which only about 480 remain after straps and vias, so the
 channels take the full 12 um.
 
 Die
@@ -582,8 +584,8 @@ Idle power
 Idle standard-cell power must be at most 15% of its value at full load. It is
 set by the clock branches that keep running, not by leakage. SLVT leaks about
 100 times as much as RVT at the typical corner, yet the leakage of 35% SLVT
-among 95,000 cells is estimated at well under 1% of full load. The budget is therefore shared out by clock
-branch.
+among 95,000 cells is estimated at well under 1% of full load. The budget is
+therefore shared out by clock branch.
 
 .. list-table::
    :header-rows: 1
@@ -739,13 +741,14 @@ status registers. The spare flops are on clock leaves and on scan chains.
      - Status bit 3 is a sticky flag, set when two adjacency ways or pairs hit
        one header and cleared by writing 1.
 
-Each change must fit in 30 spare gates, so A0 already registers every signal
-that the changes tap.
+Each change must fit in 30 spare gates. A0 therefore already registers every
+signal that the changes tap, and a change only adds gates between flop
+outputs and flop inputs.
 
 For change a, the request's flag is registered through the bank compare stage
 beside every bank. The flood and trap responses differ only in the low bit of
 ``mrsp_action``, so the change costs about two gates at each of the eight
-banks. The lane decodes ``mrsp_action`` 3 into the trap action in A0 already,
+banks. The lane decodes ``mrsp_action`` 3 into ``TRAP_MISS`` in A0 already,
 and the change touches only the top.
 
 For change b, the lane registers its hit vector per way. An IPv6 pair hit is
