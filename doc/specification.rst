@@ -137,7 +137,7 @@ Request queues and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top keeps one request queue of six entries per lane, placed at the band's
-edge below that lane's pins. Its entries are clock gated on write. The lane
+edge beside that lane's pins. Its entries are clock gated on write. The lane
 issues a request only while it holds a credit, and starts with six. The loop
 of one credit runs as follows.
 
@@ -452,7 +452,7 @@ Band height and the centre cut
 The band holds the eight 84 um tall banks in one row of four mirrored pairs.
 Each pair channel holds its banks' compare logic, arbitration copies and
 request multiplexers. The request queues and response multiplexers sit at the
-band's north and south edges below each lane's pins, and the AXI slave at the
+band's north and south edges beside each lane's pins, and the AXI slave at the
 south centre.
 
 The band's height is set by the horizontal wires that cross it. A cut
