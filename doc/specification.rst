@@ -360,12 +360,12 @@ pending buffers therefore start together, and no header is accepted on the
 edge at which the registers behind it are reset.
 
 Core reset alone. With E the first core edge at which ``core_rst_n`` is
-sampled low, ``hdr_ready`` is 0 after edge E+3, although a header can still
-be accepted at E+3 itself, and every control register is reset at E+4. Every header
-accepted before E+4 whose descriptor has not been taken is then discarded
-without a descriptor, and ``descK_valid`` is low until the domain leaves
-reset. The AXI slave takes no address or data while the core domain is in
-reset. A write that it took before the reset and that still needs the core
+sampled low, ``hdr_ready`` is 0 after edge E+3, although a header can still be
+accepted at E+3 itself, and every control register is reset at E+4. Every
+header accepted before E+4 whose descriptor has not been taken is then
+discarded without a descriptor, and ``descK_valid`` is low until the domain
+leaves reset. The AXI slave takes no address or data while the core domain is
+in reset. A write that it took before the reset and that still needs the core
 domain takes effect after release and is answered then. With R the first edge
 at which ``core_rst_n`` is sampled high again, ``hdr_ready`` is 1 from edge
 R+3, and a header offered at R+4 is accepted and looked up in the unchanged
