@@ -1,0 +1,84 @@
+include = "signoff/irb_host.limits.toml"
+design = "designs/irb_host.json"
+patience = 3
+related_clocks = [["core_clk", "axi_clk"]]
+
+[vars]
+flow = "build/flow/irb_host"
+lane = "build/flow/irb_lane"
+
+[files]
+synth = "$flow/results/1_2_yosys.v"
+def = "$flow/results/6_final.def"
+gds = "$flow/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/irb_host_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/irb_host_shift.sdc"]
+
+# test, clock and reset pins in func; the other port budgets are the specification's
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.050]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer of plain flops on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both synchronizers, and the tester drives the resets in step with the shift clock"
+
+[[macro]]
+name = "irb_lane"
+lef = "$lane/results/irb_lane.lef"
+gds = "$lane/results/6_final.gds"
+lib = { slow = "$lane/results/irb_lane_slow.lib", typical = "$lane/results/irb_lane_typical.lib", fast = "$lane/results/irb_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -1,0 +1,119 @@
+include = "signoff/irb_lane.limits.toml"
+design = "designs/irb_lane.json"
+
+[vars]
+flow = "build/flow/irb_lane"
+
+[files]
+synth = "$flow/results/1_2_yosys.v"
+def = "$flow/results/6_final.def"
+gds = "$flow/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/irb_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/irb_lane_shift.sdc"]
+
+# port budgets of the partition, derived in doc/constraints.rst
+[[timing.port]]
+name = "hdr*"
+modes = ["func"]
+input_ns = [0.0, 0.670]
+output_ns = [0.0, 0.670]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "desc*"
+modes = ["func"]
+input_ns = [0.0, 0.710]
+output_ns = [0.0, 0.710]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "mreq_credit"
+modes = ["func"]
+input_ns = [0.0, 0.170]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "mreq*"
+modes = ["func"]
+output_ns = [0.0, 0.230]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "mrsp*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg*"
+modes = ["func"]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.410]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.050]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "core_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.410]
+output_ns = [0.0, 3.410]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
