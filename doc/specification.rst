@@ -767,7 +767,7 @@ Figures from the runs
    :widths: 40 16 24 20
 
    * - Figure
-     - Target
+     - Target or estimate
      - Run
      - Value
    * - Arbitration throughput at saturation, untimed, headers per cycle
