@@ -103,7 +103,8 @@ the south edge, ``core_clk`` in the channel between lanes 2 and 3. In
 ``shift`` both clocks run at 10 ns.
 
 The block is constrained with 30 ps of setup and 8 ps of hold uncertainty on
-``core_clk``, and 55 ps and 8 ps on ``axi_clk``.
+``core_clk``, and 55 ps and 8 ps on ``axi_clk`` and on the paths between the
+two clocks.
 
 Resets
 ------
