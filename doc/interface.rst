@@ -72,7 +72,7 @@ Block ports
 Both handshakes follow the usual valid and ready rules. A transfer takes place
 at a rising edge of ``core_clk`` at which valid and ready are both 1. Once
 ``descK_valid`` is 1 it stays 1, with ``descK_data`` unchanged, until the
-transfer. ``hdrK_ready`` does not depend combinationally on ``hdrK_valid``,
+transfer or a core reset. ``hdrK_ready`` does not depend combinationally on ``hdrK_valid``,
 and ``descK_valid`` does not depend combinationally on ``descK_ready``.
 
 Header
@@ -234,7 +234,8 @@ The subnet table has 256 entries of 128 bits, indexed by the header's
 
 The adjacency table has ``ADJ_WAYS`` ways (4 in this design) of 256 words of
 128 bits. An IPv4 host takes one word in any way. An IPv6 host takes the
-words at one index in ways 2k and 2k+1, a pair.
+words at one index in ways 2k and 2k+1, a pair. With an odd ``ADJ_WAYS`` the
+last way has no partner and holds IPv4 hosts only.
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +535,8 @@ that was not complete is dropped without a response. A table commit that has
 reached the core domain is completed at every lane, so the four lanes never
 hold different tables. Headers keep flowing in every lane throughout. Let B
 be the first AXI edge at which ``axi_rst_n`` is sampled high again. The slave
-accepts an address from AXI edge B + 3.
+accepts an address from AXI edge B + 3. ``CONFIG`` and ``STATUSK`` are
+core domain registers and keep their values through an AXI reset.
 
 Test mode
 ---------
