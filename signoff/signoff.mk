@@ -1,0 +1,77 @@
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+SIGN_BUILD := build/sign
+SIGNOFF_BUILD := build/signoff
+CHECK_EXE ?= openroad
+
+LANE_PLACED_DB = $(call results,irb_lane)/3_3_place_gp.odb
+LANE_PLACED_DEF := $(SIGN_BUILD)/irb_lane_place_gp.def
+HOST_PLACED_DB = $(call results,irb_host)/3_place.odb
+HOST_PLACED_DEF := $(SIGN_BUILD)/irb_host_place.def
+HOST_SYNTH = $(call results,irb_host)/1_2_yosys.v
+
+.PHONY: signoff-lane signoff-host early-lane early-host bench bench-lane bench-host
+.PHONY: check-floorplan check-floorplan-host check-floorplan-case
+
+# whole runs, one at a time on the machine; the lane first, since the top's levels check reads its report
+signoff-lane:
+	$(SIGNOFF) run signoff/irb_lane.toml -j $(SIGNOFF_CORES)
+
+signoff-host:
+	$(SIGNOFF) run signoff/irb_host.toml -j $(SIGNOFF_CORES)
+
+# constraints before routing: the lane on its placed DEF, the top on its synthesized netlist
+early-lane: $(LANE_PLACED_DEF)
+	$(SIGNOFF) run signoff/irb_lane.toml --early $(LANE_PLACED_DEF) --out $(SIGNOFF_BUILD)/irb_lane.early -j $(SIGNOFF_CORES)
+
+early-host: $(HOST_SYNTH)
+	$(SIGNOFF) run signoff/irb_host.toml --early $(HOST_SYNTH) --out $(SIGNOFF_BUILD)/irb_host.early -j $(SIGNOFF_CORES)
+
+# the testbench on the RTL, for both levels
+bench: bench-lane bench-host
+
+bench-lane:
+	$(SIGNOFF) run signoff/irb_lane.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/irb_lane.bench -j $(SIGNOFF_CORES)
+
+bench-host:
+	$(SIGNOFF) run signoff/irb_host.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/irb_host.bench -j $(SIGNOFF_CORES)
+
+# placed databases as DEF, which the open tools read
+$(LANE_PLACED_DEF): $(LANE_PLACED_DB)
+	mkdir -p $(SIGN_BUILD)
+	env DEF_DB=$< DEF_FILE=$(PROJECT_ROOT)/$@ $(PNR_EXE) -exit $(PROJECT_ROOT)/flow/scripts/write_def.tcl > $@.log 2>&1
+
+$(HOST_PLACED_DEF): $(HOST_PLACED_DB)
+	mkdir -p $(SIGN_BUILD)
+	env DEF_DB=$< DEF_FILE=$(PROJECT_ROOT)/$@ $(PNR_EXE) -exit $(PROJECT_ROOT)/flow/scripts/write_def.tcl > $@.log 2>&1
+
+# floorplan and scan targets: $(call check_floorplan,LEVEL,DEF,LOG)
+define check_floorplan
+mkdir -p $(SIGN_BUILD)
+env CHECK_LEVEL=$(1) CHECK_DEF=$(2) \
+  CHECK_LEFS="$(call orfs_var,$(1),TECH_LEF) $(call orfs_var,$(1),SC_LEF) $(call orfs_var,$(1),ADDITIONAL_LEFS)" \
+  CHECK_SETTINGS="$(foreach key,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(key)=$(call orfs_var,$(1),$(key))) \
+    MACRO_PLACE_HALO=$(subst $(space),$(comma),$(strip $(call orfs_var,$(1),MACRO_PLACE_HALO)))" \
+  $(CHECK_EXE) -no_init -exit checks/floorplan.tcl > $(3) 2>&1 || status=$$?; \
+  grep -E '^(PASS|FAIL|floorplan) ' $(3) || true; exit $${status:-0}
+endef
+
+check-floorplan: $(LANE_PLACED_DEF)
+	$(call check_floorplan,irb_lane,$(LANE_PLACED_DEF),$(SIGN_BUILD)/floorplan_irb_lane.log)
+
+check-floorplan-host: $(HOST_PLACED_DEF)
+	$(call check_floorplan,irb_host,$(HOST_PLACED_DEF),$(SIGN_BUILD)/floorplan_irb_host.log)
+
+# the check must fail on a bad placed lane, with each listed item failing
+FLOORPLAN_CASE := tests/cases/floorplan_bad_lane
+check-floorplan-case:
+	mkdir -p $(SIGN_BUILD)
+	status=0; env CHECK_LEVEL=irb_lane CHECK_DEF=$(FLOORPLAN_CASE).def \
+	  CHECK_LEFS="$(call orfs_var,irb_lane,TECH_LEF) $(call orfs_var,irb_lane,SC_LEF) $(call orfs_var,irb_lane,ADDITIONAL_LEFS)" \
+	  CHECK_SETTINGS="$$(cat $(FLOORPLAN_CASE).settings)" \
+	  $(CHECK_EXE) -no_init -exit checks/floorplan.tcl > $(SIGN_BUILD)/floorplan_case.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the check ended with $$status on the bad lane, not 1"; exit 1; fi; \
+	missing=0; for item in $$(cat $(FLOORPLAN_CASE).fails); do \
+	  grep -q "^FAIL $$item:" $(SIGN_BUILD)/floorplan_case.log || { echo "not failed: $$item"; missing=1; }; \
+	done; \
+	grep -E '^(PASS|FAIL|floorplan) ' $(SIGN_BUILD)/floorplan_case.log || true; exit $$missing
