@@ -299,8 +299,8 @@ proc count_of {master_name} {
 if {$level eq "irb_lane"} {
     set subnet [count_of fakeram_256x64]
     set adjacency [count_of fakeram_256x128]
-    verdict [expr {$subnet == 2 && $adjacency in {2 4} && [llength $macros] == $subnet + $adjacency}] macros/count \
-        "$subnet subnet and $adjacency adjacency SRAMs of [llength $macros] macros (target 2 and ADJ_WAYS, 2 or 4)"
+    verdict [expr {$subnet == 2 && $adjacency >= 2 && $adjacency <= 4 && [llength $macros] == $subnet + $adjacency}] macros/count \
+        "$subnet subnet and $adjacency adjacency SRAMs of [llength $macros] macros (target 2 and ADJ_WAYS, 2 to 4)"
 } else {
     set banks [count_of fakeram7_256x256]
     verdict [expr {$banks == 8 && [llength $macros] == 8}] macros/count "$banks bank SRAMs of [llength $macros] macros (target 8)"

@@ -27,35 +27,35 @@ set core [at_mean_arrival core_clk]
 
 # headers
 set_input_delay {*}$core -min 0 [get_ports {hdr_valid hdr_data[*]}]
-set_input_delay {*}$core -max 670 [get_ports {hdr_valid hdr_data[*]}]
+set_input_delay {*}$core -max 690 [get_ports {hdr_valid hdr_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports hdr_ready]
-set_output_delay {*}$core -max 670 [get_ports hdr_ready]
+set_output_delay {*}$core -max 690 [get_ports hdr_ready]
 
 # descriptors
 set_input_delay {*}$core -min 0 [get_ports desc_ready]
-set_input_delay {*}$core -max 710 [get_ports desc_ready]
+set_input_delay {*}$core -max 730 [get_ports desc_ready]
 set_output_delay {*}$core -min 0 [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$core -max 710 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$core -max 730 [get_ports {desc_valid desc_data[*]}]
 
 # mac-vrf requests and credits
 set_output_delay {*}$core -min 0 [get_ports {mreq_valid mreq_bank[*] mreq_index[*] mreq_key[*] mreq_flags}]
-set_output_delay {*}$core -max 230 [get_ports {mreq_valid mreq_bank[*] mreq_index[*] mreq_key[*] mreq_flags}]
+set_output_delay {*}$core -max 260 [get_ports {mreq_valid mreq_bank[*] mreq_index[*] mreq_key[*] mreq_flags}]
 set_input_delay {*}$core -min 0 [get_ports mreq_credit]
-set_input_delay {*}$core -max 170 [get_ports mreq_credit]
+set_input_delay {*}$core -max 180 [get_ports mreq_credit]
 
 # mac-vrf responses
 set_input_delay {*}$core -min 0 [get_ports {mrsp_valid mrsp_action[*] mrsp_egress[*] mrsp_flags}]
-set_input_delay {*}$core -max 420 [get_ports {mrsp_valid mrsp_action[*] mrsp_egress[*] mrsp_flags}]
+set_input_delay {*}$core -max 460 [get_ports {mrsp_valid mrsp_action[*] mrsp_egress[*] mrsp_flags}]
 
 # configuration and status
 set_input_delay {*}$core -min 0 [get_ports {cfg_wr_* cfg_glean_trap cfg_status_we cfg_status_wdata[*]}]
-set_input_delay {*}$core -max 390 [get_ports {cfg_wr_* cfg_glean_trap cfg_status_we cfg_status_wdata[*]}]
+set_input_delay {*}$core -max 420 [get_ports {cfg_wr_* cfg_glean_trap cfg_status_we cfg_status_wdata[*]}]
 set_output_delay {*}$core -min 0 [get_ports {cfg_status[*]}]
-set_output_delay {*}$core -max 410 [get_ports {cfg_status[*]}]
+set_output_delay {*}$core -max 430 [get_ports {cfg_status[*]}]
 
 # reset
 set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$core -max 360 [get_ports rst_n]
+set_input_delay {*}$core -max 420 [get_ports rst_n]
 
 # scan
 # Scan pins are idle in functional operation. Their nominal budget of one port buffer leaves the flow

@@ -24,6 +24,6 @@ set core [at_mean_arrival core_clk]
 
 # every port
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
-set_input_delay {*}$core -max 3410 [all_inputs -no_clocks]
+set_input_delay {*}$core -max 3440 [all_inputs -no_clocks]
 set_output_delay {*}$core -min 0 [all_outputs]
-set_output_delay {*}$core -max 3410 [all_outputs]
+set_output_delay {*}$core -max 3440 [all_outputs]

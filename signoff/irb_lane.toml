@@ -21,52 +21,52 @@ sdc = ["constraints/irb_lane_shift.sdc"]
 [[timing.port]]
 name = "hdr*"
 modes = ["func"]
-input_ns = [0.0, 0.670]
-output_ns = [0.0, 0.670]
+input_ns = [0.0, 0.690]
+output_ns = [0.0, 0.690]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "desc*"
 modes = ["func"]
-input_ns = [0.0, 0.710]
-output_ns = [0.0, 0.710]
+input_ns = [0.0, 0.730]
+output_ns = [0.0, 0.730]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "mreq_credit"
 modes = ["func"]
-input_ns = [0.0, 0.170]
+input_ns = [0.0, 0.180]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "mreq*"
 modes = ["func"]
-output_ns = [0.0, 0.230]
+output_ns = [0.0, 0.260]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "mrsp*"
 modes = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [0.0, 0.460]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "cfg*"
 modes = ["func"]
-input_ns = [0.0, 0.390]
-output_ns = [0.0, 0.410]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.430]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.360]
+input_ns = [0.0, 0.420]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -94,8 +94,8 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.410]
-output_ns = [0.0, 3.410]
+input_ns = [0.0, 3.440]
+output_ns = [0.0, 3.440]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

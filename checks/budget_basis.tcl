@@ -1,8 +1,8 @@
-# Delay of a repeated wire at the slow corner, for the port budgets in doc/constraints.rst.
-# Run as: sta -no_init -exit checks/repeater_delay.tcl (output directory in env(OUT), default build/sign/repeater)
+# Cell and repeated-wire delays at the slow corner, on which the lane port budgets of doc/constraints.rst rest.
+# Run as: sta -no_init -exit checks/budget_basis.tcl (output folder in env(OUT), default build/sign/budget)
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/sign/repeater"}]
+set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/sign/budget"}]
 file mkdir $out
 
 # layer rc from the platform, kohm and fF per um
@@ -10,8 +10,10 @@ set layers {M4 {0.0203083 0.189434} M5 {0.0193005 0.171593} M6 {0.0118619 0.1761
 set stages 8
 set pieces 10
 
-foreach lib {INVBUF_RVT_SS_nldm_220122 INVBUF_LVT_SS_nldm_220122} {
-    read_liberty $lib_dir/asap7sc7p5t_$lib.lib.gz
+foreach lib {INVBUF_RVT_SS_nldm_220122 INVBUF_LVT_SS_nldm_220122 SEQ_RVT_SS_nldm_220123 SIMPLE_RVT_SS_nldm_211120 AO_RVT_SS_nldm_211120} {
+    set path $lib_dir/asap7sc7p5t_$lib.lib
+    if {![file exists $path]} { set path $path.gz }
+    read_liberty $path
 }
 
 proc write_chain {path cell count} {
@@ -78,3 +80,42 @@ foreach cell {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP
         }
     }
 }
+
+# a register, two gates and a register, and a clock gate enabled from a gate
+set file [open $out/stages.v w]
+puts $file {module stages (input clk, input d, output z, output g);
+  wire q0, n1, n2, gclk;
+  SDFHx1_ASAP7_75t_R u0 (.CLK(clk), .D(d), .SE(1'b0), .SI(1'b0), .QN(q0));
+  NAND2xp5_ASAP7_75t_R g1 (.A(q0), .B(d), .Y(n1));
+  AO222x2_ASAP7_75t_R g2 (.A1(n1), .A2(d), .B1(q0), .B2(d), .C1(n1), .C2(d), .Y(n2));
+  SDFHx1_ASAP7_75t_R u1 (.CLK(clk), .D(n2), .SE(1'b0), .SI(1'b0), .QN(z));
+  ICGx1_ASAP7_75t_R cg (.CLK(clk), .ENA(n1), .SE(1'b0), .GCLK(g));
+endmodule}
+close $file
+read_verilog $out/stages.v
+link_design stages
+create_clock -name core_clk -period 943 [get_ports clk]
+set_input_delay 0 -clock core_clk [get_ports d]
+set_load 5 [get_ports {z g}]
+
+foreach pin {u0/QN g1/Y g2/Y} {
+    with_output_to_variable text [list report_arrival $pin]
+    if {![regexp {r [-0-9.]+:([-0-9.]+) f [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        error "no arrival at $pin"
+    }
+    set latest($pin) [expr {max($rise, $fall)}]
+}
+foreach endpoint {u1/D cg/ENA} {
+    with_output_to_variable text [list report_checks -to $endpoint -digits 1]
+    if {![regexp {(-?[0-9.]+)\s+[-0-9.]+\s+(library setup time|clock gating setup time)} $text -> setup]} {
+        error "no setup time at $endpoint"
+    }
+    set setup_at($endpoint) [expr {abs($setup)}]
+}
+puts ""
+puts [format "%-40s %8s" stage ps]
+puts [format "%-40s %8.1f" "SDFHx1_ASAP7_75t_R clock to QN" $latest(u0/QN)]
+puts [format "%-40s %8.1f" "NAND2xp5_ASAP7_75t_R" [expr {$latest(g1/Y) - $latest(u0/QN)}]]
+puts [format "%-40s %8.1f" "AO222x2_ASAP7_75t_R" [expr {$latest(g2/Y) - $latest(g1/Y)}]]
+puts [format "%-40s %8.1f" "SDFHx1_ASAP7_75t_R setup of D" $setup_at(u1/D)]
+puts [format "%-40s %8.1f" "ICGx1_ASAP7_75t_R setup of ENA" $setup_at(cg/ENA)]

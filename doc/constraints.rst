@@ -1,0 +1,307 @@
+Constraints
+===========
+
+Each level is constrained in two modes, ``func`` and ``shift``, by one SDC
+file for each mode in ``constraints/``. The same files are read by synthesis,
+by the layout flow and by sign-off. Times are in ps and capacitances in fF,
+the units of the ASAP7 libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - File
+     - Level
+     - Mode
+   * - ``constraints/irb_lane_func.sdc``
+     - ``irb_lane``
+     - ``func``, and the layout flow of the lane
+   * - ``constraints/irb_lane_shift.sdc``
+     - ``irb_lane``
+     - ``shift``
+   * - ``constraints/irb_host_func.sdc``
+     - ``irb_host``
+     - ``func``, and the layout flow of the top
+   * - ``constraints/irb_host_shift.sdc``
+     - ``irb_host``
+     - ``shift``
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 25 25
+
+   * - Clock
+     - Mode
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Hold uncertainty (ps)
+   * - ``core_clk``
+     - ``func``
+     - 943
+     - 30
+     - 8
+   * - ``axi_clk``
+     - ``func``
+     - 1886
+     - 55
+     - 8
+   * - ``core_clk``
+     - ``shift``
+     - 10000
+     - 30
+     - 8
+   * - ``axi_clk``
+     - ``shift``
+     - 10000
+     - 55
+     - 8
+
+``axi_clk`` is divided from ``core_clk`` outside the block, and their rising
+edges are aligned, so the two clocks are timed together. A path between them
+gets one period of ``core_clk`` in either direction and carries the 55 ps
+setup uncertainty of ``axi_clk``. There is no clock group and no exception
+between them. The lane has ``core_clk`` alone.
+
+Variation, drivers and loads
+----------------------------
+
+Every cell and net is derated by 5% early and late. The SRAM views are
+characterized at the typical corner only, so their cells are derated by 10%:
+``fakeram_256x64`` and ``fakeram_256x128`` in the lane and
+``fakeram7_256x256`` in the top. The lane's own timing views at the top have a
+view for each corner and take the common 5%.
+
+Every input, clocks included, is driven by ``BUFx2_ASAP7_75t_R`` and every
+output is loaded with 5 fF. The lane's timing views must be written from a
+copy of its SDC without the ``set_driving_cell`` line, because the timing
+model would otherwise add the clock port's driver to every arc.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the level's own
+registers. The SDC takes the reference from ``at_mean_arrival`` in
+``/opt/signoff/sdc.tcl``, which gives the clock alone before the clock tree
+is built and adds the register nearest the mean after it. The flow must
+therefore source the SDC again once the tree is built. Every minimum delay is
+0.
+
+The top's budgets are the specification's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - Ports
+     - Clock
+     - Budget (ps)
+     - Mode
+   * - ``hdrK_valid``, ``hdrK_data``, ``hdrK_ready``
+     - ``core_clk``
+     - 380
+     - ``func``
+   * - ``descK_valid``, ``descK_data``, ``descK_ready``
+     - ``core_clk``
+     - 420
+     - ``func``
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 850
+     - ``func``
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``core_clk``, bit 49 ``axi_clk``
+     - 50
+     - ``func``
+   * - every port but the clocks
+     - as in ``func``
+     - 3000
+     - ``shift``
+
+The test pins carry no data in ``func``. Their nominal budget of one port
+buffer leaves the flow the whole cycle for the ``scan_en`` tree and for the
+shift paths, whose hold it repairs at the functional clock. Chain 49 shifts on
+``axi_clk``, so bit 49 of ``scan_in`` and ``scan_out`` counts from that clock.
+
+Lane port budgets
+-----------------
+
+The top's clock tree is balanced to the lane's insertion delay, so the
+registers of both levels see the same mean arrival and a lane budget needs no
+clock offset. Each lane port belongs to a path that starts or ends in the top
+(a top port or a top register) and ends or starts at the lane's boundary
+register. Every lane output is driven by a register, and every input is
+sampled by a register at the pins (Interface, Lane ports). The lane budget of
+a port is the top's share of its path, estimated from the floorplan of the
+specification, plus a margin of 50 ps for detours at the channel mouths and
+for the skew between the levels. What is left of the period after the 30 ps
+uncertainty belongs to the lane.
+
+The estimate rests on the figures below, timed in OpenSTA from the kit's
+slow-corner Liberty (SS, 0.63 V, 100 C, RVT) by ``checks/budget_basis.tcl``.
+The wire figure is a chain of ``BUFx6f_ASAP7_75t_R`` every 100 um with the
+platform's layer RC, which gave 70 to 75 ps per 100 um on M4 and M5. It is
+taken with the 5% derate and rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Figure
+     - Taken as (ps)
+     - Timed (ps)
+   * - clock to output of ``SDFHx1_ASAP7_75t_R``
+     - 75
+     - 72.6
+   * - setup of ``SDFHx1_ASAP7_75t_R``
+     - 45
+     - 40.8
+   * - setup of the ``ICGx1_ASAP7_75t_R`` enable
+     - 65
+     - 63.0
+   * - two logic levels (``NAND2xp5`` then ``AO222x2``)
+     - 95
+     - 91.6
+   * - one port or fanout buffer with 50 um of wire
+     - 50
+     - 43 to 45
+   * - repeated wire, per 100 um
+     - 80
+     - 70 to 75
+
+The distances come from the floorplan. The headers of lanes 1 and 3 and the
+descriptors of lanes 0 and 2 cross the band and run up the channels, about
+260 um from the die edge. Responses travel from the bank response registers
+through the response multiplexer beside the lane's pins, up to 300 um. The
+request queue and its credit register stand beside the lane's pins. The
+configuration registers and the reset pipeline sit beside the AXI slave at
+the south centre of the band, up to 300 um from the farthest lane pins. In
+``shift`` the scan pins on the south edge are up to about 415 um from the pins
+of lanes 0 and 1. Each budget covers the worst of the four lanes, since one
+layout serves all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 12 16
+
+   * - Ports
+     - Dir
+     - Top share (ps)
+     - Budget (ps)
+     - Left in the lane (ps)
+   * - ``hdr_valid``, ``hdr_data``
+     - in
+     - 380 port, 50 port buffer, 208 for 260 um, 50 margin
+     - 690
+     - 223
+   * - ``hdr_ready``
+     - out
+     - as above
+     - 690
+     - 223
+   * - ``desc_valid``, ``desc_data``
+     - out
+     - 420 port, 50 port buffer, 208 for 260 um, 50 margin
+     - 730
+     - 183
+   * - ``desc_ready``
+     - in
+     - as above
+     - 730
+     - 183
+   * - ``mreq_valid``, ``mreq_bank``, ``mreq_index``, ``mreq_key``,
+       ``mreq_flags``
+     - out
+     - 50 buffer, 95 queue write select, 65 clock gate setup, 50 margin
+     - 260
+     - 653
+   * - ``mreq_credit``
+     - in
+     - 75 credit register, 50 buffer, 50 margin
+     - 180
+     - 733
+   * - ``mrsp_valid``, ``mrsp_action``, ``mrsp_egress``, ``mrsp_flags``
+     - in
+     - 75 response register, 240 for 300 um, 95 multiplexer, 50 margin
+     - 460
+     - 453
+   * - ``cfg_wr_*``, ``cfg_glean_trap``, ``cfg_status_we``,
+       ``cfg_status_wdata``
+     - in
+     - 75 register, 240 for 300 um, 50 broadcast buffer, 50 margin
+     - 420
+     - 493
+   * - ``cfg_status``
+     - out
+     - 240 for 300 um, 95 read multiplexer, 45 setup, 50 margin
+     - 430
+     - 483
+   * - ``rst_n``
+     - in
+     - 75 reset pipeline register, 240 for 300 um, 50 buffer, 50 margin
+     - 420
+     - 493
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - both
+     - nominal, as at the top
+     - 50
+     - 863
+   * - every port in ``shift``
+     - both
+     - 3000 port, 50 port buffer, 332 for 415 um, 50 margin
+     - 3440
+     - 6530
+
+A boundary register at the pins needs about 140 ps of its own: a buffer, one
+level of selection and the setup time on an input, or the clock to output and
+a buffer on an output. The descriptor group leaves the least, 183 ps. The same
+budgets stand as the lane's limits in ``signoff/irb_lane.toml``.
+
+Test pins
+---------
+
+``scan_en`` and ``test_mode`` are 0 in functional operation. The ``func``
+files set them to 0 by case analysis only when sign-off reads them (the
+``SIGNOFF_MODE`` variable is set). Synthesis and the layout flow see both pins
+free, so the shift paths are timed at the functional clock and get hold
+repair there. The ``shift`` files set both pins to 1, which opens every clock
+gate, puts every register on its chain and takes both resets around their
+synchronizers.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Exception
+     - Where
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - both levels, ``func``, sign-off only
+     - Both pins are 0 in functional operation (Interface, Test mode).
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+     - both levels, ``shift``
+     - Scan shift, with every clock gate open and the reset synchronizers
+       bypassed.
+   * - ``set_max_delay 943 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``core_rst_n``
+     - top, ``func``
+     - The reset is asynchronous and enters a two-flop synchronizer on
+       ``core_clk``. The bound keeps the wire to the first stage within one
+       period, so the reset latency in edges holds.
+   * - ``set_max_delay 1886 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``axi_rst_n``
+     - top, ``func``
+     - The same for the synchronizer on ``axi_clk``.
+
+There is no multicycle path and no false path between registers. In
+``shift`` the tester drives both resets in step with the shift clock, and
+``test_mode`` passes them straight to the reset pipeline, so they are timed
+with the 3000 ps budget. The reset crossings are named in
+``signoff/irb_host.toml``, as synchronizers in ``func`` and as bypassed in
+``shift``. The lane's ``rst_n`` comes from a register of the top's reset
+pipeline and is timed like any other input.
