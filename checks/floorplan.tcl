@@ -154,6 +154,22 @@ foreach inst [concat $macros $lanes $cells] {
 }
 verdict [expr {[llength $unplaced] == 0}] placed "[llength $unplaced] instances are not placed[expr {[llength $unplaced] ? " ([some $unplaced])" : ""}]"
 
+# a global placement leaves cells off their rows, and the rows then stand for where cells can go
+set row_boxes {}
+set row_bottoms {}
+foreach row [$block getRows] {
+    lappend row_boxes [box_um [$row getBBox]]
+    dict set row_bottoms [[$row getBBox] yMin] 1
+}
+set off_rows 0
+foreach inst $cells {
+    if {![dict exists $row_bottoms [[$inst getBBox] yMin]]} { incr off_rows }
+}
+set legal [expr {$off_rows == 0}]
+if {!$legal} {
+    puts "NOTE $off_rows of [llength $cells] cells are off their rows, so keep-outs are judged on the rows"
+}
+
 # utilization
 if {$level eq "irb_lane"} {
     set area 0.0
@@ -391,9 +407,27 @@ if {$level eq "irb_host"} {
             # the band between the rows keeps a horizontal strip free of cells and macros
             set band_y0 [expr {max([lindex $lane2 3], [lindex $lane3 3])}]
             set band_y1 [expr {min([lindex $lane0 1], [lindex $lane1 1])}]
+            set hard {}
+            foreach blockage [$block getBlockages] {
+                if {![$blockage isSoft]} { lappend hard [box_um [$blockage getBBox]] }
+            }
+            set occupied [lmap inst $macros { box_um [$inst getBBox] }]
+            if {$legal} {
+                foreach inst $cells { lappend occupied [box_um [$inst getBBox]] }
+            } else {
+                foreach row $row_boxes {
+                    set blocked 0
+                    foreach area $hard {
+                        lassign $area bx0 by0 bx1 by1
+                        lassign $row rx0 ry0 rx1 ry1
+                        if {$bx0 <= $rx0 && $bx1 >= $rx1 && $by0 <= $ry0 && $by1 >= $ry1} { set blocked 1 }
+                    }
+                    if {!$blocked} { lappend occupied $row }
+                }
+            }
             set spans {}
-            foreach inst [concat $cells $macros] {
-                lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+            foreach box $occupied {
+                lassign $box x0 y0 x1 y1
                 if {$y1 > $band_y0 && $y0 < $band_y1} {
                     lappend spans [list [expr {max($y0, $band_y0)}] [expr {min($y1, $band_y1)}]]
                 }
@@ -406,7 +440,7 @@ if {$level eq "irb_host"} {
                 set reach [expr {max($reach, $y1)}]
             }
             set free [expr {max($free, $band_y1 - $reach)}]
-            verdict [expr {$free >= 9.0}] keepouts/band_strip [format "the band's widest strip free of cells is %.2f um tall (target about 10)" $free]
+            verdict [expr {$free >= 9.0}] keepouts/band_strip [format "the band's widest strip free of [expr {$legal ? {cells} : {open rows}}] is %.2f um tall (target about 10)" $free]
         }
     }
 }
@@ -430,21 +464,35 @@ foreach blockage [$block getBlockages] {
         lappend keepouts [list "blockage [box_um [$blockage getBBox]]" [box_um [$blockage getBBox]]]
     }
 }
-set intruders {}
-foreach inst $cells {
-    set box [box_um [$inst getBBox]]
-    foreach keepout $keepouts {
-        lassign $keepout label area
-        if {[overlap $box $area]} {
-            lappend intruders "[$inst getName] in $label"
-            break
+proc intruders {boxes keepouts {skip_blockages 0}} {
+    set found {}
+    foreach entry $boxes {
+        lassign $entry name box
+        foreach keepout $keepouts {
+            lassign $keepout label area
+            if {$skip_blockages && [string match blockage* $label]} continue
+            if {[overlap $box $area]} {
+                lappend found "$name in $label"
+                break
+            }
         }
     }
+    return $found
 }
-verdict [expr {[llength $intruders] == 0}] keepouts/cells \
-    "[llength $intruders] cells in [llength $keepouts] keep-outs (halo $halo_x x $halo_y um)[expr {[llength $intruders] ? " ([some $intruders])" : ""}]"
 
-# scan chains: follow each scan input through repeaters to scan flops, one flop after another
+# rows may run under a blockage, which holds cells off them
+set row_entries [lmap box $row_boxes { list "row at y [format %.3f [lindex $box 1]]" $box }]
+set in_rows [intruders $row_entries $keepouts 1]
+verdict [expr {[llength $in_rows] == 0 && [llength $row_boxes] > 0}] keepouts/rows \
+    "[llength $in_rows] of [llength $row_boxes] rows run into a macro halo or a lane (halo $halo_x x $halo_y um)[expr {[llength $in_rows] ? " ([some $in_rows])" : ""}]"
+if {$legal} {
+    set in_cells [intruders [lmap inst $cells { list [$inst getName] [box_um [$inst getBBox]] }] $keepouts]
+    verdict [expr {[llength $in_cells] == 0}] keepouts/cells \
+        "[llength $in_cells] cells in [llength $keepouts] keep-outs (halo $halo_x x $halo_y um)[expr {[llength $in_cells] ? " ([some $in_cells])" : ""}]"
+}
+
+# scan chains: follow each scan input through repeaters to scan flops, one flop after another,
+# where only scan_out ends a chain, since a flop may also drive a functional port
 proc sinks_through_repeaters {net} {
     set found {}
     set queue [list $net]
@@ -454,7 +502,7 @@ proc sinks_through_repeaters {net} {
         if {$current eq "NULL" || [dict exists $seen [$current getName]]} continue
         dict set seen [$current getName] 1
         foreach bterm [$current getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
                 lappend found [list port [$bterm getName]]
             }
         }

@@ -53,7 +53,7 @@ env CHECK_LEVEL=$(1) CHECK_DEF=$(2) \
   CHECK_SETTINGS="$(foreach key,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(key)=$(call orfs_var,$(1),$(key))) \
     MACRO_PLACE_HALO=$(subst $(space),$(comma),$(strip $(call orfs_var,$(1),MACRO_PLACE_HALO)))" \
   $(CHECK_EXE) -no_init -exit checks/floorplan.tcl > $(3) 2>&1 || status=$$?; \
-  grep -E '^(PASS|FAIL|floorplan) ' $(3) || true; exit $${status:-0}
+  grep -E '^(PASS|FAIL|NOTE|floorplan) ' $(3) || true; exit $${status:-0}
 endef
 
 check-floorplan: $(LANE_PLACED_DEF)
@@ -74,4 +74,4 @@ check-floorplan-case:
 	missing=0; for item in $$(cat $(FLOORPLAN_CASE).fails); do \
 	  grep -q "^FAIL $$item:" $(SIGN_BUILD)/floorplan_case.log || { echo "not failed: $$item"; missing=1; }; \
 	done; \
-	grep -E '^(PASS|FAIL|floorplan) ' $(SIGN_BUILD)/floorplan_case.log || true; exit $$missing
+	grep -E '^(PASS|FAIL|NOTE|floorplan) ' $(SIGN_BUILD)/floorplan_case.log || true; exit $$missing

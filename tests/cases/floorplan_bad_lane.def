@@ -4,10 +4,8 @@ BUSBITCHARS "[]" ;
 DESIGN irb_lane ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 195000 100000 ) ;
-ROW ROW_0 asap7sc7p5t 1080 1080 N DO 600 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 600 BY 1 STEP 54 0 ;
-ROW ROW_2 asap7sc7p5t 1080 1620 N DO 600 BY 1 STEP 54 0 ;
-ROW ROW_3 asap7sc7p5t 1080 1890 FS DO 600 BY 1 STEP 54 0 ;
+ROW ROW_0 asap7sc7p5t 1080 10800 N DO 3000 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 1080 60000 N DO 600 BY 1 STEP 54 0 ;
 COMPONENTS 7 ;
     - u_subnet0 fakeram_256x64 + PLACED ( 1080 56000 ) N ;
     - u_subnet1 fakeram_256x64 + PLACED ( 27800 56000 ) N ;
