@@ -4,13 +4,13 @@ patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
-flow = "build/flow/irb_host"
-lane = "build/flow/irb_lane"
+flow = "build/flow/irb_host/results/asap7/irb_host/base"
+lane = "build/flow/irb_lane/results/asap7/irb_lane/base"
 
 [files]
-synth = "$flow/results/1_2_yosys.v"
-def = "$flow/results/6_final.def"
-gds = "$flow/results/6_final.gds"
+synth = "$flow/1_2_yosys.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -56,9 +56,9 @@ reason = "test_mode bypasses both synchronizers, and the tester drives the reset
 
 [[macro]]
 name = "irb_lane"
-lef = "$lane/results/irb_lane.lef"
-gds = "$lane/results/6_final.gds"
-lib = { slow = "$lane/results/irb_lane_slow.lib", typical = "$lane/results/irb_lane_typical.lib", fast = "$lane/results/irb_lane_fast.lib" }
+lef = "$lane/irb_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/irb_lane_slow.lib", typical = "$lane/irb_lane_typical.lib", fast = "$lane/irb_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"

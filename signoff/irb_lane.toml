@@ -2,12 +2,12 @@ include = "signoff/irb_lane.limits.toml"
 design = "designs/irb_lane.json"
 
 [vars]
-flow = "build/flow/irb_lane"
+flow = "build/flow/irb_lane/results/asap7/irb_lane/base"
 
 [files]
-synth = "$flow/results/1_2_yosys.v"
-def = "$flow/results/6_final.def"
-gds = "$flow/results/6_final.gds"
+synth = "$flow/1_2_yosys.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
