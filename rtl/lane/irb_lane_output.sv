@@ -1,0 +1,115 @@
+module irb_lane_output
+  import irb_pkg::*;
+(
+  input  logic                 core_clk,
+  input  logic                 reset_n,
+  input  logic                 scan_en,
+
+  input  logic                 pending_ready,
+  input  logic [DESC_BITS-1:0] pending_descriptor,
+  input  logic [2:0]           pending_events,
+  output logic                 pending_pop,
+
+  output logic                 desc_valid,
+  input  logic                 desc_ready,
+  output logic [DESC_BITS-1:0] desc_data,
+
+  input  logic                 cfg_status_we,
+  input  logic [3:0]           cfg_status_wdata,
+  output logic [3:0]           cfg_status
+);
+
+  logic                 spare_valid;
+  logic                 send;
+  logic                 head_load;
+  logic                 spare_load;
+  logic                 head_valid_next;
+  logic                 spare_valid_next;
+  logic                 head_clk;
+  logic                 spare_clk;
+  logic [2:0]           head_events;
+  logic [DESC_BITS-1:0] spare_descriptor;
+  logic [2:0]           spare_events;
+  logic                 clear_valid;
+  logic [3:0]           clear_bits;
+  logic [2:0]           status;
+
+  // Two-entry skid buffer. The head drives the port, and the spare takes the
+  // entry that arrives while the head is held. The pending buffer moves an
+  // entry only while the spare is empty, so desc_ready reaches no further.
+  assign send = desc_valid & desc_ready;
+  assign pending_pop = pending_ready & !spare_valid;
+  assign head_load = (!desc_valid | desc_ready) & (spare_valid | pending_pop);
+  assign spare_load = pending_pop & desc_valid & !desc_ready;
+  assign head_valid_next = desc_valid ? (!desc_ready | spare_valid | pending_pop) : pending_pop;
+  assign spare_valid_next = desc_valid & !desc_ready & (spare_valid | pending_pop);
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      desc_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      desc_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  irb_clock_gate u_head_gate (
+    .clk       (core_clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    desc_data <= spare_valid ? spare_descriptor : pending_descriptor;
+    head_events <= spare_valid ? spare_events : pending_events;
+  end
+
+  irb_clock_gate u_spare_gate (
+    .clk       (core_clk),
+    .enable    (spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_descriptor <= pending_descriptor;
+    spare_events <= pending_events;
+  end
+
+  // Status is set as the descriptor is taken, and a set wins over a clear in
+  // the same cycle. Bit 3 is reserved, but its write data is registered with
+  // the others so that the A1 multi-hit flag finds it on a flop.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= cfg_status_we;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (cfg_status_we) begin
+      clear_bits <= cfg_status_wdata;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      status <= '0;
+    end else begin
+      status <= (status & ~({3{clear_valid}} & clear_bits[2:0])) | ({3{send}} & head_events);
+    end
+  end
+
+  assign cfg_status = {1'b0, status};
+
+  always_ff @(posedge core_clk) begin
+    if (reset_n) begin
+      assert (!(spare_valid && !desc_valid))
+        else $error("spare entry without a head");
+    end
+  end
+
+endmodule
