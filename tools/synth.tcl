@@ -33,6 +33,10 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_SOURCES)
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Port delays count from the mean clock arrival at the registers, so the clock
+# tree must not be charged to the ports: a latency of 0 says so.
+set_clock_latency 0 [all_clocks]
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $results/1_2_stages
 
 report_results > $reports/synth_results.txt
