@@ -1,0 +1,56 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_BUILD := build/flow
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all
+all: place-lane
+
+include tools/tools.mk
+-include signoff/signoff.mk
+
+PACKAGE := rtl/common/irb_pkg.sv
+COMMON_RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/common/*.sv)))
+LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+HOST_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+LANE_RESULTS := $(call results,irb_lane)
+HOST_RESULTS := $(call results,irb_host)
+LANE_NETLIST := $(LANE_RESULTS)/1_2_yosys.v
+HOST_NETLIST := $(HOST_RESULTS)/1_2_yosys.v
+
+.PHONY: synth-lane synth-host place-lane place-host ci-flow eqcheck-lane picture-lane picture-host
+
+# synthesis
+synth-lane: $(LANE_NETLIST)
+$(LANE_NETLIST): $(LANE_RTL) constraints/irb_lane_func.sdc tools/synth.tcl flow/irb_lane/config.mk
+	$(call synthesize,irb_lane,$(LANE_RTL),constraints/irb_lane_func.sdc,)
+
+synth-host: $(HOST_NETLIST)
+$(HOST_NETLIST): $(HOST_RTL) constraints/irb_host_func.sdc tools/synth.tcl flow/irb_host/config.mk
+	$(call synthesize,irb_host,$(HOST_RTL),constraints/irb_host_func.sdc,irb_lane)
+
+# layout through detailed placement
+place-lane: $(LANE_NETLIST)
+	$(call orfs,irb_lane,place)
+
+place-host: $(HOST_NETLIST)
+	$(call orfs,irb_host,place)
+
+# CI: the lane through global placement, held to its constraints, macros and supplies
+ci-flow: $(LANE_NETLIST)
+	$(call orfs,irb_lane,$(LANE_RESULTS)/3_3_place_gp.odb)
+	$(call check_placed,irb_lane,$(LANE_RESULTS)/2_floorplan.odb,floorplan)
+	$(call check_placed,irb_lane,$(LANE_RESULTS)/3_3_place_gp.odb,placement)
+
+eqcheck-lane:
+	$(call eqcheck,irb_lane,$(LANE_RESULTS)/3_3_place_gp.odb,$(LANE_RTL),core_clk)
+
+# layout pictures
+picture-lane:
+	$(call picture,irb_lane,$(LANE_RESULTS)/3_place.odb,doc/images/irb_lane_placed.png)
+
+picture-host:
+	$(call picture,irb_host,$(HOST_RESULTS)/3_place.odb,doc/images/irb_host_placed.png)

@@ -1,0 +1,48 @@
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = irb_lane
+export DESIGN_NICKNAME = irb_lane
+
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/irb_pkg.sv \
+  $(filter-out %/irb_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+  $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/irb_lane_func.sdc
+
+# libraries: slow corner, flops and clock buffers in RVT
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# DFFHQx4 has no scan twin; the platform's own list is repeated, since it would replace this one
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
+export DONT_USE_CELLS
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/lane_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/lane_pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.60
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_attach.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)

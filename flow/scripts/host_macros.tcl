@@ -1,0 +1,80 @@
+# Lanes 0 and 1 lie north of the band in R0 and lanes 2 and 3 south of it in
+# MX, so every lane faces the band with its request, response and configuration
+# pins. The eight banks stand in one row across the band as four mirrored
+# pairs, each pair centred in its quarter of the die. Above the banks a strip
+# is kept free of cells for the headers and descriptors that cross the band.
+
+set edge_strip 5.0
+set channel 12.0
+set pin_channel 10.0
+set crossing_strip 10.0
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr { double([$die dx]) / $dbu }]
+set die_height [expr { double([$die dy]) / $dbu }]
+
+proc macros_of { block master_name } {
+  set found {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq $master_name } {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+
+proc size_of { inst } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  return [list [expr { double([$master getWidth]) / $dbu }] [expr { double([$master getHeight]) / $dbu }]]
+}
+
+proc place { inst x y orientation } {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  lassign [$inst getLocation] placed_x placed_y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "macro %s %s at %.3f %.3f" [$inst getName] $orientation \
+    [expr { double($placed_x) / $dbu }] [expr { double($placed_y) / $dbu }]]
+}
+
+# lanes
+set lanes [macros_of $block irb_lane]
+if { [llength $lanes] != 4 } {
+  utl::error FLW 951 "expected 4 lanes, found [llength $lanes]"
+}
+lassign [size_of [lindex $lanes 0]] lane_width lane_height
+set west_x [expr { ($die_width - 2 * $lane_width - $channel) / 2 }]
+set east_x [expr { $west_x + $lane_width + $channel }]
+set north_y [expr { $die_height - $edge_strip - $lane_height }]
+set south_y $edge_strip
+place [lindex $lanes 0] $west_x $north_y R0
+place [lindex $lanes 1] $east_x $north_y R0
+place [lindex $lanes 2] $west_x $south_y MX
+place [lindex $lanes 3] $east_x $south_y MX
+
+# banks
+set banks [macros_of $block fakeram7_256x256]
+if { [llength $banks] != 8 } {
+  utl::error FLW 952 "expected 8 banks, found [llength $banks]"
+}
+lassign [size_of [lindex $banks 0]] bank_width bank_height
+set band_bottom [expr { $south_y + $lane_height }]
+set band_top $north_y
+set edge_rows [expr { ($band_top - $band_bottom - $bank_height - $crossing_strip) / 2 }]
+set bank_y [expr { $band_bottom + $edge_rows }]
+set pair_width [expr { 2 * $bank_width + $pin_channel }]
+for { set pair 0 } { $pair < 4 } { incr pair } {
+  set centre [expr { $die_width * (2 * $pair + 1) / 8.0 }]
+  set x [expr { $centre - $pair_width / 2 }]
+  # MY turns the west bank's pins to face east
+  place [lindex $banks [expr { 2 * $pair }]] $x $bank_y MY
+  place [lindex $banks [expr { 2 * $pair + 1 }]] [expr { $x + $bank_width + $pin_channel }] $bank_y R0
+}
+
+# the crossing strip, free of cells across the whole band
+set strip_bottom [expr { $bank_y + $bank_height }]
+set strip_top [expr { $strip_bottom + $crossing_strip }]
+odb::dbBlockage_create $block 0 [expr { round($strip_bottom * $dbu) }] [$die xMax] [expr { round($strip_top * $dbu) }]
+puts [format "crossing strip from %.3f to %.3f um" $strip_bottom $strip_top]

@@ -1,0 +1,33 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, M5 and M6 straps where the top has rows, M7 over the whole die and an
+# M8 and M9 mesh whose M9 straps are the block's supply pins
+define_pdn_grid -name host -voltage_domains CORE -pins M9
+add_pdn_stripe -grid host -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid host -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid host -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid host -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid host -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid host -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid host -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid host -layers {M1 M2}
+add_pdn_connect -grid host -layers {M2 M5}
+add_pdn_connect -grid host -layers {M5 M6}
+# the deck wants wider V6 and V8 spacing than the default via arrays give
+add_pdn_connect -grid host -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid host -layers {M7 M8}
+add_pdn_connect -grid host -layers {M8 M9} -cut_pitch 0.114
+
+# banks: M5 straps cross their M4 supply bars
+define_pdn_grid -name host_bank -macro -cells {fakeram7_256x256} -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid host_bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid host_bank -layers {M4 M5}
+add_pdn_connect -grid host_bank -layers {M5 M6}
+
+# lanes: the M7 straps land on their M6 supply pins
+define_pdn_grid -name host_lane -macro -cells {irb_lane} -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid host_lane -layers {M6 M7} -cut_pitch {0.34 0.08}

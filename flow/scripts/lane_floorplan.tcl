@@ -1,0 +1,47 @@
+# The lane is as tall as its tallest SRAM plus a strip of rows along the band
+# edge, which carries the request, response and configuration logic under the
+# SRAMs. Its width gives the target utilization over cells and macros.
+
+set utilization 0.53
+set band_strip 16.0
+set margin 1.08
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if { $site ne "NULL" } {
+    break
+  }
+}
+set site_width [expr { double([$site getWidth]) / $dbu }]
+set row_height [expr { double([$site getHeight]) / $dbu }]
+
+set cell_area 0.0
+set macro_area 0.0
+set tallest_macro 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [expr { double([$master getWidth]) / $dbu }]
+  set height [expr { double([$master getHeight]) / $dbu }]
+  if { [$master getType] eq "BLOCK" } {
+    set macro_area [expr { $macro_area + $width * $height }]
+    set tallest_macro [expr { max($tallest_macro, $height) }]
+  } else {
+    set cell_area [expr { $cell_area + $width * $height }]
+  }
+}
+
+# whole rows in pairs, so the lane can be placed mirrored at the top
+set rows [expr { 2 * int(ceil(($tallest_macro + $band_strip) / (2 * $row_height))) }]
+set core_height [expr { $rows * $row_height }]
+set core_width [expr { ($cell_area + $macro_area) / $utilization / $core_height }]
+set core_width [expr { ceil($core_width / $site_width) * $site_width }]
+
+set die_width [expr { $core_width + 2 * $margin }]
+set die_height [expr { $core_height + 2 * $margin }]
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin $margin [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
+
+puts [format "lane floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
