@@ -31,6 +31,7 @@ module irb_lane_output
   logic [DESC_BITS-1:0] spare_descriptor;
   logic [2:0]           spare_events;
   logic                 clear_valid;
+  (* keep *)
   logic [3:0]           clear_bits;
   logic [2:0]           status;
 
