@@ -61,7 +61,8 @@ module irb_lane_lookup
   logic                  entry_clk;
   logic                  entry_ipv6;
   logic [7:0]            entry_subnet;
-  logic [127:0]          entry_dst;
+  logic [63:0]           entry_even_target;
+  logic [63:0]           entry_odd_target;
   logic [7:0]            entry_ttl;
   logic [15:0]           entry_csum;
   logic [WAYS-1:0][7:0]  entry_way;
@@ -180,7 +181,8 @@ module irb_lane_lookup
   always_ff @(posedge entry_clk) begin
     entry_ipv6 <= hash_ipv6;
     entry_subnet <= hash_subnet;
-    entry_dst <= hash_dst;
+    entry_even_target <= hash_ipv6 ? hash_dst[127:64] : {32'b0, hash_dst[31:0]};
+    entry_odd_target <= hash_ipv6 ? hash_dst[63:0] : {32'b0, hash_dst[31:0]};
     entry_ttl <= hash_ttl;
     entry_csum <= hash_csum;
     entry_way <= hash_way;
@@ -217,13 +219,14 @@ module irb_lane_lookup
   irb_lane_way_compare #(
     .WAYS (WAYS)
   ) u_compare (
-    .ipv6     (entry_ipv6),
-    .subnet   (entry_subnet),
-    .dst      (entry_dst),
-    .words    (way_word),
-    .hit      (compare_hit),
-    .mac      (compare_mac),
-    .no_flood (compare_no_flood)
+    .ipv6        (entry_ipv6),
+    .subnet      (entry_subnet),
+    .even_target (entry_even_target),
+    .odd_target  (entry_odd_target),
+    .words       (way_word),
+    .hit         (compare_hit),
+    .mac         (compare_mac),
+    .no_flood    (compare_no_flood)
   );
 
   irb_clock_gate u_result_gate (

@@ -251,7 +251,7 @@ module irb_lane_pending
     end
 
     always_ff @(posedge result_clk) begin
-      result <= allocate_entry[entry] ? allocate_result : rewrite_result;
+      result <= rewrite_entry[entry] ? rewrite_result : allocate_result;
     end
 
     assign entry_fixed[entry] = fixed;

@@ -5,7 +5,8 @@ module irb_lane_way_compare
 ) (
   input  logic                   ipv6,
   input  logic [7:0]             subnet,
-  input  logic [127:0]           dst,
+  input  logic [63:0]            even_target,
+  input  logic [63:0]            odd_target,
   input  logic [WAYS-1:0][127:0] words,
 
   output logic [WAYS-1:0]        hit,
@@ -20,12 +21,7 @@ module irb_lane_way_compare
   for (genvar way = 0; way < WAYS; way++) begin : g_match
     logic [63:0] target;
 
-    if (way % 2 == 1) begin : g_odd
-      assign target = ipv6 ? dst[63:0] : {32'b0, dst[31:0]};
-    end else begin : g_even
-      assign target = ipv6 ? dst[127:64] : {32'b0, dst[31:0]};
-    end
-
+    assign target = (way % 2 == 1) ? odd_target : even_target;
     assign word_match[way] = words[way][ADJ_VALID]
                            & (words[way][ADJ_IPV6] == ipv6)
                            & (words[way][ADJ_SUBNET_LSB +: 8] == subnet)
