@@ -43,8 +43,7 @@ module irb_response_mux
   end
 
   // sampled by the lane response register without a register here
-  assign mrsp_valid = return_valid && response_valid[return_bank] &&
-                      (response_lane[return_bank] == 2'(LANE));
+  assign mrsp_valid = return_valid;
   assign mrsp_action = response_action[return_bank];
   assign mrsp_egress = response_egress[return_bank];
   assign mrsp_flags = response_flags[return_bank];
@@ -63,7 +62,8 @@ module irb_response_mux
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) return_valid |-> mrsp_valid);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    return_valid |-> response_valid[return_bank] && response_lane[return_bank] == 2'(LANE));
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_check
     assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
