@@ -119,13 +119,6 @@ module irb_axi_slave
       data_held <= data_held_next;
 
       case (state)
-        STATE_IDLE: begin
-          if (address_held_next && data_held_next) begin
-            state <= STATE_DECODE;
-          end else if (read_taken) begin
-            state <= STATE_READ;
-          end
-        end
         STATE_DECODE: begin
           address_held <= 1'b0;
           data_held <= 1'b0;
@@ -165,8 +158,13 @@ module irb_axi_slave
             state <= STATE_IDLE;
           end
         end
+        // idle, and the unused state code
         default: begin
-          state <= STATE_IDLE;
+          if (address_held_next && data_held_next) begin
+            state <= STATE_DECODE;
+          end else if (read_taken) begin
+            state <= STATE_READ;
+          end
         end
       endcase
     end
