@@ -57,7 +57,7 @@ module irb_host
 );
 
   // resets
-  logic core_synced_n;
+  logic core_ready;
   logic lane_rst_n;
   logic top_rst_n;
   logic axi_synced_n;
@@ -68,7 +68,7 @@ module irb_host
     .core_rst_n    (core_rst_n),
     .axi_rst_n     (axi_rst_n),
     .test_mode     (test_mode),
-    .core_synced_n (core_synced_n),
+    .core_ready    (core_ready),
     .lane_rst_n    (lane_rst_n),
     .top_rst_n     (top_rst_n),
     .axi_synced_n  (axi_synced_n)
@@ -244,7 +244,7 @@ module irb_host
     .clk             (axi_clk),
     .rst_n           (axi_synced_n),
     .scan_en         (scan_en),
-    .core_ready      (core_synced_n),
+    .core_ready      (core_ready),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),

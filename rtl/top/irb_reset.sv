@@ -5,13 +5,14 @@ module irb_reset (
   input  logic axi_rst_n,
   input  logic test_mode,
 
-  output logic core_synced_n,
+  output logic core_ready,
   output logic lane_rst_n,
   output logic top_rst_n,
   output logic axi_synced_n
 );
 
   logic core_sync_out;
+  logic core_synced_n;
   logic axi_sync_out;
 
   // core domain
@@ -22,6 +23,11 @@ module irb_reset (
   );
 
   assign core_synced_n = test_mode ? core_rst_n : core_sync_out;
+
+  // the axi side takes the core reset from the synchronizer itself, ahead of the
+  // pipeline, so that its readies drop before the core registers enter reset and
+  // no path from the raw pin reaches them
+  assign core_ready = core_sync_out;
 
   always_ff @(posedge core_clk) begin
     lane_rst_n <= core_synced_n;
