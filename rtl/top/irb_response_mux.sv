@@ -21,12 +21,13 @@ module irb_response_mux
   output logic                              mrsp_flags
 );
 
-  logic       read_valid;
-  logic [2:0] read_bank;
-  logic       return_valid;
-  logic [2:0] return_bank;
+  logic             read_valid;
+  logic [BANKS-1:0] read_select;
+  logic             return_valid;
+  logic [BANKS-1:0] return_select;
 
-  // bank id follows the grant to the response edge
+  // bank of the grant follows it to the response edge, one-hot so that the
+  // multiplexer below is a single and-or level
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -38,15 +39,23 @@ module irb_response_mux
   end
 
   always_ff @(posedge clk) begin
-    read_bank <= grant_bank;
-    return_bank <= read_bank;
+    read_select <= BANKS'(1) << grant_bank;
+    return_select <= read_select;
   end
 
   // sampled by the lane response register without a register here
   assign mrsp_valid = return_valid;
-  assign mrsp_action = response_action[return_bank];
-  assign mrsp_egress = response_egress[return_bank];
-  assign mrsp_flags = response_flags[return_bank];
+
+  always_comb begin
+    mrsp_action = '0;
+    mrsp_egress = '0;
+    mrsp_flags = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      mrsp_action = mrsp_action | (response_action[bank] & {2{return_select[bank]}});
+      mrsp_egress = mrsp_egress | (response_egress[bank] & {EGRESS_BITS{return_select[bank]}});
+      mrsp_flags = mrsp_flags | (response_flags[bank] & return_select[bank]);
+    end
+  end
 
 `ifndef SYNTHESIS
   // checks start once a reset has been seen, since control registers power up unknown
@@ -63,12 +72,13 @@ module irb_response_mux
   end
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    return_valid |-> response_valid[return_bank] && response_lane[return_bank] == 2'(LANE));
+    return_valid |-> $onehot(return_select));
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_check
     assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-      response_valid[bank] && response_lane[bank] == 2'(LANE) |->
-        return_valid && return_bank == 3'(bank));
+      return_valid && return_select[bank] |-> response_valid[bank] && response_lane[bank] == 2'(LANE));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      response_valid[bank] && response_lane[bank] == 2'(LANE) |-> return_valid && return_select[bank]);
   end
 `endif
 
