@@ -435,13 +435,12 @@ Responses
 ---------
 
 A write with ``wstrb`` other than ``4'hF``, a write to ``ID``, an access to an
-address not in the map, a ``COMMIT`` with ``SELECT`` out of range for its
+address not in the map (an address that is not a multiple of 4 included), a ``COMMIT`` with ``SELECT`` out of range for its
 table are answered with ``SLVERR`` (``2'b10``) and change nothing. A read of an unmapped address or of
 ``COMMIT`` returns 0. Every other access is answered with ``OKAY``.
 
-The slave handles one transaction at a time. It takes a write when ``AW`` and
-``W`` are both valid; they may arrive in either order and are held until both
-are there. Where a write and a read are both waiting, the write is served
+The slave handles one transaction at a time. It takes ``AW`` and ``W``
+separately, in either order, and holds the first until the second is there. Where a write and a read are both waiting, the write is served
 first. ``BVALID`` for a write to ``CONFIG``, ``COMMIT`` or a ``STATUS``
 register is raised only after the write has taken effect in the core domain
 at every lane, so a header accepted after the ``B`` handshake sees it.
@@ -521,7 +520,9 @@ While the core control registers are in reset (edges E + 4 to R + 3 below)
 the AXI slave takes no address or data, so ``awready``, ``wready`` and
 ``arready`` are 0 at every AXI edge in that time. A write taken before the
 reset that still needs the core domain takes effect after the core domain
-leaves reset, and is answered then. Let R be the first edge at which
+leaves reset, and is answered then. A write that the core domain had already
+carried out when the reset came is carried out once more after it, so
+``CONFIG`` can end at the written value rather than its reset value. Let R be the first edge at which
 ``core_rst_n`` is sampled high again. Control registers leave reset at edge
 R + 4, ``hdrK_ready`` is 1 from edge R + 3, and a header offered at edge
 R + 4 is accepted and looked up as usual. A core reset discards traffic in
@@ -536,7 +537,8 @@ reached the core domain is completed at every lane, so the four lanes never
 hold different tables. Headers keep flowing in every lane throughout. Let B
 be the first AXI edge at which ``axi_rst_n`` is sampled high again. The slave
 accepts an address from AXI edge B + 3. ``CONFIG`` and ``STATUSK`` are
-core domain registers and keep their values through an AXI reset.
+core domain registers and keep their values through an AXI reset. The staging buffer has no reset and
+is unknown after power-up until it is written.
 
 Test mode
 ---------
