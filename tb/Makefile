@@ -1,0 +1,31 @@
+# Testbench on the RTL in Verilator: make -f tb/Makefile [bench|runs|RUN]
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD ?= $(ROOT)/build/verif
+PERIOD_NS ?= 0.943
+SEED ?= 1
+RUNS := workload latency reset_core reset_axi axi_regs table_writes backpressure adjacency_load actions bank_conflict
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SOURCES := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/tb/irb_host_tb.f))
+
+.PHONY: bench runs $(RUNS)
+
+bench: $(BUILD)/obj/irb_host_tb
+
+$(BUILD)/obj/irb_host_tb: $(SOURCES) $(ROOT)/tb/irb_host_tb.f
+	mkdir -p $(BUILD)
+	cd $(ROOT) && verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 8 \
+	    $(CELL_MODELS) -f tb/irb_host_tb.f --top-module irb_host_tb -Mdir $(BUILD)/obj -o irb_host_tb \
+	    > $(BUILD)/build.log 2>&1 || (tail -20 $(BUILD)/build.log; false)
+
+$(RUNS): bench
+	cd $(ROOT) && $(BUILD)/obj/irb_host_tb +test=$@ +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BUILD)/$@.log 2>&1; \
+	    grep -v "^- " $(BUILD)/$@.log | tail -n 1 | grep -qx "BENCH PASS"; status=$$?; grep -E "^(FIGURE|BENCH)" $(BUILD)/$@.log; exit $$status
+
+runs: bench
+	@cd $(ROOT); failed=0; for run in $(RUNS); do \
+	    start=$$(date +%s.%N); \
+	    $(BUILD)/obj/irb_host_tb +test=$$run +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BUILD)/$$run.log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    if grep -v "^- " $(BUILD)/$$run.log | tail -n 1 | grep -qx "BENCH PASS"; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-15s %s %6.2f s  %s\n' $$run $$verdict $$seconds "$$(grep -E '^(FIGURE|BENCH FAIL)' $(BUILD)/$$run.log | tr '\n' ' ')"; \
+	done; exit $$failed
