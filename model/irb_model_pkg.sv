@@ -214,6 +214,7 @@ package irb_model_pkg;
     entry_history histories[int];
 
     logic [31:0] stage[8];
+    bit stage_written[8];
     bit stage_uncertain[8];
     logic [31:0] stage_alternative[8];
     write_record_t writes[$];
@@ -226,6 +227,7 @@ package irb_model_pkg;
       unknown_reads = 0;
       for (int i = 0; i < 8; i++) begin
         stage[i] = 'x;
+        stage_written[i] = 0;
         stage_uncertain[i] = 0;
         stage_alternative[i] = 'x;
       end
@@ -552,6 +554,7 @@ package irb_model_pkg;
         record.stage_word = int'((address - REG_STAGE) >> 2);
         stage_alternative[record.stage_word] = stage[record.stage_word];
         stage[record.stage_word] = data;
+        stage_written[record.stage_word] = 1;
         stage_uncertain[record.stage_word] = 0;
       end else if (address >= REG_STATUS && address < REG_STATUS + 12'h10 && address[1:0] == 2'b00) begin
         status_clear_t clear;
@@ -580,11 +583,11 @@ package irb_model_pkg;
       if ((table_code == 2'd1 && select >= ADJ_WAYS) || (table_code == 2'd2 && select >= ADJ_WAYS / 2)) begin
         return RESP_SLVERR;
       end
-      for (int i = 0; i < 8; i++) buffer[32 * i +: 32] = stage[i];
-      if (table_code != 2'd3) begin
-        for (int i = 0; i < 8; i++) if (stage_uncertain[i] && (table_code == 2'd2 || i < 4)) unknown_reads++;
-      end else begin
-        for (int i = 0; i < 8; i++) if (stage_uncertain[i]) unknown_reads++;
+      for (int i = 0; i < 8; i++) begin
+        buffer[32 * i +: 32] = stage[i];
+        if ((stage_uncertain[i] || !stage_written[i]) && (table_code == 2'd2 || table_code == 2'd3 || i < 4)) begin
+          unknown_reads++;
+        end
       end
       effect = new_effect(accepted);
       case (table_code)
@@ -647,6 +650,7 @@ package irb_model_pkg;
         int word;
         word = int'((address - REG_STAGE) >> 2);
         expect_value.value = stage[word];
+        if (!stage_written[word]) unknown_reads++;
         if (stage_uncertain[word]) begin
           expect_value.has_alternative = 1;
           expect_value.alternative = stage_alternative[word];

@@ -272,6 +272,24 @@ module irb_host_tb;
     return sw.header_for(host, ttl, sequence_number[lane], lane_rng[lane]);
   endfunction
 
+  // The AXI master acts on the values that the core-edge block samples at
+  // each AXI edge, so that it never sees what the edge itself has changed.
+  event axi_sampled;
+  longint axi_edge_number;
+  logic seen_awvalid;
+  logic seen_awready;
+  logic seen_wvalid;
+  logic seen_wready;
+  logic seen_bvalid;
+  logic seen_bready;
+  logic [1:0] seen_bresp;
+  logic seen_arvalid;
+  logic seen_arready;
+  logic seen_rvalid;
+  logic seen_rready;
+  logic [31:0] seen_rdata;
+  logic [1:0] seen_rresp;
+
   // Everything on the core edge runs in one block: reset tracking, the
   // transfers of this edge, the checks, then the values for the next edge.
   always @(posedge core_clk) begin
@@ -470,23 +488,6 @@ module irb_host_tb;
   // AXI4-Lite master
   localparam int AXI_TIMEOUT = 4000;
 
-  // The AXI master acts on the values that the core-edge block samples at
-  // each AXI edge, so that it never sees what the edge itself has changed.
-  event axi_sampled;
-  longint axi_edge_number;
-  logic seen_awvalid;
-  logic seen_awready;
-  logic seen_wvalid;
-  logic seen_wready;
-  logic seen_bvalid;
-  logic seen_bready;
-  logic [1:0] seen_bresp;
-  logic seen_arvalid;
-  logic seen_arready;
-  logic seen_rvalid;
-  logic seen_rready;
-  logic [31:0] seen_rdata;
-  logic [1:0] seen_rresp;
 
   // Accesses are posted to one process that drives the bus, in order. The
   // simulator copies a task with delays into every place that calls it, so
@@ -1276,7 +1277,7 @@ module irb_host_tb;
   task automatic run_axi_regs();
     logic [31:0] value;
     logic [3:0] strobes[5];
-    logic [11:0] unmapped[8];
+    logic [11:0] unmapped[12];
     int h;
     int absent;
     int dropped_host;
@@ -1291,6 +1292,7 @@ module irb_host_tb;
     void'(sw.post_read(REG_COMMIT));
 
     // AW and W in every order, with the responses held back at random
+    for (int i = 0; i < 8; i++) void'(sw.post_write(REG_STAGE + 12'(4 * i), rng.next32()));
     for (int i = 0; i < 24; i++) begin
       void'(sw.post_write(REG_STAGE + 12'(4 * (i % 8)), rng.next32(), 4'hf, i % 3, 1 + rng.below(3), rng.below(3)));
       void'(sw.post_read(REG_STAGE + 12'(4 * ((i + 5) % 8)), rng.below(3)));
@@ -1317,7 +1319,8 @@ module irb_host_tb;
     end
     void'(sw.post_write(REG_ID, 32'h0));
     void'(sw.post_read(REG_ID));
-    unmapped = '{12'h00c, 12'h010, 12'h01c, 12'h050, 12'h07c, 12'h100, 12'h800, 12'hffc};
+    unmapped = '{12'h00c, 12'h010, 12'h01c, 12'h050, 12'h07c, 12'h100, 12'h800, 12'hffc, 12'h001, 12'h006, 12'h023,
+                 12'h042};
     foreach (unmapped[a]) begin
       void'(sw.post_write(unmapped[a], rng.next32(), 4'hf, a % 3, 1));
       void'(sw.post_read(unmapped[a]));
