@@ -25,6 +25,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# kept modules give their cells a path prefix, by which floorplan fences find them
+if { [llength $::env(SYNTH_KEEP_MODULES)] > 0 } {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
+}
+
 set rtl_options [list -top $top]
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend rtl_options -blackbox $module
@@ -47,4 +52,4 @@ report_memories > $reports/synth_memories.txt
 report_self_check > $reports/synth_self_check.txt
 write_register_record $reports/synth_registers.tsv
 
-write_netlist $results/1_2_yosys.v
+write_netlist -flat -paths $results/1_2_yosys.v

@@ -8,7 +8,11 @@ PNR_THREADS ?= 8
 SIGNOFF_HELPERS ?= /opt/signoff
 
 # run the layout flow of one level: $(call orfs,LEVEL,TARGETS)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Under -o the flow never remakes anything on account of a new netlist, so the
+# first stage's database goes first whenever the netlist is newer.
+orfs = if [ $(call results,$(1))/1_2_yosys.v -nt $(call results,$(1))/1_synth.odb ]; then \
+    rm -f $(call results,$(1))/1_synth.odb; fi; \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(PROJECT_ROOT)/$(FLOW_BUILD)/$(1) \
   PROJECT_ROOT=$(PROJECT_ROOT) \
@@ -42,6 +46,7 @@ env TMPDIR=/tmp \
   SYNTH_SDC=$(PROJECT_ROOT)/$(3) \
   SYNTH_SDC_DIR=$(SIGNOFF_HELPERS) \
   SYNTH_BLACKBOXES="$(4)" \
+  SYNTH_KEEP_MODULES="$(call orfs_var,$(1),SYNTH_KEEP_MODULES)" \
   $(SYNTH_EXE) $(PROJECT_ROOT)/tools/synth.tcl 2>&1 | tee $(call logs,$(1))/1_1_synth.log
 cp $(PROJECT_ROOT)/$(3) $(call results,$(1))/1_2_yosys.sdc
 endef
@@ -93,13 +98,22 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# a picture of a stage from its DEF: $(call picture,LEVEL,DATABASE,PNG)
+# a picture of a stage from its DEF: $(call picture,LEVEL,DATABASE,PNG,LAYERS)
 define picture
 env DEF_DB=$(2) DEF_FILE=$(basename $(2)).def \
   $(PNR_EXE) -exit $(PROJECT_ROOT)/flow/scripts/write_def.tcl > $(basename $(2)).def.log 2>&1
 env QT_QPA_PLATFORM=offscreen \
   PICTURE_LEFS="$(call orfs_var,$(1),TECH_LEF) $(call orfs_var,$(1),SC_LEF) $(call orfs_var,$(1),ADDITIONAL_LEFS)" \
-  PICTURE_DEF=$(basename $(2)).def PICTURE_FILE=$(PROJECT_ROOT)/$(3) PICTURE_WIDTH=720 \
+  PICTURE_DEF=$(basename $(2)).def PICTURE_FILE=$(PROJECT_ROOT)/$(3) PICTURE_WIDTH=720 PICTURE_LAYERS="$(4)" \
   $(PICTURE_EXE) -gui -exit $(PROJECT_ROOT)/flow/scripts/picture.tcl > $(basename $(2)).picture.log 2>&1
 test -s $(PROJECT_ROOT)/$(3)
+endef
+
+# the lane's abstract and one timing view a session: $(call lane_view,DATABASE,CORNER,LIBS,LEF)
+define lane_view
+env ABSTRACT_DB=$(1) ABSTRACT_CORNER=$(2) ABSTRACT_LIBS="$(3)" ABSTRACT_LEF=$(4) \
+  ABSTRACT_DIR=$(call results,irb_lane) ABSTRACT_SDC=$(PROJECT_ROOT)/constraints/irb_lane_func.sdc \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_ROOT)/flow/scripts/lane_abstract.tcl \
+  2>&1 | tee $(call logs,irb_lane)/abstract_$(2).log
 endef
