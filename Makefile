@@ -29,14 +29,14 @@ $(LANE_NETLIST): $(LANE_RTL) constraints/irb_lane_func.sdc tools/synth.tcl flow/
 	$(call synthesize,irb_lane,$(LANE_RTL),constraints/irb_lane_func.sdc,)
 
 synth-host: $(HOST_NETLIST)
-$(HOST_NETLIST): $(HOST_RTL) constraints/irb_host_func.sdc tools/synth.tcl flow/irb_host/config.mk
+$(HOST_NETLIST): $(HOST_RTL) constraints/irb_host_func.sdc tools/synth.tcl flow/irb_host/config.mk $(LANE_RESULTS)/irb_lane_slow.lib
 	$(call synthesize,irb_host,$(HOST_RTL),constraints/irb_host_func.sdc,irb_lane)
 
 # layout through detailed placement
 place-lane: $(LANE_NETLIST)
 	$(call orfs,irb_lane,place)
 
-place-host: $(HOST_NETLIST)
+place-host: $(HOST_NETLIST) $(LANE_VIEWS)
 	$(call orfs,irb_host,place)
 
 # CI: the lane through global placement, held to its constraints, macros and supplies
@@ -50,7 +50,18 @@ eqcheck-lane:
 
 # layout pictures
 picture-lane:
-	$(call picture,irb_lane,$(LANE_RESULTS)/3_place.odb,doc/images/irb_lane_placed.png)
+	$(call picture,irb_lane,$(LANE_RESULTS)/3_place.odb,doc/images/irb_lane_placed.png,M5 M6)
 
 picture-host:
-	$(call picture,irb_host,$(HOST_RESULTS)/3_place.odb,doc/images/irb_host_placed.png)
+	$(call picture,irb_host,$(HOST_RESULTS)/3_place.odb,doc/images/irb_host_placed.png,M6)
+
+# the lane's views for the top, from its placed database
+LANE_VIEWS := $(LANE_RESULTS)/irb_lane.lef $(LANE_RESULTS)/irb_lane_slow.lib $(LANE_RESULTS)/irb_lane_fast.lib
+.PHONY: lane-views
+lane-views: $(LANE_VIEWS)
+$(LANE_VIEWS) &: $(LANE_RESULTS)/3_place.odb flow/scripts/lane_abstract.tcl constraints/irb_lane_func.sdc
+	$(call lane_view,$(LANE_RESULTS)/3_place.odb,slow,$(call orfs_var,irb_lane,WC_NLDM_LIB_FILES) $(call orfs_var,irb_lane,ADDITIONAL_LIBS),1)
+	$(call lane_view,$(LANE_RESULTS)/3_place.odb,fast,$(call orfs_var,irb_lane,BC_NLDM_LIB_FILES) $(call orfs_var,irb_lane,ADDITIONAL_LIBS),0)
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_NETLIST)
+	$(call orfs,irb_lane,place)

@@ -11,6 +11,9 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/irb_pkg.sv \
   $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv) $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/irb_host_func.sdc
 
+# modules that floorplan fences hold to their banks and lanes
+export SYNTH_KEEP_MODULES = irb_mac_bank irb_request_queue irb_response_mux
+
 # libraries: slow corner, flops and clock buffers in RVT; the lane by its abstract
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
@@ -29,6 +32,7 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/host_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/host_macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/host_regions.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -47,3 +51,5 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_attach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/fence_adopt.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/fence_adopt.tcl

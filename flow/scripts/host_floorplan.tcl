@@ -35,3 +35,5 @@ if { $die_width < $needed } {
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list 0 0 $die_width $die_height]
 puts [format "host floorplan: lane %.3f x %.3f um, die %.3f x %.3f um" $lane_width $lane_height $die_width $die_height]
+
+source [file join [file dirname [info script]] keep_registers.tcl]

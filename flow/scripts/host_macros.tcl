@@ -73,8 +73,17 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
   place [lindex $banks [expr { 2 * $pair + 1 }]] [expr { $x + $bank_width + $pin_channel }] $bank_y R0
 }
 
-# the crossing strip, free of cells across the whole band
-set strip_bottom [expr { $bank_y + $bank_height }]
-set strip_top [expr { $strip_bottom + $crossing_strip }]
-odb::dbBlockage_create $block 0 [expr { round($strip_bottom * $dbu) }] [$die xMax] [expr { round($strip_top * $dbu) }]
-puts [format "crossing strip from %.3f to %.3f um" $strip_bottom $strip_top]
+# the crossing strip, free of cells across the whole band: its rows go, so it
+# gets neither cells nor taps
+set strip_bottom [expr { round(($bank_y + $bank_height) * $dbu) }]
+set strip_top [expr { $strip_bottom + round($crossing_strip * $dbu) }]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMax] > $strip_bottom && [$box yMin] < $strip_top } {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts [format "crossing strip from %.3f to %.3f um, %d rows removed" \
+  [expr { double($strip_bottom) / $dbu }] [expr { double($strip_top) / $dbu }] $removed]

@@ -45,3 +45,5 @@ set ::env(CORE_AREA) [list $margin $margin [expr { $margin + $core_width }] [exp
 
 puts [format "lane floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+source [file join [file dirname [info script]] keep_registers.tcl]

@@ -10,9 +10,9 @@ set area [list [expr { double([$die xMin]) / $dbu }] [expr { double([$die yMin])
   [expr { double([$die xMax]) / $dbu }] [expr { double([$die yMax]) / $dbu }]]
 set resolution [expr { double([$die dx]) / $dbu / $::env(PICTURE_WIDTH) }]
 
-# cells and macros under the M5 and M6 straps, without rails or signal wires
+# cells and macros under the straps of the layers named, without rails or signal wires
 gui::set_display_controls "*" visible false
-foreach layer {M5 M6 M7 M8 M9} {
+foreach layer $::env(PICTURE_LAYERS) {
   gui::set_display_controls "Layers/$layer" visible true
 }
 gui::set_display_controls "Instances/*" visible true

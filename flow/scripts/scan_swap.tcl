@@ -27,6 +27,7 @@ foreach entry $flops {
       lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $scan_master $name]
   foreach {pin net} $connections {
