@@ -59,7 +59,7 @@ module irb_lane_pending
   logic                       response_clk;
   logic [1:0]                 response_action;
   logic [EGRESS_BITS-1:0]     response_egress;
-  pointer_t                   response_index;
+  logic [ENTRIES-1:0]         response_select;
   pointer_t                   request_head;
   pointer_t                   request_entry [ENTRIES];
   pointer_t                   request_write;
@@ -132,7 +132,8 @@ module irb_lane_pending
   );
 
   // Responses return in request order, so the entries of the requests are
-  // queued in that order, and the response register takes its entry with it.
+  // queued in that order, and the response register takes its entry, decoded,
+  // with it.
   always_comb begin
     request_head = '0;
     for (int slot = 0; slot < ENTRIES; slot++) begin
@@ -143,7 +144,9 @@ module irb_lane_pending
   always_ff @(posedge response_clk) begin
     response_action <= mrsp_action;
     response_egress <= mrsp_egress;
-    response_index <= request_head;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      response_select[entry] <= request_head == pointer_t'(entry);
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -227,7 +230,7 @@ module irb_lane_pending
     logic [RESULT_BITS-1:0] result;
 
     assign allocate_entry[entry] = allocate & (write_pointer == pointer_t'(entry));
-    assign rewrite_entry[entry] = response_valid & (response_index == pointer_t'(entry));
+    assign rewrite_entry[entry] = response_valid & response_select[entry];
     assign token_entry[entry] = token_valid[TOKEN_STAGES-1] & (token_index[TOKEN_STAGES-1] == pointer_t'(entry));
     assign pop_select[entry] = read_pointer == pointer_t'(entry);
     assign pop_entry[entry] = head_pop & pop_select[entry];

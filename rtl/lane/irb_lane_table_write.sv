@@ -22,8 +22,8 @@ module irb_lane_table_write
 );
 
   logic                  data_clk;
-  logic                  pair_write;
-  logic [TABLE_BITS-1:0] data;
+  logic [127:0]          low_data;
+  logic [127:0]          odd_data;
   logic                  word_decode;
   logic                  pair_decode;
   logic [WAYS-1:0]       way_decode;
@@ -41,12 +41,10 @@ module irb_lane_table_write
     if (!reset_n) begin
       subnet_write <= 1'b0;
       adjacency_write <= 1'b0;
-      pair_write <= 1'b0;
       way_write <= '0;
     end else begin
       subnet_write <= cfg_wr_valid & (cfg_wr_table == TABLE_SUBNET);
       adjacency_write <= cfg_wr_valid & (word_decode | pair_decode);
-      pair_write <= cfg_wr_valid & pair_decode;
       way_write <= {WAYS{cfg_wr_valid}} & way_decode;
     end
   end
@@ -58,20 +56,17 @@ module irb_lane_table_write
     .gated_clk (data_clk)
   );
 
+  // a pair k writes ways 2k and 2k+1, the odd way from the upper half
   always_ff @(posedge data_clk) begin
     write_index <= cfg_wr_index;
-    data <= cfg_wr_data;
+    low_data <= cfg_wr_data[127:0];
+    odd_data <= pair_decode ? cfg_wr_data[255:128] : cfg_wr_data[127:0];
   end
 
-  assign subnet_data = data[127:0];
+  assign subnet_data = low_data;
 
-  // a pair k writes ways 2k and 2k+1, the odd way from the upper half
   for (genvar index = 0; index < WAYS; index++) begin : g_way
-    if (index % 2 == 1) begin : g_odd
-      assign way_data[index] = pair_write ? data[255:128] : data[127:0];
-    end else begin : g_even
-      assign way_data[index] = data[127:0];
-    end
+    assign way_data[index] = (index % 2 == 1) ? odd_data : low_data;
   end
 
 endmodule
