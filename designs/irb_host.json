@@ -28,28 +28,12 @@
   ],
   "inc": [],
   "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
-    },
-    {
-      "port": "axi_clk",
-      "period_ns": 1.886,
-      "target_ns": 1.886
-    }
+    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "axi_clk", "period_ns": 1.886, "target_ns": 1.886}
   ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
-    {
-      "port": "axi_rst_n",
-      "active": "low",
-      "sync": false
-    }
+    {"port": "axi_rst_n", "active": "low", "sync": false}
   ],
   "bench": {
     "top": "irb_host_tb",
@@ -61,10 +45,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=latency"
-    ]
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset_core", "+test=reset_axi", "+test=axi_regs", "+test=table_writes", "+test=backpressure", "+test=adjacency_load", "+test=actions", "+test=bank_conflict"]
   },
   "spec": "doc/specification.rst",
   "model": "model/irb_model_pkg.sv",
@@ -75,18 +56,7 @@
     "irb_lane"
   ],
   "platform": "asap7",
-  "flow": {
-    "config": "flow/irb_host/config.mk",
-    "sdc": [
-      "constraints/irb_host_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_headers_per_cycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
+  "flow": {"config": "flow/irb_host/config.mk", "sdc": ["constraints/irb_host_func.sdc"]},
+  "goal": {"figure": "bench_headers_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
 }

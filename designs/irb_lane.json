@@ -15,7 +15,9 @@
     "rtl/lane/irb_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943}],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943}
+  ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "irb_host_tb",
@@ -39,12 +41,15 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload", "+test=latency"]
+    "instance": "dut.gen_lane[0].u_lane",
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset_core", "+test=reset_axi", "+test=axi_regs", "+test=table_writes", "+test=backpressure", "+test=adjacency_load", "+test=actions", "+test=bank_conflict"]
   },
   "spec": "doc/specification.rst",
   "model": "model/irb_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {"config": "flow/irb_lane/config.mk", "sdc": ["constraints/irb_lane_func.sdc"]},
   "goal": {"figure": "bench_latency_cycles", "claimed": null},
