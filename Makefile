@@ -36,8 +36,10 @@ $(HOST_NETLIST): $(HOST_RTL) constraints/irb_host_func.sdc tools/synth.tcl flow/
 place-lane: $(LANE_NETLIST)
 	$(call orfs,irb_lane,place)
 
+# The band's wires of up to 300 um need repeaters sized for timing, which only
+# the timing repair after detailed placement gives.
 place-host: $(HOST_NETLIST) $(LANE_VIEWS)
-	$(call orfs,irb_host,place)
+	$(call orfs,irb_host,place $(HOST_RESULTS)/3_6_place_repair_timing.odb)
 
 # CI: the lane through global placement, held to its constraints, macros and supplies
 ci-flow: $(LANE_NETLIST)
@@ -53,7 +55,7 @@ picture-lane:
 	$(call picture,irb_lane,$(LANE_RESULTS)/3_place.odb,doc/images/irb_lane_placed.png,M5 M6)
 
 picture-host:
-	$(call picture,irb_host,$(HOST_RESULTS)/3_place.odb,doc/images/irb_host_placed.png,M6)
+	$(call picture,irb_host,$(HOST_RESULTS)/3_6_place_repair_timing.odb,doc/images/irb_host_placed.png,M6)
 
 # the lane's views for the top, from its placed database
 LANE_VIEWS := $(LANE_RESULTS)/irb_lane.lef $(LANE_RESULTS)/irb_lane_slow.lib $(LANE_RESULTS)/irb_lane_fast.lib

@@ -37,6 +37,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/host_channels.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/host_pdn.tcl
 
 # placement

@@ -73,17 +73,22 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
   place [lindex $banks [expr { 2 * $pair + 1 }]] [expr { $x + $bank_width + $pin_channel }] $bank_y R0
 }
 
+proc remove_rows { block x_min y_min x_max y_max } {
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMax] > $y_min && [$box yMin] < $y_max && [$box xMax] > $x_min && [$box xMin] < $x_max } {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # the crossing strip, free of cells across the whole band: its rows go, so it
 # gets neither cells nor taps
 set strip_bottom [expr { round(($bank_y + $bank_height) * $dbu) }]
 set strip_top [expr { $strip_bottom + round($crossing_strip * $dbu) }]
-set removed 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if { [$box yMax] > $strip_bottom && [$box yMin] < $strip_top } {
-    odb::dbRow_destroy $row
-    incr removed
-  }
-}
+set removed [remove_rows $block [$die xMin] $strip_bottom [$die xMax] $strip_top]
 puts [format "crossing strip from %.3f to %.3f um, %d rows removed" \
   [expr { double($strip_bottom) / $dbu }] [expr { double($strip_top) / $dbu }] $removed]

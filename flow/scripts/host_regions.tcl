@@ -2,7 +2,7 @@
 # towards the die centre, where the replicated arbitration meets, and a far
 # bank's read data then runs 100 um to its compare logic. Each bank pair's
 # logic is held beside the pair, and each lane's request queue and response
-# multiplexer in the band edge rows under that lane.
+# multiplexer in the band edge rows between that lane and the die centre.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -83,13 +83,23 @@ foreach {west east} $banks {
   incr pair
 }
 
-# lanes: the band edge rows under each lane, across its width
+# lanes: the band edge rows under the half of each lane nearer the die centre,
+# out to the middle of the channel, since every queue feeds all eight banks
+set centre [expr { ([$die xMin] + [$die xMax]) / 2 }]
 foreach lane $lanes {
   set box [$lane getBBox]
-  if { [$lane getOrient] eq "MX" } {
-    set rows [list [$box xMin] $band_bottom [$box xMax] $bank_bottom]
+  set middle [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  if { $middle < $centre } {
+    set from $middle
+    set to $centre
   } else {
-    set rows [list [$box xMin] $rows_above [$box xMax] $band_top]
+    set from $centre
+    set to $middle
+  }
+  if { [$lane getOrient] eq "MX" } {
+    set rows [list $from $band_bottom $to $bank_bottom]
+  } else {
+    set rows [list $from $rows_above $to $band_top]
   }
   set name [string map {\\ {} [ _ ] {} . _} [owner_prefix $lane 1]]
   fence $block lane_${name}rows $rows [list [owner_prefix $lane 1]]

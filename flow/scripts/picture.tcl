@@ -21,5 +21,6 @@ gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Detailed view" visible true
 
 save_image -area $area -resolution $resolution $::env(PICTURE_FILE)
