@@ -1,4 +1,13 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization_pct,note
-001,irb_lane,synthesis,-48,-3662,,,,9518,1752,,no wires and ideal clocks; 4045 registers; 6 SRAMs (7022 um2)
+001,irb_lane,synthesis,-48,-3662,,,,9518,1752,,RTL 44955da; no wires and ideal clocks; 4045 registers; 6 SRAMs (7022 um2)
 001,irb_lane,detailed placement,-10.1,-10.1,,,,11368,2204,55.7,first layout at 943 ps; core 164.862 x 100.440 um; SS with 5% derate and 30 ps uncertainty
-002,irb_host,synthesis,-70,-11223,,,,11308,1990,,no wires and ideal clocks; 3776 registers; 8 banks (22015 um2); lanes as black boxes
+002,irb_host,synthesis,-70,-11223,,,,11308,1990,,RTL 69e63db; lanes as black boxes without timing; 3776 registers; 8 banks (22015 um2)
+002,irb_host,detailed placement,-125.7,-3900.7,,,,24013,3359,66.4,no fences; band logic drawn to the die centre; bank 6 read data 5 buffers from its compare
+003,irb_lane,global placement,,,,,,,,,CI checks seen to fail on four bad inputs; see 003_ci_checks.rst
+004,irb_lane,detailed placement,-16.9,-17.7,,,,,,55.7,side pins on M4 alone after the top refused mirrored M4 and M6 pins (MPL-0005)
+005,irb_host,detailed placement,-2137.4,-3079958,,,,,,,fences on registers alone; unfenced logic pushed to the die edges
+006,irb_host,detailed placement,-1329.1,-975535,,,,,,,kept modules in fences covering the whole band; configuration pushed to the south edge
+007,irb_host,detailed placement,-570.2,-68097,,,,,,,fences with 8 um margins and repair buffers adopted; -188 at global placement
+008,irb_lane,detailed placement,-33.7,-52.2,,,,11428,2203,55.7,RTL 4b20ad9; unread A1 register kept (4046 flops); worst paths from rst_n through the test-mode reset bypass
+009,irb_host,placement repair,-84.4,-219.8,,,,25366,3759,66.6,queue fences towards the die centre and timing repair after placement; only scan_en into the lanes fails
+010,irb_host,placement repair,-199.0,-4652.4,,,,27500,3867,66.7,channels between lanes without rows; -64.5 with scan_en and test_mode at 0 (desc0 ports crossing the band)
