@@ -553,9 +553,11 @@ Lane ports
 
 The lane ``irb_lane`` is a hardened partition. Its ports are seen only by the
 top and by layout, and are given here because both levels are built and
-signed off separately. Every output is driven by a register. Every input is
-registered before use, except ``mrsp_*``, which the lane response register
-samples directly, and the SRAM read data.
+signed off separately. Every output is driven by a register. Every input
+reaches a register through at most a shallow cone of logic. ``hdr_valid``,
+``desc_ready``, ``mreq_credit`` and ``mrsp_valid`` act in the cycle they
+arrive on the skid buffers, the stall register and the response pointer, and
+``mrsp_*`` is sampled directly by the lane response register.
 
 .. list-table::
    :header-rows: 1
@@ -638,6 +640,7 @@ samples directly, and the SRAM read data.
      - in
      - 1, 4
      - Write-one-to-clear strobe of this lane's status, and the data bits.
+       The clear takes effect at the second edge after the strobe.
    * - ``cfg_status``
      - out
      - 4
