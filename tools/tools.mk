@@ -104,7 +104,7 @@ env DEF_DB=$(2) DEF_FILE=$(basename $(2)).def \
   $(PNR_EXE) -exit $(PROJECT_ROOT)/flow/scripts/write_def.tcl > $(basename $(2)).def.log 2>&1
 env QT_QPA_PLATFORM=offscreen \
   PICTURE_LEFS="$(call orfs_var,$(1),TECH_LEF) $(call orfs_var,$(1),SC_LEF) $(call orfs_var,$(1),ADDITIONAL_LEFS)" \
-  PICTURE_DEF=$(basename $(2)).def PICTURE_FILE=$(PROJECT_ROOT)/$(3) PICTURE_WIDTH=$(if $(filter irb_host,$(1)),1100,720) PICTURE_LAYERS="$(4)" \
+  PICTURE_DEF=$(basename $(2)).def PICTURE_FILE=$(PROJECT_ROOT)/$(3) PICTURE_WIDTH=$(if $(filter irb_host,$(1)),1000,640) PICTURE_LAYERS="$(4)" \
   $(PICTURE_EXE) -gui -exit $(PROJECT_ROOT)/flow/scripts/picture.tcl > $(basename $(2)).picture.log 2>&1
 test -s $(PROJECT_ROOT)/$(3)
 endef
