@@ -52,7 +52,7 @@ eqcheck-lane:
 
 # layout pictures
 picture-lane:
-	$(call picture,irb_lane,$(LANE_RESULTS)/3_place.odb,doc/images/irb_lane_placed.png,M5 M6)
+	$(call picture,irb_lane,$(LANE_RESULTS)/3_place.odb,doc/images/irb_lane_placed.png,M6)
 
 picture-host:
 	$(call picture,irb_host,$(HOST_RESULTS)/3_6_place_repair_timing.odb,doc/images/irb_host_placed.png,M6)

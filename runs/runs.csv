@@ -11,3 +11,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 008,irb_lane,detailed placement,-33.7,-52.2,,,,11428,2203,55.7,RTL 4b20ad9; unread A1 register kept (4046 flops); worst paths from rst_n through the test-mode reset bypass
 009,irb_host,placement repair,-84.4,-219.8,,,,25366,3759,66.6,queue fences towards the die centre and timing repair after placement; only scan_en into the lanes fails
 010,irb_host,placement repair,-199.0,-4652.4,,,,27500,3867,66.7,channels between lanes without rows; -64.5 with scan_en and test_mode at 0 (desc0 ports crossing the band)
+011,irb_lane,clock tree,-273.6,-40497,,,,,,,trial of the SRAM clock hooks on run 008; stock tree with 236 ps setup skew; not judged further
