@@ -132,12 +132,12 @@ The top's clock tree is balanced to the lane's insertion delay, so the
 registers of both levels see the same mean arrival and a lane budget needs no
 clock offset. Each lane port belongs to a path that starts or ends in the top
 (a top port or a top register) and ends or starts at the lane's boundary
-register. Every lane output is driven by a register, and every input is
-sampled by a register at the pins (Interface, Lane ports). The lane budget of
-a port is the top's share of its path, estimated from the floorplan of the
-specification, plus a margin of 50 ps for detours at the channel mouths and
-for the skew between the levels. What is left of the period after the 30 ps
-uncertainty belongs to the lane.
+register. Every lane output is driven by a register, and every input reaches
+a register through at most a shallow cone of logic (Interface, Lane ports).
+The lane budget of a port is the top's share of its path, estimated from the
+floorplan of the specification, plus a margin of 50 ps for detours at the
+channel mouths and for the skew between the levels. What is left of the period
+after the 30 ps uncertainty belongs to the lane.
 
 The estimate rests on the figures below, timed in OpenSTA from the kit's
 slow-corner Liberty (SS, 0.63 V, 100 C, RVT) by ``checks/budget_basis.tcl``.
@@ -255,8 +255,13 @@ layout serves all of them.
      - 6530
 
 A boundary register at the pins needs about 140 ps of its own: a buffer, one
-level of selection and the setup time on an input, or the clock to output and
-a buffer on an output. The descriptor group leaves the least, 183 ps. The same
+level of selection and the setup time on an input, or the clock to output, a
+selection and a buffer on an output. ``hdr_valid``, ``desc_ready``,
+``mreq_credit`` and ``mrsp_valid`` act in the cycle they arrive, through a
+shallow cone of logic (Interface, Lane ports), so they need up to about 190 ps
+with RVT cells. The descriptor and header groups leave the least, 183 and
+223 ps, so the lane must close those inputs with LVT cells where RVT ones are
+too slow. The same
 budgets stand as the lane's limits in ``signoff/irb_lane.toml``.
 
 Test pins
