@@ -19,7 +19,7 @@ Floorplan
 The floorplan script took the die height from two lanes (102.6 um each), the
 115 um band and two 5 um edge strips, and the width from the 1.3:1 outline:
 429.678 x 330.480 um. Two lanes and the 12 um channel take 346 um of that
-width, so the strips beside the lanes on the west and east edges are 41.9 um
+width, so the strips beside the lanes on the west and east edges are 41.8 um
 wide, not the 10 um of the plan, because the lane came out 28 um narrower.
 
 Result and diagnosis

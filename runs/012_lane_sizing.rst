@@ -2,7 +2,7 @@ Runs 012 and 013: lane sized for its scan flops and taps
 ========================================================
 
 The lane core of run 008 was sized from the synthesized cells at 53%. The scan
-swap (SDFH flops are 0.073 um² larger than DFFHQN), 3,839 taps and the port
+swap (an SDFH flop is 0.072 um² larger than its DFFHQN), 3,839 taps and the port
 and ``scan_en`` buffers brought it to 56.4% at global placement, over the
 plan's 53% by more than the floorplan check allows. The floorplan script now
 counts each flop at the size of its scan flop and adds the taps that its rows
@@ -39,7 +39,7 @@ at detailed placement now meets by 9.2 ps, from ``hdr_valid`` to
 The CI flow and the equivalence of its netlist with the RTL passed again.
 
 Run 013 placed the top with the views of this lane. The die stays 429.678 x
-330.480 um, and the strips beside the lanes narrow to 38.1 um. After the
+330.480 um, and the strips beside the lanes narrow to 34.1 um. After the
 timing repair of the placement stage one endpoint misses, by 0.93 ps::
 
   Startpoint: gen_lane[1].u_lane
