@@ -33,12 +33,16 @@ will get (every 25 um and at both ends of about two pieces a row).
      - -52.2
      - 0
 
-The floorplan estimated 4,056 taps, and tapcell placed 3,997. The worst path
-at detailed placement now meets by 9.2 ps, from ``hdr_valid`` to
+Run 012 also takes the lane RTL of commit 83ddcce (9,250 standard cells,
+4,053 registers), whose selects no longer fan out on the SRAM data and
+rewrite paths, so the change of slack is not the sizing's alone. The
+floorplan estimated 4,056 taps, and tapcell placed 3,997. The worst path at
+detailed placement meets by 9.2 ps, from ``hdr_valid`` to
 ``u_input.hdr_ready``; the test-mode reset paths of run 008 meet as well.
 The CI flow and the equivalence of its netlist with the RTL passed again.
 
-Run 013 placed the top with the views of this lane. The die stays 429.678 x
+Run 013 placed the top of commit 8130641 (11,464 standard cells) with the
+views of this lane. The die stays 429.678 x
 330.480 um, and the strips beside the lanes narrow to 34.1 um. After the
 timing repair of the placement stage one endpoint misses, by 0.93 ps::
 

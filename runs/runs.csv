@@ -12,5 +12,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 009,irb_host,placement repair,-84.4,-219.8,,,,25366,3759,66.6,queue fences towards the die centre and timing repair after placement; only scan_en into the lanes fails
 010,irb_host,placement repair,-199.0,-4652.4,,,,27500,3867,66.7,channels between lanes without rows; -64.5 with scan_en and test_mode at 0 (desc0 ports crossing the band)
 011,irb_lane,clock tree,-273.6,-40497,,,,,,,trial of the SRAM clock hooks on run 008; stock tree with 236 ps setup skew; not judged further
-012,irb_lane,detailed placement,9.2,0,,,,11087,2206,53.2,core sized with flops at scan size and taps: 172.584 x 100.440 um; 53.9% with taps at global placement
-013,irb_host,placement repair,-0.9,-0.9,,,,27323,3725,68.9,lane views of run 012; one AXI read register from a lane status misses; core_clk worst +9.5 ps (queue of lane 3 to bank 1)
+012,irb_lane,detailed placement,9.2,0,,,,11087,2206,53.2,RTL 83ddcce (9250 cells; 4053 registers); core sized with flops at scan size and taps: 172.584 x 100.440 um; 53.9% with taps
+013,irb_host,placement repair,-0.9,-0.9,,,,27323,3725,68.9,RTL 8130641 (11464 cells); lane views of run 012; one AXI read register from a lane status misses; core_clk worst +9.5 ps (queue of lane 3 to bank 1)
