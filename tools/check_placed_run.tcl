@@ -1,6 +1,6 @@
-# The run ends judged by the checks of its own end that the stage names: every
+# the run ends judged by the checks of its own end that the stage names: every
 # register clocked, and once the scan chains are stitched every endpoint timed.
-# Slack and limits are read in the stage reports instead.
+# slack and limits are read in the stage reports instead.
 if { $::env(CHECK_STAGE) eq "placement" } {
   check_run {timed clocked}
 } else {

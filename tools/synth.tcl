@@ -38,7 +38,7 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_SOURCES)
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-# Port delays count from the mean clock arrival at the registers, so the clock
+# port delays count from the mean clock arrival at the registers, so the clock
 # tree must not be charged to the ports: a latency of 0 says so.
 set_clock_latency 0 [all_clocks]
 

@@ -8,7 +8,7 @@ PNR_THREADS ?= 8
 SIGNOFF_HELPERS ?= /opt/signoff
 
 # run the layout flow of one level: $(call orfs,LEVEL,TARGETS)
-# Under -o the flow never remakes anything on account of a new netlist, so the
+# under -o the flow never remakes anything on account of a new netlist, so the
 # first stage's database goes first whenever the netlist is newer.
 orfs = if [ $(call results,$(1))/1_2_yosys.v -nt $(call results,$(1))/1_synth.odb ]; then \
     rm -f $(call results,$(1))/1_synth.odb; fi; \
@@ -52,7 +52,7 @@ cp $(PROJECT_ROOT)/$(3) $(call results,$(1))/1_2_yosys.sdc
 endef
 
 # the placed-design checks of the CI flow: $(call check_placed,LEVEL,DATABASE,STAGE)
-# Under --no-guess a constraint that matches nothing stops the run.
+# under --no-guess a constraint that matches nothing stops the run.
 define check_placed
 env CHECK_LIBS="$(call orfs_var,$(1),LIB_FILES)" \
   CHECK_DB=$(2) \
@@ -65,7 +65,7 @@ env CHECK_LIBS="$(call orfs_var,$(1),LIB_FILES)" \
 endef
 
 # prove a placed netlist equal to the RTL with scan held off: $(call eqcheck,LEVEL,DATABASE,SOURCES,CLOCKS)
-# The checker refuses paths through links and inputs in its own folder.
+# the checker refuses paths through links and inputs in its own folder.
 eqcheck_dir = $(realpath $(PROJECT_ROOT)/$(FLOW_BUILD))/$(1)/eqcheck
 define eqcheck
 rm -rf $(call eqcheck_dir,$(1))
