@@ -36,7 +36,7 @@ $(HOST_NETLIST): $(HOST_RTL) constraints/irb_host_func.sdc tools/synth.tcl flow/
 place-lane: $(LANE_NETLIST)
 	$(call orfs,irb_lane,place)
 
-# The band's wires of up to 300 um need repeaters sized for timing, which only
+# the band's wires of up to 300 um need repeaters sized for timing, which only
 # the timing repair after detailed placement gives.
 place-host: $(HOST_NETLIST) $(LANE_VIEWS)
 	$(call orfs,irb_host,place $(HOST_RESULTS)/3_6_place_repair_timing.odb)

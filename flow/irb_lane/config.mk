@@ -37,7 +37,7 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
-# Side pins on M4 alone: once the lane is mirrored (MX) at the top, M4 and M6
+# side pins on M4 alone: once the lane is mirrored (MX) at the top, M4 and M6
 # pins cannot both lie on the top's tracks, whose offsets differ.
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -1,4 +1,4 @@
-# Holds a placed level to what its constraints, macros and supplies need:
+# holds a placed level to what its constraints, macros and supplies need:
 # every constraint names something, every endpoint is constrained, macros lie
 # legally in the core, and every supply pin is on its net and the grid.
 

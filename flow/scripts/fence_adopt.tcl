@@ -1,5 +1,5 @@
-# Repair buffers join no fence, so legalization would push those that repair
-# put inside a fence out of it, up to 87 um. Each cell that lies inside a
+# repair buffers join no fence, so legalization would push those that repair
+# put inside a fence out of it, up to 87 um. each cell that lies inside a
 # fence and belongs to none joins it here.
 
 set block [ord::get_db_block]

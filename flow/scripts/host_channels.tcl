@@ -1,6 +1,6 @@
-# The channels between the lanes of a row carry only wires: the headers and
+# the channels between the lanes of a row carry only wires: the headers and
 # descriptors that turn there and the clock, reset and AXI wires that leave the
-# south edge. The taps have cut the rows round the lanes, so each channel's row
+# south edge. the taps have cut the rows round the lanes, so each channel's row
 # pieces go here, with their taps.
 
 set block [ord::get_db_block]

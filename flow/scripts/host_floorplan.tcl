@@ -1,5 +1,5 @@
-# The die is two lane rows, the band between them and a strip of top rows at
-# each edge for port buffers. Its width follows from the 1.3:1 outline and must
+# the die is two lane rows, the band between them and a strip of top rows at
+# each edge for port buffers. its width follows from the 1.3:1 outline and must
 # hold two lanes, the channel between them and the edge strips.
 
 set band_height 115.0

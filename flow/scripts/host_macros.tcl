@@ -1,7 +1,7 @@
-# Lanes 0 and 1 lie north of the band in R0 and lanes 2 and 3 south of it in
+# lanes 0 and 1 lie north of the band in R0 and lanes 2 and 3 south of it in
 # MX, so every lane faces the band with its request, response and configuration
-# pins. The eight banks stand in one row across the band as four mirrored
-# pairs, each pair centred in its quarter of the die. Above the banks a strip
+# pins. the eight banks stand in one row across the band as four mirrored
+# pairs, each pair centred in its quarter of the die. above the banks a strip
 # is kept free of cells for the headers and descriptors that cross the band.
 
 set edge_strip 5.0

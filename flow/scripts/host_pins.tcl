@@ -1,4 +1,4 @@
-# Each lane's header and descriptor ports lie at the height of its own pins at
+# each lane's header and descriptor ports lie at the height of its own pins at
 # the band end; those of the far lane run through the band beside them. AXI,
 # clocks, resets and scan enter on the south edge, the core clock in the
 # channel between lanes 2 and 3.

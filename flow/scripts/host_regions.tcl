@@ -1,6 +1,6 @@
-# Fences for the band logic. Without them the placer draws the whole band
+# fences for the band logic. without them the placer draws the whole band
 # towards the die centre, where the replicated arbitration meets, and a far
-# bank's read data then runs 100 um to its compare logic. Each bank pair's
+# bank's read data then runs 100 um to its compare logic. each bank pair's
 # logic is held beside the pair, and each lane's request queue and response
 # multiplexer in the band edge rows between that lane and the die centre.
 

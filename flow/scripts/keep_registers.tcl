@@ -1,6 +1,6 @@
-# Every register of the netlist stays, read or not: unread ones are taps that
+# every register of the netlist stays, read or not: unread ones are taps that
 # the metal-only revision wires up, and the floorplan's sweep of dead logic
-# would remove them. The scan swap rebuilds the flops without this mark.
+# would remove them. the scan swap rebuilds the flops without this mark.
 
 set kept 0
 foreach inst [[ord::get_db_block] getInsts] {

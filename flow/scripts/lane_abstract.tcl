@@ -1,5 +1,5 @@
-# The lane's views for the top: an abstract LEF and one timing view, written in
-# a session of their own for one corner. The driving cells of the constraints
+# the lane's views for the top: an abstract LEF and one timing view, written in
+# a session of their own for one corner. the driving cells of the constraints
 # are left out, since the timing model would add the slow corner's input
 # buffer into every arc.
 

@@ -1,6 +1,6 @@
-# The lane is as tall as its tallest SRAM plus a strip of rows along the band
+# the lane is as tall as its tallest SRAM plus a strip of rows along the band
 # edge, which carries the request, response and configuration logic under the
-# SRAMs. Its width gives the target utilization over cells, taps and macros,
+# SRAMs. its width gives the target utilization over cells, taps and macros,
 # with every flop counted at the size of the scan flop that replaces it after
 # the floorplan.
 

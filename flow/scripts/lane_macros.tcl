@@ -1,5 +1,5 @@
 # SRAM pins all lie on one M4 edge, so the SRAMs stand in mirrored pairs whose
-# pin edges face a channel of logic. The pairs line the north edge, away from
+# pin edges face a channel of logic. the pairs line the north edge, away from
 # the band, in the order in which a header reads them: the subnet pair at the
 # west under which the headers enter, then the adjacency ways in pairs.
 

@@ -1,6 +1,6 @@
-# Headers enter on the west edge and descriptors leave on the east, both at the
-# band end. Requests, responses, configuration, clock, reset and scan face the
-# band on the south edge, the clock at its middle. Buses keep their bit order
+# headers enter on the west edge and descriptors leave on the east, both at the
+# band end. requests, responses, configuration, clock, reset and scan face the
+# band on the south edge, the clock at its middle. buses keep their bit order
 # so that the wires to the top do not cross.
 
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
-# Chains are stitched once the cells have a first global placement, so each
-# chain runs through one region and the shift wires stay short. Chains are of
-# one clock only. The scan bits that the RTL leaves free (in the top, those not
+# chains are stitched once the cells have a first global placement, so each
+# chain runs through one region and the shift wires stay short. chains are of
+# one clock only. the scan bits that the RTL leaves free (in the top, those not
 # wired to a lane) are given out to the clock domains by their flop counts, the
 # largest domain taking the lowest bits.
 

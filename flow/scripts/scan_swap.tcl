@@ -1,5 +1,5 @@
-# The scan flop has two pins more than the flop it replaces, so dbInst::swapMaster
-# refuses it. Each flop is rebuilt under its own name instead, which keeps the
+# the scan flop has two pins more than the flop it replaces, so dbInst::swapMaster
+# refuses it. each flop is rebuilt under its own name instead, which keeps the
 # register names that equivalence checking pairs with the RTL.
 
 set block [ord::get_db_block]

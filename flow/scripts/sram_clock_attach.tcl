@@ -1,5 +1,5 @@
-# Each SRAM clock pin joins the leaf net of the register tree whose buffer lies
-# nearest to it, so the SRAM sees about the registers' clock arrival. Timing is
+# each SRAM clock pin joins the leaf net of the register tree whose buffer lies
+# nearest to it, so the SRAM sees about the registers' clock arrival. timing is
 # then repaired here, with the tree built and the constraints read again.
 
 global sram_clock_pins

@@ -1,5 +1,5 @@
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well
-# ahead of the registers. Their clock pins are taken off the clock net here and
+# the tree builder would put the SRAMs on a macro tree of their own, clocked well
+# ahead of the registers. their clock pins are taken off the clock net here and
 # hung on the register tree once it is built.
 
 global sram_clock_pins

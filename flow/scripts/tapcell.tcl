@@ -1,4 +1,4 @@
-# Taps every 25 um keep each cell within the kit's 30 um of one. The tap command
+# taps every 25 um keep each cell within the kit's 30 um of one. the tap command
 # drops row pieces that it gives no tap, which would empty the SRAM channels,
 # so every row piece left without a tap gets one at each end here.
 

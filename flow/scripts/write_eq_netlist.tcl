@@ -1,4 +1,4 @@
-# The scan outputs are taken off the netlist, as they are off the reference,
+# the scan outputs are taken off the netlist, as they are off the reference,
 # since the RTL ties them low and the chains now drive them.
 
 read_db $::env(EQ_DB)
