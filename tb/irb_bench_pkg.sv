@@ -414,6 +414,17 @@ package irb_bench_pkg;
       for (int h = first; h <= last; h++) if (hosts[h].installed) install_bucket(h);
     endfunction
 
+    function void setup_subnet(logic [7:0] index, bit valid);
+      if (valid) begin
+        valid_subnets.push_back(index);
+        void'(write_subnet(index, make_subnet_entry(1, 24'(rng.next32()), 12'(rng.next32()), 48'(rng.next64()), 43'b0)));
+      end else begin
+        invalid_subnets.push_back(index);
+        void'(write_subnet(index, make_subnet_entry(0, 24'(rng.next32()), 12'(rng.next32()), 48'(rng.next64()),
+                                                    43'(rng.next64()))));
+      end
+    endfunction
+
     function void setup_subnets(int valid_count, int invalid_count);
       bit used[256];
       for (int i = 0; i < 256; i++) used[i] = 0;
@@ -421,14 +432,7 @@ package irb_bench_pkg;
         int index;
         do index = rng.below(256); while (used[index]);
         used[index] = 1;
-        if (i < valid_count) begin
-          valid_subnets.push_back(8'(index));
-          void'(write_subnet(8'(index), make_subnet_entry(1, 24'(rng.next32()), 12'(rng.next32()), 48'(rng.next64()), 43'b0)));
-        end else begin
-          invalid_subnets.push_back(8'(index));
-          void'(write_subnet(8'(index), make_subnet_entry(0, 24'(rng.next32()), 12'(rng.next32()), 48'(rng.next64()),
-                                                    43'(rng.next64()))));
-        end
+        setup_subnet(8'(index), i < valid_count);
       end
     endfunction
 

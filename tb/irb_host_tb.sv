@@ -319,14 +319,13 @@ module irb_host_tb;
       axi_last_sample = axi_rst_n;
     end
 
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (checks_on) begin
-        if ($isunknown(hdr_ready[lane]) || $isunknown(desc_valid[lane])) begin
-          fail($sformatf("lane %0d handshake output is unknown", lane));
-        end
-        if (desc_valid[lane] === 1'b1 && $isunknown(desc_data[lane])) begin
-          fail($sformatf("lane %0d descriptor holds unknown bits", lane));
-        end
+    // nothing at the ports is judged before the first reset has acted
+    for (int lane = 0; lane < LANES && checks_on; lane++) begin
+      if ($isunknown(hdr_ready[lane]) || $isunknown(desc_valid[lane])) begin
+        fail($sformatf("lane %0d handshake output is unknown", lane));
+      end
+      if (desc_valid[lane] === 1'b1 && $isunknown(desc_data[lane])) begin
+        fail($sformatf("lane %0d descriptor holds unknown bits", lane));
       end
       if (hdr_valid[lane] === 1'b1 && hdr_ready[lane] === 1'b1) begin
         pending_t item;
@@ -453,7 +452,7 @@ module irb_host_tb;
       end else begin
         hdr_valid[lane] <= 1'b0;
       end
-      desc_ready[lane] <= lane_rng[lane].percent(ready_percent[lane]);
+      desc_ready[lane] <= checks_on && lane_rng[lane].percent(ready_percent[lane]);
     end
     if (axi_edge) -> axi_sampled;
   end
@@ -730,6 +729,7 @@ module irb_host_tb;
   endtask
 
   task automatic run_workload();
+    logic [7:0] subnet_base;
     longint start_count;
     longint end_count;
     real load_start;
@@ -739,11 +739,19 @@ module irb_host_tb;
     real rate;
     int window;
     window = 6000;
-    sw.setup_subnets(4, 0);
+
+    // subnets and buckets whose indices differ from a base in one bit each, nine hosts to a bank
+    subnet_base = 8'(rng.next32());
+    sw.setup_subnet(subnet_base, 1);
+    for (int k = 0; k < 8; k++) sw.setup_subnet(subnet_base ^ 8'(1 << k), 1);
     for (int bank = 0; bank < BANKS; bank++) begin
-      for (int i = 0; i < 8; i++) begin
+      logic [7:0] bucket_base;
+      bucket_base = 8'(rng.next32());
+      for (int i = 0; i < 9; i++) begin
         host_t host;
-        host = sw.host_in_bank(i >= 6, sw.any_valid_subnet(), bank);
+        logic [7:0] bucket;
+        bucket = i == 8 ? bucket_base : bucket_base ^ 8'(1 << i);
+        host = sw.random_host(i % 4 == 3, sw.any_valid_subnet(), int'({bucket, 3'(bank)}));
         host.mac_entry = rng.percent(85);
         void'(sw.add_host(host));
       end
@@ -863,7 +871,30 @@ module irb_host_tb;
       value[126] = ~value[126];
       void'(sw.write_bucket(hash[2:0], hash[10:3], value));
     end
+    for (int bank = 1; bank < BANKS; bank++) void'(sw.write_bucket(bank, 8'(rng.next32()), {rng.bits128(), rng.bits128()}));
+
+    // a stream of commits to a bank that no lookup reads must not disturb the shared one
+    background_stop = 0;
+    background_done = 0;
+    fork
+      begin
+        logic [255:0] value;
+        logic [7:0] index;
+        int bank;
+        bank = 1 + rng.below(BANKS - 1);
+        index = 8'(rng.next32());
+        value = {rng.bits128(), rng.bits128()};
+        while (!background_stop) begin
+          void'(sw.write_bucket(bank, index, value));
+          axi_sync();
+          wait_cycles(rng.below(4));
+        end
+        background_done = 1;
+      end
+    join_none
     wait_cycles(window / 2);
+    background_stop = 1;
+    wait (background_done);
     @(negedge core_clk);
     total = 0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -898,6 +929,32 @@ module irb_host_tb;
 
     axi_sync();
     start_traffic(80, 100);
+
+    // buckets and subnet entries written again with their own contents, on every bank
+    background_stop = 0;
+    background_done = 0;
+    fork
+      begin
+        while (!background_stop) begin
+          int h;
+          logic [10:0] hash;
+          logic [7:0] subnet;
+          h = rng.below(sw.hosts.size());
+          hash = sw.host_hash(sw.hosts[h]);
+          if (tables.bucket_written[hash[2:0]][hash[10:3]]) begin
+            void'(sw.write_bucket(hash[2:0], hash[10:3], tables.bucket[hash[2:0]][hash[10:3]]));
+          end
+          if (rng.percent(30)) begin
+            subnet = sw.any_valid_subnet();
+            void'(sw.write_subnet(subnet, tables.subnet_entry[subnet]));
+          end
+          axi_sync();
+          wait_cycles(rng.below(10));
+        end
+        background_done = 1;
+      end
+    join_none
+
     for (int phase = 0; phase < 4; phase++) begin
       for (int lane = 0; lane < LANES; lane++) ready_percent[lane] = 25 * (1 + (lane + phase) % 4) - 5;
       wait_cycles(800);
@@ -908,6 +965,8 @@ module irb_host_tb;
     ready_percent[0] = 60;
     ready_percent[3] = 60;
     wait_cycles(300);
+    background_stop = 1;
+    wait (background_done);
   endtask
 
   task automatic run_table_writes();
@@ -1272,11 +1331,19 @@ module irb_host_tb;
     drain();
     wait_cycles(12);
     sw.status_read_all();
+
+    // GLEAN_TRAP changed while adjacency misses stream through every lane
+    for (int lane = 0; lane < LANES; lane++) for (int h = 0; h < sw.hosts.size(); h++) pool[lane].push_back(h);
+    start_traffic(100, 100);
+    for (int i = 0; i < 8; i++) begin
+      void'(sw.post_write(REG_CONFIG, 32'(i % 2)));
+      axi_sync();
+      wait_cycles(rng.below(20));
+    end
   endtask
 
   task automatic run_axi_regs();
     logic [31:0] value;
-    logic [3:0] strobes[5];
     logic [11:0] unmapped[12];
     int h;
     int absent;
@@ -1310,11 +1377,10 @@ module irb_host_tb;
     end
 
     // errors change nothing
-    strobes = '{4'h0, 4'h1, 4'h7, 4'h8, 4'he};
-    foreach (strobes[s]) begin
-      void'(sw.post_write(REG_STAGE + 12'h8, rng.next32(), strobes[s]));
-      void'(sw.post_read(REG_STAGE + 12'h8));
-      void'(sw.post_write(REG_CONFIG, 32'h0, strobes[s]));
+    for (int strobe = 0; strobe < 15; strobe++) begin
+      void'(sw.post_write(REG_STAGE + 12'(4 * (strobe % 8)), rng.next32(), 4'(strobe)));
+      void'(sw.post_read(REG_STAGE + 12'(4 * (strobe % 8))));
+      void'(sw.post_write(REG_CONFIG, 32'h0, 4'(strobe)));
       void'(sw.post_read(REG_CONFIG));
     end
     void'(sw.post_write(REG_ID, 32'h0));
@@ -1364,8 +1430,30 @@ module irb_host_tb;
     sw.status_read_all();
     void'(sw.post_write(REG_STATUS + 12'hc, 32'hffff_ffff));
     sw.status_read_all();
-    for (int lane = 0; lane < LANES; lane++) void'(sw.post_write(REG_STATUS + 12'(4 * lane), 32'hf));
+    axi_sync();
+
+    // every bit of every lane set, then writes elsewhere, then one bit of one lane cleared at a time
+    for (int lane = 0; lane < LANES; lane++) begin
+      script[lane].push_back(sw.header_for(sw.hosts[h], 8'd0, 16'(lane), rng));
+      script[lane].push_back(sw.header_for(sw.hosts[absent], 8'd200, 16'(lane), rng));
+      script[lane].push_back(sw.header_for(sw.hosts[dropped_host], 8'd2, 16'(lane), rng));
+    end
+    drain();
+    wait_cycles(12);
+    for (int i = 0; i < 8; i++) void'(sw.post_write(REG_STAGE + 12'(4 * i), 32'hffff_ffff));
+    void'(sw.post_write(REG_CONFIG, 32'hffff_ffff));
+    for (int lane = 0; lane < LANES; lane++) void'(sw.post_write(REG_STATUS + 12'(4 * lane), 32'hffff_ffff, 4'h7));
+    void'(sw.post_write(REG_COMMIT, make_commit(2'd1, 7, 8'hff)));
+    void'(sw.post_write(REG_ID, 32'hffff_ffff));
+    void'(sw.post_write(12'h0c4, 32'hffff_ffff));
+    sw.forget_stage();
     sw.status_read_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        void'(sw.post_write(REG_STATUS + 12'(4 * lane), 32'hffff_fff0 | (32'h1 << bit_index)));
+        sw.status_read_all();
+      end
+    end
     axi_sync();
 
     // a clear that meets a stream of events leaves the bit set
