@@ -27,14 +27,14 @@ early-lane: $(LANE_PLACED_DEF)
 early-host: $(HOST_SYNTH)
 	$(SIGNOFF) run signoff/irb_host.toml --early $(HOST_SYNTH) --out $(SIGNOFF_BUILD)/irb_host.early -j $(SIGNOFF_CORES)
 
-# the testbench on the RTL, for both levels
+# the testbench on the RTL and its mutants, for both levels
 bench: bench-lane bench-host
 
 bench-lane:
-	$(SIGNOFF) run signoff/irb_lane.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/irb_lane.bench -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/irb_lane.bench -j $(SIGNOFF_CORES)
 
 bench-host:
-	$(SIGNOFF) run signoff/irb_host.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/irb_host.bench -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_host.toml --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/irb_host.bench -j $(SIGNOFF_CORES)
 
 # placed databases as DEF, which the open tools read
 $(LANE_PLACED_DEF): $(LANE_PLACED_DB)
