@@ -345,7 +345,7 @@ package irb_model_pkg;
       subnet_states = unit_states('{subnet_entry_id(subnet)}, accepted, sent);
       config_states = unit_states('{CONFIG_ENTRY}, accepted, sent);
 
-      // units of adjacency words; the two ways of a pair read at one index go together
+      // the two ways of a pair read at one index form one unit
       for (int way = 0; way < ADJ_WAYS; way++) begin
         way_index[way] = adjacency_index(subnet, dst, ipv6, ipv6 ? way & ~1 : way);
       end
@@ -623,12 +623,6 @@ package irb_model_pkg;
       if (effect < 0) return;
       if (applied) effect_answered[effect] = seen;
       else effect_cancelled[effect] = 1;
-    endfunction
-
-    function bit write_pending(int write_id);
-      int effect;
-      effect = writes[write_id].effect;
-      return effect >= 0 && !effect_cancelled[effect] && effect_answered[effect] == NEVER;
     endfunction
 
     function read_expect_t read(logic [11:0] address, longint accepted, longint answered);

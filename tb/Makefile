@@ -1,4 +1,4 @@
-# Testbench on the RTL in Verilator: make -f tb/Makefile [bench|runs|RUN]
+# testbench runs on the RTL
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD ?= $(ROOT)/build/verif
 PERIOD_NS ?= 0.943

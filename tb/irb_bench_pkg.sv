@@ -64,8 +64,7 @@ package irb_bench_pkg;
 
   typedef word_write_t word_write_queue_t[$];
 
-  // The software copy of the tables, which the interface requires because
-  // the tables cannot be read back.
+  // Software keeps this copy because the tables cannot be read back.
   class table_copy;
     logic [127:0] subnet_entry[256];
     bit subnet_written[256];
@@ -237,6 +236,7 @@ package irb_bench_pkg;
       for (int i = 0; i < 8; i++) stage_cache_valid[i] = 0;
     endfunction
 
+    // skips the staging words that already hold their value
     function void stage(logic [255:0] buffer, int words);
       for (int i = 0; i < words; i++) begin
         if (!stage_cache_valid[i] || stage_cache[i] !== buffer[32 * i +: 32]) begin

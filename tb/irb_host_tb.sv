@@ -506,8 +506,8 @@ module irb_host_tb;
     data = sw.read_results[ticket].data;
   endtask
 
-  // the write channels; order 0 presents AW and W together, 1 sends W `gap`
-  // AXI cycles after AW, and 2 sends AW `gap` cycles after W
+  // Order 0 presents AW and W together, 1 sends W `gap` AXI cycles after
+  // AW, and 2 sends AW `gap` cycles after W.
   task automatic drive_write(input axi_request_t request, input int ticket, output axi_result_t result);
     bit aw_done;
     bit w_done;
@@ -669,10 +669,6 @@ module irb_host_tb;
     end
   end
 
-  // table writes through the staging buffer, skipping words it already holds
-
-  // subnets: `sw.valid_subnets` are configured, `sw.invalid_subnets` are written invalid
-
   function automatic void start_traffic(int offer, int ready);
     for (int lane = 0; lane < LANES; lane++) begin
       offer_percent[lane] = offer;
@@ -681,7 +677,7 @@ module irb_host_tb;
     traffic_on = 1;
   endfunction
 
-  // the same header on every lane in one cycle; returns whether all four agree
+  // the same header on every lane in one cycle, and whether all four descriptors agree
   task automatic probe_all_lanes(header_t header, output bit agree, output descriptor_t result);
     drain();
     for (int lane = 0; lane < LANES; lane++) script[lane].push_back(header);
@@ -691,7 +687,7 @@ module irb_host_tb;
     for (int lane = 1; lane < LANES; lane++) if (last_descriptor[lane] !== result) agree = 0;
   endtask
 
-  // sw.hosts that keep a lane on its own pair of banks, so that lanes never meet at a bank
+  // hosts that keep a lane on its own pair of banks, so that lanes never meet at a bank
   function automatic void lane_local_hosts(int per_lane, int absent_per_lane);
     int first;
     first = sw.hosts.size();
@@ -988,7 +984,7 @@ module irb_host_tb;
       void'(sw.add_host(host));
     end
 
-    // three sw.hosts of one bucket, the third not yet in it
+    // three hosts of one bucket, the third not yet in it
     shared[0] = sw.add_host(sw.random_host(0, sw.valid_subnets[0], -1));
     shared[1] = sw.add_host(sw.random_host(0, sw.valid_subnets[0], int'(sw.host_hash(sw.hosts[shared[0]]))));
     shared[2] = sw.add_host(sw.random_host(1, sw.valid_subnets[0], int'(sw.host_hash(sw.hosts[shared[0]]))));
@@ -1076,14 +1072,14 @@ module irb_host_tb;
           end
         end
         4: begin
-          // the IPv6 pair slot flips between sw.hosts A and B in one commit
+          // the IPv6 pair slot flips between hosts A and B in one commit
           int next;
           next = a_present ? pair_b : pair_a;
           void'(sw.write_pair(pair, pair_index, sw.even_word(sw.hosts[next]), sw.odd_word(sw.hosts[next])));
           a_present = !a_present;
         end
         default: begin
-          // the bucket of two sw.hosts: the second replaced by the third, then back
+          // the second host of the shared bucket replaced by the third, then back
           logic [10:0] hash;
           logic [255:0] value;
           int incoming;
@@ -1204,7 +1200,7 @@ module irb_host_tb;
     local4 = 0;
     remote6 = 4;
     flood4 = 2;
-    // misses in the adjacency table, sw.hosts of the invalid subnet, a flood host with no_flood set
+    // misses in the adjacency table, hosts of the invalid subnet, a flood host with no_flood set
     for (int i = 0; i < 2; i++) begin
       host_t host;
       host = sw.random_host(i, sw.valid_subnets[0], -1);
@@ -1223,7 +1219,7 @@ module irb_host_tb;
     multi6 = sw.add_host(sw.random_host(1, sw.valid_subnets[0], -1));
     sw.prepare_hosts(0, sw.hosts.size() - 1);
 
-    // a host in a second way and a second pair with another MAC; the lowest way or pair wins
+    // a host in a second way and a second pair with another MAC, where the lowest way or pair wins
     begin
       host_t twin;
       int twin_index;
