@@ -1,5 +1,5 @@
-# Cell and repeated-wire delays at the slow corner, on which the lane port budgets of doc/constraints.rst rest.
-# Run as: sta -no_init -exit checks/budget_basis.tcl (output folder in env(OUT), default build/sign/budget)
+# slow-corner figures behind the lane port budgets of doc/constraints.rst
+# sta -no_init -exit checks/budget_basis.tcl
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/sign/budget"}]

@@ -1,9 +1,5 @@
-# Holds a placed DEF and the flow's settings to the floorplan and scan targets of its level.
-# Run as: openroad -no_init -exit checks/floorplan.tcl, with these in the environment:
-#   CHECK_LEVEL     irb_lane or irb_host
-#   CHECK_DEF       the placed DEF
-#   CHECK_LEFS      technology LEF first, then cells and macros
-#   CHECK_SETTINGS  the flow's settings as NAME=VALUE words (MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, MACRO_PLACE_HALO)
+# make check-floorplan passes the level, the placed DEF, its LEFs and the flow's settings
+# (NAME=VALUE words) in CHECK_LEVEL, CHECK_DEF, CHECK_LEFS and CHECK_SETTINGS
 
 set passed 0
 set failed 0
