@@ -7,7 +7,10 @@ for each lookup lane, and an AXI4-Lite slave that writes configuration and
 tables and reads status. This chapter gives everything that is seen at the
 ports and registers, in enough detail to verify the block from it. Bit 0 is
 the least significant bit of every field. A cycle is a period of
-``core_clk`` unless it is called an AXI cycle.
+``core_clk`` unless it is called an AXI cycle. A transfer or a sample "at edge
+N" is taken at that rising edge. An output that changes "at edge N" or "from
+edge N" holds its new value just after edge N, so edge N itself still samples
+the old value.
 
 Block ports
 -----------
@@ -511,14 +514,14 @@ Core reset. Let E be the first edge of ``core_clk`` at which
        accepted at edge E + 3.
    * - E + 4
      - All control registers of the core domain take their reset values.
-       ``descK_valid`` is 0 from this edge. Every header accepted before
-       this edge whose descriptor has not been taken is discarded without a
-       descriptor. ``CONFIG`` returns to its reset value and every
+       ``descK_valid`` is 0 from this edge, so a descriptor can still be
+       taken at edge E + 4. Every header whose descriptor has not been taken
+       by edge E + 4 is discarded without a descriptor. ``CONFIG`` returns to its reset value and every
        ``STATUSK`` to 0.
 
-While the core control registers are in reset (edges E + 4 to R + 3 below)
-the AXI slave takes no address or data, so ``awready``, ``wready`` and
-``arready`` are 0 at every AXI edge in that time. A write taken before the
+While the core control registers are in reset the AXI slave takes no address
+or data: no ``AW``, ``W`` or ``AR`` transfer takes place at an AXI edge after
+core edge E + 4 and before core edge R + 4 (R is defined below). A write taken before the
 reset that still needs the core domain takes effect after the core domain
 leaves reset, and is answered then. A write that the core domain had already
 carried out when the reset came is carried out once more after it, so
