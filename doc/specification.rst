@@ -271,12 +271,28 @@ hosts and 4,096 MAC-VRF entries). Both figures are given by the table model
 of ``make model`` in the section *Figures from the runs*.
 
 ``ADJ_WAYS`` is 4 in the RTL, as planned. The architecture accepts 2 to 4,
-with capacity following the choice and throughput unchanged. The choice is
-confirmed here from the table model and the lane's cell count when both have
-been run.
+with capacity following the choice and throughput unchanged. Four ways give
+the most capacity, and the lane with four ways is already well below its
+estimated size (section *Lane size*), so fewer ways would take it further
+from the estimate.
+
+With four ways and relocation the first IPv4 insert fails at about 96% of
+1,024 hosts. IPv6 hosts have only two candidate pairs, so the first IPv6
+insert fails at about half of the 512 pairs, and the stated 512 IPv6 hosts is
+the raw count of pairs, not a usable load. The MAC-VRF table, with one probe
+into buckets of two, fails its first insert at a few hundred entries, and
+about 27% of 4,096 uniformly hashed hosts cannot be placed. Software should
+plan on roughly 3,000 MAC-VRF hosts. A host that cannot be placed takes the
+miss action.
 
 Memories
 --------
+
+The model figures come from ``make model`` at commit ab987b9 (eight
+windows of 5,000 cycles, twelve table fills), the testbench figures from the
+Verilator runs of the testbench at commit f122484, and the cell counts from
+synthesis runs 012 (lane, RTL 83ddcce) and 013 (top, RTL 8130641) in
+``runs/runs.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +459,16 @@ adjacency SRAM, 7,022 um² in all, and an estimated 20,000 cells. At 53%
 utilization (cells and macros over the lane's core) a core of about 195 x 100
 um (19,500 um²) holds 10,335 um² of both, which leaves 3,313 um² for the
 cells, an average of 0.17 um² a cell. The first synthesis checks that average
-and sets the final size. The 100 um height holds the 84 um adjacency macros
+and sets the final size.
+
+Synthesis gave 9,250 cells in the lane and 11,464 in the top, about 48,500
+standard cells for the block with its 32 SRAMs, against the estimate of
+95,000. Every unit is at full size, so the planned size is corrected here
+rather than the design. The lane's core is sized from its synthesized cells,
+each flop counted at its scan flop's size, and its taps, at 53%: 172.6 x 100.4
+um. The top's die is 429.7 x 330.5 um. Side strips beside the lanes are about
+34 um wide, because the lanes are narrower than planned while the band keeps
+its width for the eight banks and their channels. The 100 um height holds the 84 um adjacency macros
 with rows beside them.
 
 Band height and the centre cut
@@ -773,43 +798,43 @@ Figures from the runs
    * - Arbitration throughput at saturation, untimed, headers per cycle
      - at least 3.2
      - ``make model``
-     - not yet run
+     - 3.267 (3.242 to 3.281)
    * - Timed throughput at 14-cycle latency, headers per cycle
      - at least 3.2
      - ``make model``
-     - not yet run
+     - 3.229 (3.205 to 3.249)
    * - Adjacency table, entries at first insert failure
      -
      - ``make model``
-     - not yet run
+     - 983 IPv4 (96%), 259 IPv6 (51%)
    * - Adjacency table, share not placed at 1,024 hosts
      -
      - ``make model``
-     - not yet run
+     - 2.6% IPv4, 16.5% IPv6 at 512
    * - MAC-VRF table, entries at first insert failure
      -
      - ``make model``
-     - not yet run
+     - 236 (91 to 418)
    * - MAC-VRF table, share not placed at 4,096 entries
      -
      - ``make model``
-     - not yet run
+     - 27.0%
    * - ``headers_per_cycle``
      - at least 3.2
      - testbench ``workload``
-     - not yet run
+     - 3.279 (3.248 to 3.286, seeds 1 to 8)
    * - ``latency_cycles``
      - at most 14
      - testbench ``latency``
-     - not yet run
+     - 12 (11 without a table write)
    * - Cells, ``irb_lane``
      - about 20,000
      - synthesis
-     - not yet run
+     - 9,250 (4,053 registers)
    * - Cells, ``irb_host`` own
      - about 15,000
      - synthesis
-     - not yet run
+     - 11,464 (3,776 registers)
    * - Idle ratio
      - at most 15%
      - idle-ratio script
