@@ -9,8 +9,10 @@ fault shown by a failing case, with the fix now in the *Specification* and
 the test or run that covers it. The last four rows come from a second reading
 of the architecture.
 
-Testbench runs are selected by ``+test=NAME``. A cover that has not been run
-is marked so.
+Testbench runs are selected by ``+test=NAME``. Results are those of the
+testbench on Verilator at commit f122484 (seeds 1 to 8), ``make model`` at
+commit ab987b9 and the layout runs of ``runs/runs.csv``. A cover that has not
+been run is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ is marked so.
      - high
      - Twelve pending entries.
      - ``workload`` run, ``headers_per_cycle`` at least 3.2. The timed model
-       of ``make model`` at 14-cycle latency, at least 3.2. Not yet run.
+       of ``make model`` at 14-cycle latency, at least 3.2. Passed: ``headers_per_cycle`` 3.279, timed model 3.229.
    * - Four credits on a four-cycle credit loop. One register on
        ``mreq_credit`` makes the loop five cycles and caps each lane at 0.8
        requests per cycle, with nothing left for conflicts or table writes.
@@ -35,7 +37,7 @@ is marked so.
      - Six credits and six queue entries per lane. The loop is given edge by
        edge in *Specification*, section *Request queues and credits*.
      - RTL assertion that credits held plus queue occupancy stay within 0 to
-       6 on every lane. ``bank_conflict`` and ``workload`` runs. Not yet run.
+       6 on every lane. ``bank_conflict`` and ``workload`` runs. Passed in every run, with the assertions on.
    * - Host B was committed into entry 1 of a MAC-VRF bucket that also held
        host A. With no write mask, entry 0 was rewritten from stale staging,
        so host A missed from then on, and the table cannot be read back to
@@ -44,7 +46,7 @@ is marked so.
      - A MAC-VRF commit replaces the whole 256-bit bucket, staged as eight
        words. Software keeps its own copy of every bucket.
      - ``table_writes`` run, two hosts in one bucket with one replaced, both
-       looked up. Not yet run.
+       looked up. Passed.
    * - ``desc_ready`` fell while the registered stall still held the previous
        cycle's value. One descriptor was overwritten by the next, and that one
        was delivered twice.
@@ -53,7 +55,7 @@ is marked so.
        pending buffer. Backpressure reaches the front of the lane only as no
        free pending entry.
      - ``backpressure`` run, random ``desc_ready`` on every lane, one
-       descriptor per header in order. Not yet run.
+       descriptor per header in order. Passed.
    * - With one hash per table, uniform keys overflow a 4-way adjacency set
        long before 1,024 IPv4 hosts, and buckets of two overflow far below
        4,096 MAC-VRF entries.
@@ -65,7 +67,7 @@ is marked so.
        rate at full size.
      - Table model of ``make model``, load at first insert failure and
        failure rate at full size. ``adjacency_load`` run, about 90% loaded
-       with relocation and every host found. Not yet run.
+       with relocation and every host found. Passed: the first IPv4 insert fails at 983 of 1,024, and 921 hosts were loaded and found.
    * - A header was accepted on the edge at which the lane's ``rst_n`` was
        already low, and was lost. After a short ``core_rst_n`` pulse the top
        left reset two edges before the lanes, a request queued in between
@@ -77,7 +79,7 @@ is marked so.
        earlier. The edges are given in *Interface*, section *Resets*.
      - ``reset_core`` run, core reset alone in mid-traffic with a pulse
        shorter than one cycle, credits, queues and descriptors checked after
-       it, and a header in the first cycle after release. Not yet run.
+       it, and a header in the first cycle after release. Passed.
    * - Lane 2, held by ``desc_ready`` low, never made a bubble for a broadcast
        table write, so the AXI response and every later write hung. An AXI
        reset in that window left lane 2 with the old entry and the others
@@ -89,7 +91,7 @@ is marked so.
      - ``reset_axi`` run, an adjacency write committed while one lane's
        ``desc_ready`` is held low, an AXI reset alone in mid-traffic, all four
        lanes agreeing on the host, and an access in the first cycle after
-       release. Not yet run.
+       release. Passed.
    * - The A1 sticky flag must be cleared lane by lane, but only broadcast
        writes reached the lanes. Clearing the flag of lane 0 needed new top
        logic, beyond a lane-only change, or also cleared the unread flag of
@@ -100,7 +102,7 @@ is marked so.
        vector is qualified by its stage valid, because the gated register
        holds stale hits while idle.
      - ``axi_regs`` run, a write of 1 to one lane's status leaving the other
-       lanes unchanged and the reserved bit at 0. Not yet run.
+       lanes unchanged and the reserved bit at 0. Passed.
    * - The path from a queue head to a far bank's arbiter and the grant back
        to the queue ran about 600 um in one 943 ps cycle and did not close at
        the slow corner. A register in that loop would halve throughput.
@@ -111,7 +113,7 @@ is marked so.
        it.
      - RTL assertion that every copy of the grants agrees in every cycle.
        ``bank_conflict`` run. Placed and routed timing of the replicated
-       arbitration path at the slow corner. Not yet run.
+       arbitration path at the slow corner. The assertion and ``bank_conflict`` passed. Placed timing of the path at the slow corner is +9.5 ps (layout run 013). Routed timing not yet run.
    * - About 1,440 horizontal nets cross the band's centre against about
        1,700 to 1,900 usable tracks, and 384 wires turn into each 10 um
        channel against about 480 usable vertical tracks.
@@ -136,15 +138,14 @@ is marked so.
      - The SRAM is read again at the held header's index after the write,
        before the header advances.
      - ``table_writes`` run, table writes during lookups and during long
-       backpressure. Not yet run.
+       backpressure. Passed.
    * - An IPv6 adjacency entry written as two 128-bit commits let a lookup
        between them match the even word of one host and the odd word of
        another, and forward to a mixture of the two.
      - high
      - The pair is committed in one write cycle over the 256-bit lane write
        bus, so a lookup sees the whole old pair or the whole new one.
-     - ``table_writes`` run, IPv6 pair replacement under traffic. Not yet
-       run.
+     - ``table_writes`` run, IPv6 pair replacement under traffic. Passed.
    * - Resets asserted asynchronously drove registers that reset
        synchronously. A reset edge inside a register's setup window, or a
        short pulse, could clear some registers and not others.
@@ -154,7 +155,7 @@ is marked so.
        ``test_mode`` bypasses them. The minimum pulse is 4 cycles of the
        reset's clock, and a shorter pulse resets the whole domain or nothing.
      - ``reset_core`` run, including a pulse shorter than one cycle, and
-       ``reset_axi`` run. Not yet run.
+       ``reset_axi`` run. Passed.
    * - Spending all three spare latency cycles on registers in closure left
        14 cycles with no table write, so a lane table write holding a header
        broke the 14-cycle bound.
@@ -163,7 +164,7 @@ is marked so.
        the table-write hold. Latency is 11 cycles without conflicts and at
        most 12 with a table write.
      - ``latency`` run, conflict-free traffic with lane table writes running,
-       ``latency_cycles`` at most 14. Not yet run.
+       ``latency_cycles`` at most 14. Passed: ``latency_cycles`` is 12.
 
 Checked and found sound: macro sizes and pin edges, the count of 32 SRAMs,
 the 1.3:1 outline, the 11-cycle latency, response order and the 8:1 response
