@@ -89,7 +89,9 @@ is built and adds the register nearest the mean after it. The flow must
 therefore source the SDC again once the tree is built. Every minimum delay is
 0.
 
-The top's budgets are the specification's.
+The budgets of the headers, the descriptors, the AXI4-Lite ports and of every
+port in ``shift`` are the specification's. The test pins' budget in ``func``
+is the project's own.
 
 .. list-table::
    :header-rows: 1
