@@ -266,6 +266,13 @@ with RVT cells. The descriptor and header groups leave the least, 183 and
 too slow. The same
 budgets stand as the lane's limits in ``signoff/irb_lane.toml``.
 
+Note that the budgets count from the mean arrival at the registers, while a
+clock gate is clocked ahead of its registers by the depth of its own branch.
+An input that reaches a gate enable in its own cycle loses that depth from the
+lane's share. ``hdr_valid`` and ``desc_ready`` do so at the skid buffers, so
+their gates must stand at the leaves of the tree, or the slots must load
+through a data enable instead.
+
 Test pins
 ---------
 
