@@ -21,12 +21,16 @@ module irb_lane_output
 
   logic                 spare_valid;
   logic                 send;
-  logic                 head_load;
-  logic                 spare_load;
+  logic                 head_enable;
+  logic                 spare_enable;
   logic                 head_valid_next;
   logic                 spare_valid_next;
   logic                 head_clk;
   logic                 spare_clk;
+  logic [DESC_BITS-1:0] advance_descriptor;
+  logic [DESC_BITS-1:0] hold_descriptor;
+  logic [2:0]           advance_events;
+  logic [2:0]           hold_events;
   logic [2:0]           head_events;
   logic [DESC_BITS-1:0] spare_descriptor;
   logic [2:0]           spare_events;
@@ -40,8 +44,6 @@ module irb_lane_output
   // entry only while the spare is empty, so desc_ready reaches no further.
   assign send = desc_valid & desc_ready;
   assign pending_pop = pending_ready & !spare_valid;
-  assign head_load = (!desc_valid | desc_ready) & (spare_valid | pending_pop);
-  assign spare_load = pending_pop & desc_valid & !desc_ready;
   assign head_valid_next = desc_valid ? (!desc_ready | spare_valid | pending_pop) : pending_pop;
   assign spare_valid_next = desc_valid & !desc_ready & (spare_valid | pending_pop);
 
@@ -55,21 +57,36 @@ module irb_lane_output
     end
   end
 
+  // The gates open on registered state alone, in every cycle in which their
+  // registers may load, and desc_ready only steers the data. A clock gate is
+  // clocked ahead of its registers, so an enable taken from the port in its
+  // own cycle would miss setup.
+  assign head_enable = desc_valid | pending_pop;
+  assign spare_enable = desc_valid & pending_pop;
+
+  // head
+  assign advance_descriptor = spare_valid ? spare_descriptor : pending_descriptor;
+  assign advance_events = spare_valid ? spare_events : pending_events;
+  assign hold_descriptor = desc_valid ? desc_data : pending_descriptor;
+  assign hold_events = desc_valid ? head_events : pending_events;
+
   irb_clock_gate u_head_gate (
     .clk       (core_clk),
-    .enable    (head_load),
+    .enable    (head_enable),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    desc_data <= spare_valid ? spare_descriptor : pending_descriptor;
-    head_events <= spare_valid ? spare_events : pending_events;
+    desc_data <= desc_ready ? advance_descriptor : hold_descriptor;
+    head_events <= desc_ready ? advance_events : hold_events;
   end
 
+  // The spare is empty whenever its gate opens, so it takes the offered entry
+  // whether or not the head moves on, and spare_valid alone says if it counts.
   irb_clock_gate u_spare_gate (
     .clk       (core_clk),
-    .enable    (spare_load),
+    .enable    (spare_enable),
     .scan_en   (scan_en),
     .gated_clk (spare_clk)
   );
@@ -110,7 +127,22 @@ module irb_lane_output
     if (reset_n) begin
       assert (!(spare_valid && !desc_valid))
         else $error("spare entry without a head");
+      assert (head_enable || !((!desc_valid || desc_ready) && (spare_valid || pending_pop)))
+        else $error("head loads behind a closed clock gate");
+      assert (spare_enable || !(pending_pop && desc_valid && !desc_ready))
+        else $error("spare loads behind a closed clock gate");
+      assert (!(spare_enable && spare_valid))
+        else $error("spare clocked while it holds an entry");
+      assert (!((head_enable || spare_enable) && !desc_valid && !pending_ready))
+        else $error("skid buffer clocked while idle");
     end
   end
+
+  // held entries stay put
+  assert property (@(posedge core_clk) disable iff (!reset_n)
+    desc_valid && !desc_ready |=> desc_valid && $stable(desc_data) && $stable(head_events));
+
+  assert property (@(posedge core_clk) disable iff (!reset_n)
+    spare_valid |=> $stable(spare_descriptor) && $stable(spare_events));
 
 endmodule
