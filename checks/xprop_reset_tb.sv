@@ -82,31 +82,13 @@ module xprop_reset_tb;
   );
 
   // the lanes' handshakes with the top, at the lane pins
-  wire [3:0] mreq_valid;
-  wire [3:0] mreq_credit;
-  wire [3:0] mrsp_valid;
-  wire [3:0] cfg_wr_valid;
-  wire [3:0] cfg_status_we;
-`ifdef NETLIST
-  assign mreq_valid = {dut.\gen_lane[3].u_lane .mreq_valid, dut.\gen_lane[2].u_lane .mreq_valid,
-                       dut.\gen_lane[1].u_lane .mreq_valid, dut.\gen_lane[0].u_lane .mreq_valid};
-  assign mreq_credit = {dut.\gen_lane[3].u_lane .mreq_credit, dut.\gen_lane[2].u_lane .mreq_credit,
-                        dut.\gen_lane[1].u_lane .mreq_credit, dut.\gen_lane[0].u_lane .mreq_credit};
-  assign mrsp_valid = {dut.\gen_lane[3].u_lane .mrsp_valid, dut.\gen_lane[2].u_lane .mrsp_valid,
-                       dut.\gen_lane[1].u_lane .mrsp_valid, dut.\gen_lane[0].u_lane .mrsp_valid};
-  assign cfg_wr_valid = {dut.\gen_lane[3].u_lane .cfg_wr_valid, dut.\gen_lane[2].u_lane .cfg_wr_valid,
-                         dut.\gen_lane[1].u_lane .cfg_wr_valid, dut.\gen_lane[0].u_lane .cfg_wr_valid};
-  assign cfg_status_we = {dut.\gen_lane[3].u_lane .cfg_status_we, dut.\gen_lane[2].u_lane .cfg_status_we,
-                          dut.\gen_lane[1].u_lane .cfg_status_we, dut.\gen_lane[0].u_lane .cfg_status_we};
-`else
-  for (genvar lane = 0; lane < 4; lane++) begin : gen_pins
-    assign mreq_valid[lane] = dut.gen_lane[lane].u_lane.mreq_valid;
-    assign mreq_credit[lane] = dut.gen_lane[lane].u_lane.mreq_credit;
-    assign mrsp_valid[lane] = dut.gen_lane[lane].u_lane.mrsp_valid;
-    assign cfg_wr_valid[lane] = dut.gen_lane[lane].u_lane.cfg_wr_valid;
-    assign cfg_status_we[lane] = dut.gen_lane[lane].u_lane.cfg_status_we;
-  end
-`endif
+  wire [3:0] mreq_valid = {dut.u_lane3.mreq_valid, dut.u_lane2.mreq_valid, dut.u_lane1.mreq_valid, dut.u_lane0.mreq_valid};
+  wire [3:0] mreq_credit = {dut.u_lane3.mreq_credit, dut.u_lane2.mreq_credit, dut.u_lane1.mreq_credit, dut.u_lane0.mreq_credit};
+  wire [3:0] mrsp_valid = {dut.u_lane3.mrsp_valid, dut.u_lane2.mrsp_valid, dut.u_lane1.mrsp_valid, dut.u_lane0.mrsp_valid};
+  wire [3:0] cfg_wr_valid = {dut.u_lane3.cfg_wr_valid, dut.u_lane2.cfg_wr_valid, dut.u_lane1.cfg_wr_valid,
+                             dut.u_lane0.cfg_wr_valid};
+  wire [3:0] cfg_status_we = {dut.u_lane3.cfg_status_we, dut.u_lane2.cfg_status_we, dut.u_lane1.cfg_status_we,
+                              dut.u_lane0.cfg_status_we};
 
   // both clocks from one process, every second core edge an AXI edge
   int edge_count = 0;

@@ -102,16 +102,44 @@ module irb_host (
 
   always_ff @(posedge axi_clk) s_axi_bvalid <= s_axi_bvalid | s_axi_wvalid;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
-    irb_lane u_lane (
-      .core_clk      (core_clk),
-      .rst_n         (core_sync[1]),
-      .mreq_credit   (1'b0),
-      .mrsp_valid    (1'b0),
-      .cfg_wr_valid  (1'b0),
-      .cfg_status_we (1'b0),
-      .mreq_valid    ()
-    );
-  end
+  irb_lane u_lane0 (
+    .core_clk      (core_clk),
+    .rst_n         (core_sync[1]),
+    .mreq_credit   (1'b0),
+    .mrsp_valid    (1'b0),
+    .cfg_wr_valid  (1'b0),
+    .cfg_status_we (1'b0),
+    .mreq_valid    ()
+  );
+
+  irb_lane u_lane1 (
+    .core_clk      (core_clk),
+    .rst_n         (core_sync[1]),
+    .mreq_credit   (1'b0),
+    .mrsp_valid    (1'b0),
+    .cfg_wr_valid  (1'b0),
+    .cfg_status_we (1'b0),
+    .mreq_valid    ()
+  );
+
+  irb_lane u_lane2 (
+    .core_clk      (core_clk),
+    .rst_n         (core_sync[1]),
+    .mreq_credit   (1'b0),
+    .mrsp_valid    (1'b0),
+    .cfg_wr_valid  (1'b0),
+    .cfg_status_we (1'b0),
+    .mreq_valid    ()
+  );
+
+  irb_lane u_lane3 (
+    .core_clk      (core_clk),
+    .rst_n         (core_sync[1]),
+    .mreq_credit   (1'b0),
+    .mrsp_valid    (1'b0),
+    .cfg_wr_valid  (1'b0),
+    .cfg_status_we (1'b0),
+    .mreq_valid    ()
+  );
 
 endmodule
