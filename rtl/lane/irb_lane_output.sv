@@ -28,9 +28,7 @@ module irb_lane_output
   logic                 head_clk;
   logic                 spare_clk;
   logic [DESC_BITS-1:0] advance_descriptor;
-  logic [DESC_BITS-1:0] hold_descriptor;
   logic [2:0]           advance_events;
-  logic [2:0]           hold_events;
   logic [2:0]           head_events;
   logic [DESC_BITS-1:0] spare_descriptor;
   logic [2:0]           spare_events;
@@ -58,17 +56,15 @@ module irb_lane_output
   end
 
   // The gates open on registered state alone, in every cycle in which their
-  // registers may load, and desc_ready only steers the data. A clock gate is
-  // clocked ahead of its registers, so an enable taken from the port in its
-  // own cycle would miss setup.
+  // registers may load, and desc_ready only selects between new data and the
+  // held value. A clock gate is clocked ahead of its registers, so an enable
+  // taken from the port in its own cycle would miss setup.
   assign head_enable = desc_valid | pending_pop;
   assign spare_enable = desc_valid & pending_pop;
 
   // head
   assign advance_descriptor = spare_valid ? spare_descriptor : pending_descriptor;
   assign advance_events = spare_valid ? spare_events : pending_events;
-  assign hold_descriptor = desc_valid ? desc_data : pending_descriptor;
-  assign hold_events = desc_valid ? head_events : pending_events;
 
   irb_clock_gate u_head_gate (
     .clk       (core_clk),
@@ -78,8 +74,10 @@ module irb_lane_output
   );
 
   always_ff @(posedge head_clk) begin
-    desc_data <= desc_ready ? advance_descriptor : hold_descriptor;
-    head_events <= desc_ready ? advance_events : hold_events;
+    if (desc_ready | !desc_valid) begin
+      desc_data <= advance_descriptor;
+      head_events <= advance_events;
+    end
   end
 
   // The spare is empty whenever its gate opens, so it takes the offered entry
