@@ -37,17 +37,12 @@ if {![link_design -no_black_boxes irb_host]} {
 
 # each lane copy carries the lane's own extraction
 read_spef $::env(CHECK_HOST_SPEF)
-set lanes {}
-foreach inst [get_cells -hierarchical *] {
-    if {[get_property $inst ref_name] eq "irb_lane"} {
-        lappend lanes [get_full_name $inst]
-    }
-}
+set lanes [get_cells * -filter "ref_name == irb_lane"]
 if {[llength $lanes] != 4} {
     stop "[llength $lanes] lane instances in the top netlist, not 4"
 }
 foreach lane $lanes {
-    read_spef -path $lane $::env(CHECK_LANE_SPEF)
+    read_spef -path [get_full_name $lane] $::env(CHECK_LANE_SPEF)
 }
 
 # the committed SDC, read as sign-off reads it on a routed layout
