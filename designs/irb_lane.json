@@ -41,7 +41,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.gen_lane[0].u_lane",
+    "instance": "dut.u_lane0",
     "plusargs": ["+test=workload", "+test=latency", "+test=reset_core", "+test=reset_axi", "+test=axi_regs", "+test=table_writes", "+test=backpressure", "+test=adjacency_load", "+test=actions", "+test=bank_conflict"]
   },
   "spec": "doc/specification.rst",
