@@ -269,9 +269,15 @@ budgets stand as the lane's limits in ``signoff/irb_lane.toml``.
 Note that the budgets count from the mean arrival at the registers, while a
 clock gate is clocked ahead of its registers by the depth of its own branch.
 An input that reaches a gate enable in its own cycle loses that depth from the
-lane's share. ``hdr_valid`` and ``desc_ready`` do so at the skid buffers, so
-their gates must stand at the leaves of the tree, or the slots must load
-through a data enable instead.
+lane's share. ``desc_ready`` therefore reaches only register inputs (the
+output skid buffer's gates open on registered state, and ``desc_ready``
+selects between loading and holding), with a fanout of about 190 registers.
+``hdr_valid`` stays on the input slots' gate enables, through one AND gate,
+because an idle lane must keep the slot clocks stopped, and each slot is
+split over six gates of at most 27 registers, so that each gate sits at most
+one buffer level above its registers. ``mrsp_valid`` and ``cfg_wr_valid``
+also reach gate enables in their own cycle, with 453 and 493 ps left in the
+lane.
 
 Test pins
 ---------
