@@ -100,20 +100,28 @@ space := $(empty) $(empty)
 
 # a picture of a stage from its DEF: $(call picture,LEVEL,DATABASE,PNG,LAYERS)
 define picture
-env DEF_DB=$(2) DEF_FILE=$(basename $(2)).def \
-  $(PNR_EXE) -exit $(PROJECT_ROOT)/flow/scripts/write_def.tcl > $(basename $(2)).def.log 2>&1
+env DEF_DB=$(2) DEF_FILE=$(basename $(2))_picture.def \
+  $(PNR_EXE) -exit $(PROJECT_ROOT)/flow/scripts/write_def.tcl > $(basename $(2))_picture.def.log 2>&1
 env QT_QPA_PLATFORM=offscreen \
   PICTURE_LEFS="$(call orfs_var,$(1),TECH_LEF) $(call orfs_var,$(1),SC_LEF) $(call orfs_var,$(1),ADDITIONAL_LEFS)" \
-  PICTURE_DEF=$(basename $(2)).def PICTURE_FILE=$(PROJECT_ROOT)/$(3) PICTURE_WIDTH=$(if $(filter irb_host,$(1)),1000,640) PICTURE_LAYERS="$(4)" \
+  PICTURE_DEF=$(basename $(2))_picture.def PICTURE_FILE=$(PROJECT_ROOT)/$(3) PICTURE_WIDTH=$(if $(filter irb_host,$(1)),1000,640) PICTURE_LAYERS="$(4)" \
   $(PICTURE_EXE) -gui -exit $(PROJECT_ROOT)/flow/scripts/picture.tcl > $(basename $(2)).picture.log 2>&1
 test -s $(PROJECT_ROOT)/$(3)
 endef
 
-# the lane's abstract and one timing view a session: $(call lane_view,DATABASE,CORNER,LIBS,LEF)
-define lane_view
-env ABSTRACT_DB=$(1) ABSTRACT_CORNER=$(2) ABSTRACT_LIBS="$(3)" ABSTRACT_LEF=$(4) \
-  ABSTRACT_DIR=$(call results,irb_lane) ABSTRACT_SDC=$(PROJECT_ROOT)/constraints/irb_lane_func.sdc \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_ROOT)/flow/scripts/lane_abstract.tcl \
-  2>&1 | tee $(call logs,irb_lane)/abstract_$(2).log
+# one timing view of a routed level, and its abstract with the first: $(call block_view,LEVEL,CORNER,LIBS,LEF)
+define block_view
+env VIEW_DB=$(call results,$(1))/6_final.odb VIEW_SPEF=$(call results,$(1))/6_final.spef \
+  VIEW_SDC=$(PROJECT_ROOT)/constraints/$(1)_func.sdc VIEW_NAME=$(1) VIEW_CORNER=$(2) \
+  VIEW_LIBS="$(3)" VIEW_LEF=$(4) VIEW_DIR=$(call results,$(1)) \
+  $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_ROOT)/flow/scripts/block_views.tcl \
+  2>&1 | tee $(call logs,$(1))/view_$(2).log
+test -s $(call results,$(1))/$(1)_$(2).lib
+endef
+
+# a stage's global route as segments, with its grid: $(call route_segments,DATABASE,SEGMENTS,GRID)
+define route_segments
+env SEGMENTS_DB=$(1) SEGMENTS_FILE=$(2) SEGMENTS_GRID=$(3) \
+  $(PNR_EXE) -exit $(PROJECT_ROOT)/flow/scripts/route_segments.tcl > $(2).log 2>&1
+test -s $(2)
 endef
