@@ -3,10 +3,12 @@ SHELL := /bin/bash
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_BUILD := build/flow
+HANDOFF := build/handoff
+PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all
-all: place-lane
+all: handoff
 
 include tools/tools.mk
 -include signoff/signoff.mk
@@ -20,28 +22,120 @@ LANE_RESULTS := $(call results,irb_lane)
 HOST_RESULTS := $(call results,irb_host)
 LANE_NETLIST := $(LANE_RESULTS)/1_2_yosys.v
 HOST_NETLIST := $(HOST_RESULTS)/1_2_yosys.v
+LANE_VIEWS := $(addprefix $(LANE_RESULTS)/,irb_lane.lef irb_lane_slow.lib irb_lane_typical.lib irb_lane_fast.lib)
+HOST_VIEWS := $(addprefix $(HOST_RESULTS)/,irb_host.lef irb_host_slow.lib irb_host_typical.lib irb_host_fast.lib)
 
-.PHONY: synth-lane synth-host place-lane place-host ci-flow eqcheck-lane picture-lane picture-host
+.PHONY: FORCE
+FORCE:
+
+# stage digests
+# every stage's result depends on the result before it and on a digest of its
+# own settings and scripts, which is rewritten only when their content changes,
+# so a stage is run again when its inputs change and never on a date alone.
+stamp = $(FLOW_BUILD)/$(1)/stamps/$(2)
+objects = $(PROJECT_ROOT)/$(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base
+
+define digests
+$(FLOW_BUILD)/$(1)/vars.sh: FORCE
+	$$(MAKE) --no-print-directory -s -f $$(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	  WORK_HOME=$$(PROJECT_ROOT)/$$(FLOW_BUILD)/$(1) \
+	  PROJECT_ROOT=$$(PROJECT_ROOT) vars > /dev/null
+	cp $$(call objects,$(1))/vars.sh $$@
+
+$(FLOW_BUILD)/$(1)/stamps/%: $(FLOW_BUILD)/$(1)/vars.sh FORCE
+	$$(PYTHON) flow/scripts/stage_inputs.py $$@ $$< $$* $$(STAGE_FILES_$$*)
+endef
+$(eval $(call digests,irb_lane))
+$(eval $(call digests,irb_host))
+
+STAGE_FILES_synth := tools/synth.tcl tools/tools.mk
+STAGE_FILES_generate_abstract := flow/scripts/block_views.tcl
+
+# the top reads the lane's views and merges its GDS; they are made first, and
+# their content enters the top's digests through its settings
+$(call stamp,irb_host,synth): | $(LANE_RESULTS)/irb_lane_slow.lib
+$(call stamp,irb_host,floorplan) $(call stamp,irb_host,place) $(call stamp,irb_host,cts) \
+  $(call stamp,irb_host,grt) $(call stamp,irb_host,route) $(call stamp,irb_host,final): | $(LANE_VIEWS)
+$(call stamp,irb_host,final): | $(LANE_RESULTS)/6_final.gds
 
 # synthesis
+.PHONY: synth-lane synth-host
 synth-lane: $(LANE_NETLIST)
-$(LANE_NETLIST): $(LANE_RTL) constraints/irb_lane_func.sdc tools/synth.tcl flow/irb_lane/config.mk
+$(LANE_NETLIST): $(call stamp,irb_lane,synth)
 	$(call synthesize,irb_lane,$(LANE_RTL),constraints/irb_lane_func.sdc,)
 
 synth-host: $(HOST_NETLIST)
-$(HOST_NETLIST): $(HOST_RTL) constraints/irb_host_func.sdc tools/synth.tcl flow/irb_host/config.mk $(LANE_RESULTS)/irb_lane_slow.lib
+$(HOST_NETLIST): $(call stamp,irb_host,synth)
 	$(call synthesize,irb_host,$(HOST_RTL),constraints/irb_host_func.sdc,irb_lane)
 
-# layout through detailed placement
-place-lane: $(LANE_NETLIST)
-	$(call orfs,irb_lane,place)
+# layout stages of one level, from the floorplan to the GDS
+define layout_stages
+$(2)/2_floorplan.odb: $(2)/1_2_yosys.v $(call stamp,$(1),floorplan)
+	$$(call orfs,$(1),do-1_synth do-floorplan)
 
-# the band's wires of up to 300 um need repeaters sized for timing, which only
-# the timing repair after detailed placement gives.
-place-host: $(HOST_NETLIST) $(LANE_VIEWS)
-	$(call orfs,irb_host,place $(HOST_RESULTS)/3_6_place_repair_timing.odb)
+$(2)/3_place.odb: $(2)/2_floorplan.odb $(call stamp,$(1),place)
+	$$(call orfs,$(1),do-place)
+
+$(2)/4_cts.odb: $(2)/3_place.odb $(call stamp,$(1),cts)
+	$$(call orfs,$(1),do-cts)
+
+$(2)/5_1_grt.odb: $(2)/4_cts.odb $(call stamp,$(1),grt)
+	$$(call orfs,$(1),do-grt)
+
+$(2)/5_route.odb: $(2)/5_1_grt.odb $(call stamp,$(1),route)
+	$$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(2)/6_final.odb: $(2)/5_route.odb $(call stamp,$(1),final)
+	$$(call orfs,$(1),do-finish)
+
+$(2)/6_final.gds: $(2)/6_final.odb $(call stamp,$(1),final)
+	$$(call orfs,$(1),do-gds)
+endef
+$(eval $(call layout_stages,irb_lane,$(LANE_RESULTS)))
+$(eval $(call layout_stages,irb_host,$(HOST_RESULTS)))
+
+.PHONY: place-lane place-host grt-lane grt-host route-lane route-host gds-lane gds-host
+place-lane: $(LANE_RESULTS)/3_place.odb
+place-host: $(HOST_RESULTS)/3_place.odb
+grt-lane: $(LANE_RESULTS)/5_1_grt.odb
+grt-host: $(HOST_RESULTS)/5_1_grt.odb
+route-lane: $(LANE_RESULTS)/5_route.odb
+route-host: $(HOST_RESULTS)/5_route.odb
+gds-lane: $(LANE_RESULTS)/6_final.gds
+gds-host: $(HOST_RESULTS)/6_final.gds
+
+# views of each routed level: an abstract and a timing view at each corner
+.PHONY: views-lane views-host lane-views
+views-lane lane-views: $(LANE_VIEWS)
+$(LANE_VIEWS) &: $(LANE_RESULTS)/6_final.odb $(call stamp,irb_lane,generate_abstract) constraints/irb_lane_func.sdc
+	$(call block_view,irb_lane,slow,$(call orfs_var,irb_lane,SLOW_LIB_FILES),1)
+	$(call block_view,irb_lane,typical,$(call orfs_var,irb_lane,TYPICAL_LIB_FILES),0)
+	$(call block_view,irb_lane,fast,$(call orfs_var,irb_lane,FAST_LIB_FILES),0)
+
+views-host: $(HOST_VIEWS)
+$(HOST_VIEWS) &: $(HOST_RESULTS)/6_final.odb $(call stamp,irb_host,generate_abstract) constraints/irb_host_func.sdc
+	$(call block_view,irb_host,slow,$(call orfs_var,irb_host,SLOW_LIB_FILES),1)
+	$(call block_view,irb_host,typical,$(call orfs_var,irb_host,TYPICAL_LIB_FILES),0)
+	$(call block_view,irb_host,fast,$(call orfs_var,irb_host,FAST_LIB_FILES),0)
+
+# hand-off: the views of both levels that the chip top takes
+.PHONY: handoff
+handoff: $(LANE_RESULTS)/6_final.gds $(HOST_RESULTS)/6_final.gds $(LANE_VIEWS) $(HOST_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for level in irb_lane irb_host; do \
+	  results=$(PROJECT_ROOT)/$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
+	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib $$results/$${level}_fast.lib $(HANDOFF)/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
+	done
+	sha256sum $(HANDOFF)/* > $(HANDOFF)/SHA256SUMS
 
 # CI: the lane through global placement, held to its constraints, macros and supplies
+.PHONY: ci-flow eqcheck-lane
 ci-flow: $(LANE_NETLIST)
 	$(call orfs,irb_lane,$(LANE_RESULTS)/3_3_place_gp.odb)
 	$(call check_placed,irb_lane,$(LANE_RESULTS)/2_floorplan.odb,floorplan)
@@ -50,20 +144,16 @@ ci-flow: $(LANE_NETLIST)
 eqcheck-lane:
 	$(call eqcheck,irb_lane,$(LANE_RESULTS)/3_3_place_gp.odb,$(LANE_RTL),core_clk)
 
-# layout pictures
-picture-lane:
-	$(call picture,irb_lane,$(LANE_RESULTS)/3_place.odb,doc/images/irb_lane_placed.png,M6)
+# layout pictures and the top's congestion map
+.PHONY: picture-lane picture-host congestion-host
+picture-lane: $(LANE_RESULTS)/6_final.odb
+	$(call picture,irb_lane,$<,doc/images/irb_lane_routed.png,M6)
 
-picture-host:
-	$(call picture,irb_host,$(HOST_RESULTS)/3_6_place_repair_timing.odb,doc/images/irb_host_placed.png,M6)
+picture-host: $(HOST_RESULTS)/6_final.odb
+	$(call picture,irb_host,$<,doc/images/irb_host_routed.png,M7)
 
-# the lane's views for the top, from its placed database
-LANE_VIEWS := $(LANE_RESULTS)/irb_lane.lef $(LANE_RESULTS)/irb_lane_slow.lib $(LANE_RESULTS)/irb_lane_fast.lib
-.PHONY: lane-views
-lane-views: $(LANE_VIEWS)
-$(LANE_VIEWS) &: $(LANE_RESULTS)/3_place.odb flow/scripts/lane_abstract.tcl constraints/irb_lane_func.sdc
-	$(call lane_view,$(LANE_RESULTS)/3_place.odb,slow,$(call orfs_var,irb_lane,WC_NLDM_LIB_FILES) $(call orfs_var,irb_lane,ADDITIONAL_LIBS),1)
-	$(call lane_view,$(LANE_RESULTS)/3_place.odb,fast,$(call orfs_var,irb_lane,BC_NLDM_LIB_FILES) $(call orfs_var,irb_lane,ADDITIONAL_LIBS),0)
-
-$(LANE_RESULTS)/3_place.odb: $(LANE_NETLIST)
-	$(call orfs,irb_lane,place)
+# demand over tracks in every gcell of the top's global route
+congestion-host: $(HOST_RESULTS)/5_1_grt.odb
+	$(call route_segments,$<,$(HOST_RESULTS)/5_1_grt.segments,$(HOST_RESULTS)/5_1_grt.grid)
+	$(PYTHON) flow/scripts/congestion_map.py $(HOST_RESULTS)/5_1_grt.segments $(HOST_RESULTS)/5_1_grt.grid \
+	  doc/images/irb_host_congestion.png

@@ -16,6 +16,13 @@ export ASAP7_USE_VT = RVT LVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+# setup is repaired at the slow corner and hold at the fast one; the SRAMs have one view for both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# the hand-off views add the typical corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # DFFHQx4 has no scan twin; the platform's own list is repeated, since it would replace this one
 override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
 export DONT_USE_CELLS
@@ -36,6 +43,7 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/lane_spares.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
 # side pins on M4 alone: once the lane is mirrored (MX) at the top, M4 and M6
 # pins cannot both lie on the top's tracks, whose offsets differ.
@@ -48,3 +56,12 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_attach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
+# hold inside the lane reads a few ps worse in flat timing than in the lane alone
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_fastroute.tcl
+
+# final report: the supply drop is judged by sign-off, which feeds the grid from its own sources
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -1,17 +1,18 @@
-# the lane's views for the top: an abstract LEF and one timing view, written in
-# a session of their own for one corner. the driving cells of the constraints
-# are left out, since the timing model would add the slow corner's input
-# buffer into every arc.
+# a routed level's views for the level above: an abstract LEF and one timing
+# view, written in a session of its own for one corner, since with several
+# corners loaded every view gets the slow corner's clock to output. the driving
+# cells of the constraints are left out, or the timing model would add the
+# slow corner's input buffer to every arc.
 
-foreach lib $::env(ABSTRACT_LIBS) {
+foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(ABSTRACT_DB)
+read_db $::env(VIEW_DB)
 
-set source [open $::env(ABSTRACT_SDC)]
+set source [open $::env(VIEW_SDC)]
 set lines [split [read $source] "\n"]
 close $source
-set filtered [file join $::env(ABSTRACT_DIR) irb_lane_abstract.sdc]
+set filtered [file join $::env(VIEW_DIR) $::env(VIEW_NAME)_view.sdc]
 set target [open $filtered w]
 foreach line $lines {
   if { ![regexp {^\s*set_driving_cell\M} $line] } {
@@ -19,13 +20,16 @@ foreach line $lines {
   }
 }
 close $target
-read_sdc $filtered
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# the tree is built, so port delays count from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $filtered
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model $::env(ABSTRACT_DIR)/irb_lane_$::env(ABSTRACT_CORNER).lib
-if { $::env(ABSTRACT_LEF) } {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/irb_lane.lef
+write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) \
+  $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).lib
+if { $::env(VIEW_LEF) } {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(VIEW_NAME).lef
 }

@@ -3,7 +3,7 @@
 # the band, in the order in which a header reads them: the subnet pair at the
 # west under which the headers enter, then the adjacency ways in pairs.
 
-set channel 10.0
+set channel 12.0
 set pair_gap 6.0
 
 set block [ord::get_db_block]

@@ -1,62 +1,122 @@
-# each SRAM clock pin joins the leaf net of the register tree whose buffer lies
-# nearest to it, so the SRAM sees about the registers' clock arrival. timing is
-# then repaired here, with the tree built and the constraints read again.
+# each SRAM clock pin gets a buffer of its own beside it, fed from the net of
+# the built tree that brings it nearest to the registers' mean arrival less a
+# lead. the pin lies at the top of the macro's pin edge, up to 84 um from the
+# registers, so distances count from the pin and the long wire carries only the
+# buffer's input. clocking an SRAM a little ahead of its registers gives its
+# inputs the hold that its 50 ps window asks for, and its read data the same
+# time for setup. timing is then repaired here, with the tree built and the
+# constraints read again.
 
-global sram_clock_pins
+global sram_clock_pins wire_delay_per_um buffer_delay dbu
 
-proc leaf_nets { root } {
-  set leaves {}
-  set queue [list $root]
-  while { [llength $queue] > 0 } {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set has_register 0
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if { [string match SDFH* $master_name] || [string match DFF* $master_name] } {
-        set has_register 1
-      } elseif { [regexp {^(BUF|CKINV|INV|HB)} $master_name] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-            lappend queue [$output getNet]
-          }
-        }
-      }
+set sram_clock_lead 40.0
+set wire_delay_per_um 1.0
+set buffer_delay 30.0
+set buffer_master BUFx4_ASAP7_75t_R
+set trial_count 12
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# the mean arrival of each clock at its registers
+proc mean_register_arrivals { } {
+  set totals [dict create]
+  set counts [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if { ![string match SDFH* [get_property $cell ref_name]] } {
+      continue
     }
-    if { $has_register } {
-      lappend leaves $net
+    foreach clock [get_property $pin clocks] {
+      set name [get_full_name $clock]
+      if { ![dict exists $totals $name] } {
+        dict set totals $name 0.0
+      }
+      dict set totals $name [expr { [dict get $totals $name] + [get_property $pin arrival_max_rise] }]
+      dict incr counts $name
     }
   }
-  return $leaves
-}
-
-proc distance { iterm net } {
-  set driver [$net getFirstOutput]
-  if { $driver eq "NULL" } {
-    return 1e12
+  set means [dict create]
+  dict for {name total} $totals {
+    dict set means $name [expr { $total / [dict get $counts $name] }]
   }
-  lassign [[$driver getInst] getLocation] x y
-  lassign [[$iterm getInst] getLocation] macro_x macro_y
-  return [expr { abs($x - $macro_x) + abs($y - $macro_y) }]
+  return $means
 }
 
+# nets driven by the tree's own buffers, with the arrival at their driver
+proc tree_nets { block } {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    lappend nets [list [$output getNet] $inst $arrival]
+  }
+  return $nets
+}
+
+set means [mean_register_arrivals]
+set candidates [tree_nets $block]
+dict for {name mean} $means {
+  puts [format "sram clocks: %s reaches its registers at %.1f ps on average" $name $mean]
+}
+
+# tree nets ranked by how near the wire model brings an SRAM to its aim, with
+# the wire from each net's driver counted by distance
+proc ranked_nets { candidates pin_x pin_y aim count } {
+  global wire_delay_per_um buffer_delay dbu
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net driver arrival
+    lassign [$driver getLocation] x y
+    set distance [expr { double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu }]
+    lappend ranked [list [expr { abs($arrival + $wire_delay_per_um * $distance + $buffer_delay - $aim) }] $net]
+  }
+  return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr { $count - 1 }]] { lindex $entry 1 }]
+}
+
+# the model misses long thin wires, so each SRAM tries the nets that it ranks
+# first and keeps the one whose timed arrival comes nearest to the aim
 foreach entry $sram_clock_pins {
   lassign $entry iterm root
-  set best $root
-  set best_distance 1e12
-  foreach leaf [leaf_nets $root] {
-    set d [distance $iterm $leaf]
-    if { $d < $best_distance } {
-      set best $leaf
-      set best_distance $d
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  $iterm connect $root
+  set name [[$iterm getInst] getName]
+  set clock [get_full_name [lindex [get_property [get_pins $name/clk] clocks] 0]]
+  set target [expr { [dict get $means $clock] - $sram_clock_lead }]
+  set trials [ranked_nets $candidates $pin_x $pin_y $target $trial_count]
+  $iterm disconnect
+  $iterm connect [lindex $trials 0]
+  set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $name/clk] \
+    -location [list [expr { double($pin_x) / $dbu }] [expr { double($pin_y) / $dbu - 1.0 }]] \
+    -buffer_name sram_clkbuf -net_name sram_clk]
+  set input [$buffer findITerm A]
+  set best NULL
+  set best_error 1e12
+  foreach net $trials {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set error [expr { abs([get_property [get_pins $name/clk] arrival_max_rise] - $target) }]
+    if { $error < $best_error } {
+      set best $net
+      set best_error $error
     }
   }
-  $iterm connect $best
-  puts "sram clocks: [[$iterm getInst] getName] on [$best getName]"
+  $input disconnect
+  $input connect $best
+}
+
+estimate_parasitics -placement
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root
+  set name [[$iterm getInst] getName]
+  puts [format "sram clocks: %s at %.1f ps" $name [get_property [get_pins $name/clk] arrival_max_rise]]
 }
 
 set ::clock_tree_built 1
