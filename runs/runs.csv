@@ -14,3 +14,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 011,irb_lane,clock tree,-273.6,-40497,,,,,,,trial of the SRAM clock hooks on run 008; stock tree with 236 ps setup skew; not judged further
 012,irb_lane,detailed placement,9.2,0,,,,11087,2206,53.2,RTL 83ddcce (9250 cells; 4053 registers); core sized with flops at scan size and taps: 172.584 x 100.440 um; 53.9% with taps
 013,irb_host,placement repair,-0.9,-0.9,,,,27323,3725,68.9,RTL 8130641 (11464 cells); lane views of run 012; one AXI read register from a lane status misses; core_clk worst +9.5 ps (queue of lane 3 to bank 1)
+014,irb_lane,detailed placement,8.5,0,,,,,,,RTL 83ddcce; slow and fast corners loaded; base of the tree trials of run 015
+015,irb_lane,clock tree,-121.1,-367.5,10.0,,,,,,trials on run 014; SRAM clocks on buffers of their own; four gate enables from desc_ready and hdr_valid miss; see 015_lane_clock_tree.rst
+016,irb_lane,detailed placement,8.3,0,,,,,,54.5,616 spare instances in two groups; see 016_lane_spares.rst
+019,irb_lane,global route,,,,4,,,,,12 um SRAM pin channels and 15% reserve on M6; see 019_lane_global_route.rst
+020,irb_lane,detailed route,,,,6,0,,,,spare groups under the SRAMs; no violation after 5 iterations
+022,irb_lane,GDS,-134.4,-372.7,,0,0,,,,reserve 15% on M2 to M5 and 10% on M6; slack by the flow's extraction
+023,irb_lane,sign-off slack,-129.7,-343.6,4.0,0,0,,,,signoff --only slack electrical clocks on run 022: four gate enables miss at SS; electrical and clocks pass
+029,irb_lane,sign-off slack,-16.8,-423.5,0.3,0,0,15279,2636.2,55.4,RTL d6c6aae; 152 ends from hdr_valid and desc_ready miss at SS; electrical and clocks pass; flow WNS -21.1
