@@ -51,6 +51,7 @@ for case in $cases; do
         failed=1
         continue
     fi
+    grep -E "^ports of $mode at $corner" "$log"
     echo "$line"
     for slack in $(echo "$line" | sed -E 's/.*setup (-?[0-9.]+) ps, hold (-?[0-9.]+) ps/\1 \2/'); do
         if [ -z "$worst" ] || awk -v a="$slack" -v b="$worst" 'BEGIN { exit !(a < b) }'; then

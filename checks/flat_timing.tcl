@@ -54,13 +54,35 @@ set_propagated_clock [all_clocks]
 if {![llength [all_clocks]]} {
     stop "$::env(CHECK_SDC) defines no clock"
 }
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-foreach slack [list $setup $hold] {
-    if {![string is double -strict $slack] || abs($slack) > 1e6} {
-        stop "no timed path (setup '$setup', hold '$hold')"
+
+# port delays count from the mean clock arrival at their own level's registers, which only that
+# level's sign-off can take, so port paths are kept apart and the paths between registers and
+# macros are judged.
+group_path -name input_ports -from [all_inputs]
+group_path -name output_ports -to [all_outputs]
+
+proc group_slacks {delay} {
+    with_output_to_variable text { report_checks -path_delay $delay -format slack_only }
+    set slacks {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+(-?[0-9]+(\.[0-9]+)?)$} [string trim $line] -> group slack]} {
+            dict set slacks $group $slack
+        }
     }
+    return $slacks
+}
+
+foreach delay {max min} side {setup hold} {
+    set slacks [group_slacks $delay]
+    set inner [dict remove $slacks input_ports output_ports]
+    if {![dict size $inner]} {
+        stop "no $side slack between registers in the timer's report"
+    }
+    set worst($side) [tcl::mathfunc::min {*}[dict values $inner]]
+    set ports [dict values [dict filter $slacks key *_ports]]
+    set port($side) [expr {[llength $ports] ? [format %.1f [tcl::mathfunc::min {*}$ports]] : "none"}]
 }
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
-puts [format "flat timing %s %s: setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
+puts "ports of $mode at $corner, judged at each level: setup $port(setup) ps, hold $port(hold) ps"
+puts [format "flat timing %s %s: setup %.1f ps, hold %.1f ps" $mode $corner $worst(setup) $worst(hold)]
