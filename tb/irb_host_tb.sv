@@ -1178,6 +1178,73 @@ module irb_host_tb;
     if (moves == 0) fail("no insert needed a move, so relocation went untested");
   endtask
 
+  // One key in several ways or pairs, each copy with its own MAC. The copies
+  // come and go in Gray code order, so every set of holders is looked up
+  // once, and the lowest holder must answer. Odd holders miss in the MAC-VRF
+  // table, with no_flood 0 and 1, so that revision A1 shows which no_flood
+  // bit was read.
+  task automatic check_lowest_holder(bit ipv6);
+    host_t host;
+    int h;
+    int units;
+    int attempts;
+    bit free;
+    int copies[ADJ_WAYS];
+    logic [ADJ_WAYS-1:0] present;
+
+    units = ipv6 ? ADJ_WAYS / 2 : ADJ_WAYS;
+    attempts = 0;
+    do begin
+      host = sw.random_host(ipv6, sw.valid_subnets[0], -1);
+      host.installed = 0;
+      h = sw.add_host(host);
+      sw.clear_words(h, h);
+      free = 1;
+      for (int way = 0; way < ADJ_WAYS; way++) if (!tables.word_free(way, sw.host_index(host, way))) free = 0;
+      attempts++;
+      if (attempts > 50) fail("bench fault: no key with a free word in every way");
+    end while (!free);
+
+    for (int unit = 0; unit < units; unit++) begin
+      host_t copy;
+      copy = host;
+      copy.mac = {8'h02, 40'(rng.next64())};
+      copy.no_flood = (unit / 2) % 2;
+      copy.mac_entry = unit % 2 == 0;
+      copies[unit] = sw.add_host(copy);
+      sw.install_bucket(copies[unit]);
+    end
+
+    present = '0;
+    for (int step = 1; step < (1 << units); step++) begin
+      int unit;
+      int lowest;
+      bit agree;
+      descriptor_t outcome;
+      logic [ADJ_WAYS-1:0] holders;
+      holders = ADJ_WAYS'(step ^ (step >> 1));
+      unit = $clog2(int'(holders ^ present));
+      present = holders;
+      if (ipv6) begin
+        void'(sw.write_pair(unit, sw.host_index(host, 2 * unit),
+                            present[unit] ? sw.even_word(sw.hosts[copies[unit]]) : '0,
+                            present[unit] ? sw.odd_word(sw.hosts[copies[unit]]) : '0));
+      end else begin
+        void'(sw.write_word(unit, sw.host_index(host, unit), present[unit] ? sw.ipv4_word(sw.hosts[copies[unit]]) : '0));
+      end
+      axi_sync();
+
+      probe_all_lanes(sw.header_for(host, 8'(2 + step), 16'(step), rng), agree, outcome);
+      lowest = 0;
+      while (!present[lowest]) lowest++;
+      if (!agree) fail("the lanes disagree on a key held in several ways");
+      if (outcome[175:128] !== sw.hosts[copies[lowest]].mac) begin
+        fail($sformatf("%s key held by %s %b answered with MAC %h, the lowest holder's is %h", ipv6 ? "IPv6" : "IPv4",
+                       ipv6 ? "pairs" : "ways", present, outcome[175:128], sw.hosts[copies[lowest]].mac));
+      end
+    end
+  endtask
+
   task automatic run_actions();
     header_t headers[$];
     int local4;
@@ -1327,6 +1394,10 @@ module irb_host_tb;
     drain();
     wait_cycles(12);
     sw.status_read_all();
+
+    // several holders of one key
+    check_lowest_holder(0);
+    check_lowest_holder(1);
 
     // GLEAN_TRAP changed while adjacency misses stream through every lane
     for (int lane = 0; lane < LANES; lane++) for (int h = 0; h < sw.hosts.size(); h++) pool[lane].push_back(h);
