@@ -963,6 +963,61 @@ module irb_host_tb;
     wait_cycles(300);
     background_stop = 1;
     wait (background_done);
+    check_held_events();
+  endtask
+
+  // Each lane gets one kind of status event per round, or none, carried by
+  // the second of six descriptors that wait behind a held output. Only that
+  // descriptor can set the bit, and the other bits must stay clear.
+  task automatic check_held_events();
+    int plain;
+    int absent;
+    int dropped;
+    plain = -1;
+    absent = -1;
+    dropped = -1;
+    foreach (sw.hosts[h]) begin
+      bit valid_subnet;
+      valid_subnet = tables.subnet_entry[sw.hosts[h].subnet][127];
+      if (plain < 0 && valid_subnet && sw.hosts[h].installed) plain = h;
+      if (absent < 0 && valid_subnet && !sw.hosts[h].installed) absent = h;
+      if (dropped < 0 && !valid_subnet) dropped = h;
+    end
+    if (plain < 0 || absent < 0 || dropped < 0) fail("bench fault: the held event check lacks a host");
+
+    drain();
+    wait_cycles(12);
+    for (int lane = 0; lane < LANES; lane++) void'(sw.post_write(REG_STATUS + 12'(4 * lane), 32'hf));
+    axi_sync();
+
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int kind;
+        kind = (lane + round) % 4;
+        ready_percent[lane] = 0;
+        for (int i = 0; i < 6; i++) begin
+          if (i == 1 && kind == TTL_SEEN) begin
+            script[lane].push_back(sw.header_for(sw.hosts[plain], 8'(round % 2), 16'(i), lane_rng[lane]));
+          end else if (i == 1 && kind == GLEAN_SEEN) begin
+            script[lane].push_back(sw.header_for(sw.hosts[absent], 8'd64, 16'(i), lane_rng[lane]));
+          end else if (i == 1 && kind == SUBNET_SEEN) begin
+            script[lane].push_back(sw.header_for(sw.hosts[dropped], 8'd64, 16'(i), lane_rng[lane]));
+          end else begin
+            script[lane].push_back(sw.header_for(sw.hosts[plain], 8'(2 + lane_rng[lane].below(254)), 16'(i), lane_rng[lane]));
+          end
+        end
+      end
+      while (script[0].size() + script[1].size() + script[2].size() + script[3].size() > 0) @(posedge core_clk);
+      wait_cycles(20);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (desc_valid[lane] !== 1'b1) fail($sformatf("lane %0d offers no descriptor after 20 held cycles", lane));
+      end
+      drain();
+      wait_cycles(12);
+      sw.status_read_all();
+      for (int lane = 0; lane < LANES; lane++) void'(sw.post_write(REG_STATUS + 12'(4 * lane), 32'hf));
+      axi_sync();
+    end
   endtask
 
   task automatic run_table_writes();
