@@ -905,6 +905,50 @@ module irb_host_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       if (real'(after_count[lane]) < 0.2 * real'(window)) fail($sformatf("lane %0d got under a fifth of the bank", lane));
     end
+    check_commits_on_every_bank();
+  endtask
+
+  // Every lane keeps all eight banks busy while commits go to each bank in
+  // turn, so a commit is often pending on one bank while the queues hold
+  // requests for the others. The commits land in buckets that no lookup reads.
+  task automatic check_commits_on_every_bank();
+    int first;
+    int commits;
+    bit bucket_read[BANKS][256];
+    logic [7:0] spare_bucket[BANKS];
+    logic [255:0] value;
+
+    first = sw.hosts.size();
+    for (int i = 0; i < 4 * BANKS; i++) void'(sw.add_host(sw.host_in_bank(i % 4 == 2, sw.any_valid_subnet(), i % BANKS)));
+    sw.prepare_hosts(first, sw.hosts.size() - 1);
+    for (int bank = 0; bank < BANKS; bank++) for (int i = 0; i < 256; i++) bucket_read[bank][i] = 0;
+    foreach (sw.hosts[h]) begin
+      logic [10:0] hash;
+      hash = sw.host_hash(sw.hosts[h]);
+      bucket_read[hash[2:0]][hash[10:3]] = 1;
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      do spare_bucket[bank] = 8'(rng.next32()); while (bucket_read[bank][spare_bucket[bank]]);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      pool[lane].delete();
+      for (int h = first; h < sw.hosts.size(); h++) pool[lane].push_back(h);
+    end
+    value = {rng.bits128(), rng.bits128()};
+    axi_sync();
+
+    start_traffic(100, 100);
+    wait_cycles(50);
+    commits = 0;
+    for (int round = 0; round < 12; round++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        void'(sw.write_bucket(bank, spare_bucket[bank], value));
+        commits++;
+      end
+      axi_sync();
+    end
+    drain();
+    $display("bank_conflict: %0d commits across all banks under traffic on every bank", commits);
   endtask
 
   task automatic run_backpressure();
