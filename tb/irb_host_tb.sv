@@ -18,6 +18,7 @@ module irb_host_tb;
   logic axi_clk;
   logic core_rst_n;
   logic axi_rst_n;
+  logic test_mode;
 
   logic hdr_valid[LANES];
   logic hdr_ready[LANES];
@@ -92,7 +93,7 @@ module irb_host_tb;
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (50'b0),
     .scan_out      (scan_out)
   );
@@ -167,6 +168,7 @@ module irb_host_tb;
   longint core_low_edge;
   longint core_high_edge;
   bit core_reset_pending;
+  int core_reset_delay;
   bit core_in_reset;
   bit core_reset_initial;
   longint core_resets_taken;
@@ -179,12 +181,14 @@ module irb_host_tb;
   initial begin
     failed = 0;
     traffic_on = 0;
+    test_mode = 0;
     checks_on = 0;
     core_last_sample = 1;
     axi_last_sample = 1;
     core_low_edge = -1;
     core_high_edge = -1;
     core_reset_pending = 0;
+    core_reset_delay = 4;
     core_in_reset = 0;
     core_reset_initial = 1;
     core_resets_taken = 0;
@@ -301,6 +305,8 @@ module irb_host_tb;
         core_low_edge = cycle;
         core_high_edge = -1;
         core_reset_pending = 1;
+        // test mode takes the reset past both synchronizer flops
+        core_reset_delay = test_mode === 1'b1 ? 2 : 4;
       end else begin
         core_high_edge = cycle;
       end
@@ -344,7 +350,9 @@ module irb_host_tb;
                          lane, expected[lane].size()));
         end
       end
-      if (desc_held[lane] && !core_in_reset) begin
+      // The interface gives no edge for the test mode reset beyond the
+      // synchronizer bypass, so a held descriptor may go from E on.
+      if (desc_held[lane] && !core_in_reset && !(core_reset_pending && core_reset_delay < 4)) begin
         if (desc_valid[lane] !== 1'b1 || desc_data[lane] !== desc_held_data[lane]) begin
           fail($sformatf("lane %0d withdrew or changed a descriptor before its transfer", lane));
         end
@@ -380,8 +388,9 @@ module irb_host_tb;
       end
     end
 
-    // core reset: the edges of the reset table, from E = core_low_edge
-    if (core_reset_pending && cycle == core_low_edge + 4) begin
+    // core reset: the edges of the reset table, from E = core_low_edge, two
+    // edges sooner in test mode
+    if (core_reset_pending && cycle == core_low_edge + core_reset_delay) begin
       bit taken;
       core_reset_pending = 0;
       if (core_high_edge < 0 || core_high_edge - core_low_edge >= 4) begin
@@ -405,7 +414,7 @@ module irb_host_tb;
       end
     end
     if (core_in_reset && !core_reset_initial) begin
-      if (core_high_edge < 0 || cycle <= core_high_edge + 3) begin
+      if (core_high_edge < 0 || cycle <= core_high_edge + core_reset_delay - 1) begin
         for (int lane = 0; lane < LANES; lane++) begin
           if (hdr_ready[lane] !== 1'b0) fail($sformatf("lane %0d hdr_ready is not 0 during the core reset", lane));
         end
@@ -413,15 +422,17 @@ module irb_host_tb;
           fail("the AXI slave is ready while the core domain is in reset");
         end
       end
-      if (cycle >= core_low_edge + 5 && (core_high_edge < 0 || cycle <= core_high_edge + 4)) begin
+      if (cycle > core_low_edge + core_reset_delay && (core_high_edge < 0 || cycle <= core_high_edge + core_reset_delay)) begin
         for (int lane = 0; lane < LANES; lane++) begin
           if (desc_valid[lane] !== 1'b0) fail($sformatf("lane %0d desc_valid is not 0 during the core reset", lane));
         end
       end
     end
-    if (core_in_reset && core_high_edge >= 0 && cycle == core_high_edge + 4) begin
+    if (core_in_reset && core_high_edge >= 0 && cycle == core_high_edge + core_reset_delay) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (hdr_ready[lane] !== 1'b1) fail($sformatf("lane %0d hdr_ready is not 1 at edge R+4 of the core reset", lane));
+        if (hdr_ready[lane] !== 1'b1) begin
+          fail($sformatf("lane %0d hdr_ready is not 1 at edge R+%0d of the core reset", lane, core_reset_delay));
+        end
       end
       core_in_reset = 0;
       if (core_reset_initial) checks_on = 1;
@@ -1642,6 +1653,7 @@ module irb_host_tb;
     int ticket;
     int way;
     longint resets_then;
+    longint counts_then[LANES];
 
     sw.setup_subnets(4, 0);
     lane_local_hosts(10, 0);
@@ -1740,6 +1752,45 @@ module irb_host_tb;
     void'(sw.post_read(REG_CONFIG));
     axi_sync();
     check_full_rate(200, "after a short core reset pulse");
+
+    // Test mode with scan_en at 0 takes the resets from the pins. Entering it
+    // with core_rst_n high resets nothing, so lanes 0 and 2 keep their held
+    // descriptors while lanes 1 and 3 flow, and a core reset then acts two
+    // edges sooner than through the synchronizer.
+    void'(sw.post_write(REG_CONFIG, 32'h0));
+    axi_sync();
+    start_traffic(100, 100);
+    ready_percent[0] = 0;
+    ready_percent[2] = 0;
+    wait_cycles(40);
+    @(negedge core_clk);
+    for (int lane = 0; lane < LANES; lane++) counts_then[lane] = sent_count[lane];
+    test_mode = 1;
+    wait_cycles(30);
+    @(negedge core_clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane % 2 == 0 && desc_valid[lane] !== 1'b1) fail($sformatf("lane %0d dropped its held descriptor in test mode", lane));
+      if (lane % 2 == 1 && sent_count[lane] - counts_then[lane] < 25) begin
+        fail($sformatf("lane %0d sent %0d descriptors in 30 cycles after entering test mode", lane,
+                       sent_count[lane] - counts_then[lane]));
+      end
+    end
+    resets_then = core_resets_taken;
+    core_rst_n = 0;
+    wait_cycles(5);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    wait_cycles(20);
+    if (core_resets_taken != resets_then + 1) fail("a core reset in test mode was not taken");
+    @(negedge core_clk);
+    test_mode = 0;
+    ready_percent[0] = 100;
+    ready_percent[2] = 100;
+    wait_cycles(20);
+    check_full_rate(200, "after a core reset in test mode");
+    void'(sw.post_read(REG_CONFIG));
+    sw.status_read_all();
+    axi_sync();
   endtask
 
   task automatic run_reset_axi();
