@@ -57,8 +57,8 @@ Block ports
      - 180
      - Descriptor of lane K.
    * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
-     - 
-     - 
+     - in, out
+     - see text
      - AXI4-Lite slave on ``axi_clk``: ``awaddr`` and ``araddr`` 12 bits,
        ``wdata`` and ``rdata`` 32 bits, ``wstrb`` 4 bits, ``bresp`` and
        ``rresp`` 2 bits. There are no ``awprot`` and ``arprot`` ports.
@@ -437,10 +437,16 @@ has been sent.
 Responses
 ---------
 
-A write with ``wstrb`` other than ``4'hF``, a write to ``ID``, an access to an
-address not in the map (an address that is not a multiple of 4 included), a ``COMMIT`` with ``SELECT`` out of range for its
-table are answered with ``SLVERR`` (``2'b10``) and change nothing. A read of an unmapped address or of
-``COMMIT`` returns 0. Every other access is answered with ``OKAY``.
+The following accesses are answered with ``SLVERR`` (``2'b10``) and change
+nothing:
+
+- a write with ``wstrb`` other than ``4'hF``,
+- a write to ``ID``,
+- an access to an address that is not in the map, or is not a multiple of 4,
+- a ``COMMIT`` whose ``SELECT`` is out of range for its table.
+
+A read answered with ``SLVERR`` returns 0, and a read of ``COMMIT`` returns 0
+with ``OKAY``. Every other access is answered with ``OKAY``.
 
 The slave handles one transaction at a time. It takes ``AW`` and ``W``
 separately, in either order, and holds the first until the second is there. Where a write and a read are both waiting, the write is served
