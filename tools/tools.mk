@@ -2,6 +2,7 @@ SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
 EQCHECK_EXE ?= eqcheck
 PICTURE_EXE ?= openroad
+SIMULATE ?= poppy sim --threads 4
 
 SYNTH_THREADS ?= 4
 PNR_THREADS ?= 8
