@@ -13,6 +13,20 @@ HOST_SYNTH = $(call results,irb_host)/1_2_yosys.v
 .PHONY: signoff-lane signoff-host early-lane early-host bench bench-lane bench-host
 .PHONY: check-floorplan check-floorplan-host check-floorplan-case
 
+-include checks/checks.mk
+
+.PHONY: signoff
+
+# every level rebuilt to GDS, whole runs one at a time (the lane first, since the top's levels check reads
+# its report), then the project's own checks; every step runs, and the target fails if any failed
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory gds-lane gds-host views-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-host || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 # whole runs, one at a time on the machine; the lane first, since the top's levels check reads its report
 signoff-lane:
 	$(SIGNOFF) run signoff/irb_lane.toml -j $(SIGNOFF_CORES)
