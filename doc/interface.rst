@@ -555,7 +555,12 @@ Test mode
 ``test_mode`` set to 1 makes both reset synchronizers transparent, so the
 resets come straight from ``core_rst_n`` and ``axi_rst_n``. With
 ``scan_en`` at 1 every clock gate is open and every register shifts along its
-chain. Functional behaviour is specified only with both inputs at 0.
+chain. Functional behaviour is specified with both inputs at 0. With
+``test_mode`` at 1 and ``scan_en`` at 0 the block still looks up headers as
+usual, but a core reset skips the synchronizer and its pipeline stages. It
+then acts at least two edges sooner than the edges above, and the lanes
+enter and leave reset one edge before the top, so headers and table writes
+must be idle from the reset's assertion until two edges after its release.
 
 Lane ports
 ----------
