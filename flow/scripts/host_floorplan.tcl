@@ -2,7 +2,7 @@
 # each edge for port buffers. its width follows from the 1.3:1 outline and must
 # hold two lanes, the channel between them and the edge strips.
 
-set band_height 115.0
+set band_height 123.0
 set edge_strip 5.0
 set channel 12.0
 set aspect 1.3

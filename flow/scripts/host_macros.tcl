@@ -6,7 +6,7 @@
 
 set edge_strip 5.0
 set channel 12.0
-set pin_channel 10.0
+set pin_channel 14.0
 set crossing_strip 10.0
 
 set block [ord::get_db_block]

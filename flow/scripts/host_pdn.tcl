@@ -10,10 +10,13 @@ define_pdn_grid -name host -voltage_domains CORE -pins M9
 add_pdn_stripe -grid host -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid host -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid host -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid host -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+# over the banks M6 is the band's only horizontal layer, so its straps stand
+# at twice the M5 pitch to leave it the tracks of the crossing wires
+add_pdn_stripe -grid host -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
 add_pdn_stripe -grid host -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid host -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid host -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
+# straps of 1 um and wider need 1 um between them along runs of 1.8 um and more
+add_pdn_stripe -grid host -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid host -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid host -layers {M1 M2}
 add_pdn_connect -grid host -layers {M2 M5}
 add_pdn_connect -grid host -layers {M5 M6}

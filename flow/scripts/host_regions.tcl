@@ -75,13 +75,23 @@ foreach row [$block getRows] {
 # each gap between pairs to the configuration and AXI logic that feeds them all
 set margin [expr { round(8.0 * $dbu) }]
 set pair 0
+set pair_edges {}
 foreach {west east} $banks {
   set from [expr { max([$die xMin], [[$west getBBox] xMin] - $margin) }]
   set to [expr { min([$die xMax], [[$east getBBox] xMax] + $margin) }]
   fence $block bank_pair_$pair [list $from $bank_bottom $to $bank_top] \
     [list [owner_prefix $west 2] [owner_prefix $east 2]]
+  lappend pair_edges $from $to
   incr pair
 }
+
+# the configuration and the AXI slave: the gap between the two inner pairs, at
+# the banks' height, so that the table write data leaves for all banks and
+# lanes from the band's middle rather than along its crowded south edge
+set inner [expr { [llength $banks] / 4 }]
+set centre_from [lindex $pair_edges [expr { 2 * $inner - 1 }]]
+set centre_to [lindex $pair_edges [expr { 2 * $inner }]]
+fence $block configuration [list $centre_from $bank_bottom $centre_to $bank_top] {u_config. u_axi_slave.}
 
 # lanes: the band edge rows under the half of each lane nearer the die centre,
 # out to the middle of the channel, since every queue feeds all eight banks
@@ -101,6 +111,9 @@ foreach lane $lanes {
   } else {
     set rows [list $from $rows_above $to $band_top]
   }
-  set name [string map {\\ {} [ _ ] {} . _} [owner_prefix $lane 1]]
-  fence $block lane_${name}rows $rows [list [owner_prefix $lane 1]]
+  # lane u_laneK keeps its queue and response multiplexer in gen_lane\[K\]
+  if { ![regexp {([0-9]+)$} [$lane getName] -> index] } {
+    utl::error FLW 953 "lane [$lane getName] has no index in its name"
+  }
+  fence $block lane${index}_rows $rows [list "gen_lane\\\[$index\\\]."]
 }

@@ -61,12 +61,12 @@ def main():
     others = other_stages_variables(stage, values)
     # the level's own results, GDS among them, are outputs of some stage
     outputs = os.path.realpath(values["WORK_HOME"]) + os.sep
-    digest = hashlib.sha256()
+    entries = {}
     files = []
     for name in sorted(values):
         if name in others:
             continue
-        digest.update(f"{name}={values[name]}\n".encode())
+        entries[name] = hashlib.sha256(values[name].encode()).hexdigest()
         files.extend(token for token in values[name].split()
                      if os.path.isfile(token) and not os.path.realpath(token).startswith(outputs))
 
@@ -83,22 +83,27 @@ def main():
         seen.add(path)
         if path.endswith(".tcl"):
             files.extend(sourced_scripts(path))
-    for path in sorted(seen):
+    for path in seen:
         with open(path, "rb") as handle:
-            digest.update(f"{path}\n".encode())
-            digest.update(hashlib.sha256(handle.read()).digest())
+            entries[path] = hashlib.sha256(handle.read()).hexdigest()
 
-    # the stamp keeps its date unless the digest changes, so make runs a stage
-    # again when the content of its inputs changes and never on a date alone
-    text = f"{stage} {digest.hexdigest()} {len(seen)} files\n"
+    # the stamp keeps its date unless an entry changes, so make runs a stage
+    # again when the content of its inputs changes and never on a date alone;
+    # the entries that changed are named
+    text = "".join(f"{key} {entries[key]}\n" for key in sorted(entries))
+    old = {}
     if os.path.exists(stamp):
         with open(stamp) as handle:
             if handle.read() == text:
                 return
+        with open(stamp) as handle:
+            old = dict(line.rsplit(" ", 1) for line in handle.read().splitlines() if " " in line)
+    changed = sorted(key for key in set(entries) | set(old) if entries.get(key) != old.get(key))
     os.makedirs(os.path.dirname(stamp) or ".", exist_ok=True)
     with open(stamp, "w") as handle:
         handle.write(text)
-    print(f"stage_inputs: {stage} inputs changed, {stamp} rewritten")
+    named = ", ".join(os.path.basename(key) for key in changed[:4]) + (", ..." if len(changed) > 4 else "")
+    print(f"stage_inputs: {stage} inputs changed ({len(changed)}: {named}), {stamp} rewritten")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,39 @@
+# axi_clk shares its rising edges with core_clk, but its own small tree is
+# built for its registers alone and reaches them about 250 ps before the core
+# tree, which waits for the lanes' insertion delay, reaches its own. the axi
+# trunk is padded here, buffer by buffer at its port, until the two clocks'
+# registers see the same mean arrival, so that paths between them see no skew.
+
+set pad_master BUFx4_ASAP7_75t_R
+set tolerance 15.0
+
+proc clock_mean { clock } {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if { ![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
+    }
+    if { [lsearch [lmap each [get_property $pin clocks] { get_full_name $each }] $clock] >= 0 } {
+      set total [expr { $total + [get_property $pin arrival_max_rise] }]
+      incr count
+    }
+  }
+  return [expr { $total / $count }]
+}
+
+set block [ord::get_db_block]
+set pads 0
+for { set step 0 } { $step < 16 } { incr step } {
+  estimate_parasitics -placement
+  set lead [expr { [clock_mean core_clk] - [clock_mean axi_clk] }]
+  puts [format "axi trunk: %d pad buffers, axi_clk %.1f ps ahead of core_clk" $pads $lead]
+  if { $lead < $tolerance } {
+    break
+  }
+  set port_net [[$block findBTerm axi_clk] getNet]
+  insert_buffer -buffer_cell $pad_master -net [$port_net getName] -buffer_name axi_pad -net_name axi_pad
+  incr pads
+}
+
+source [file join [file dirname [info script]] sram_clock_attach.tcl]
