@@ -22,3 +22,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 022,irb_lane,GDS,-134.4,-372.7,,0,0,,,,reserve 15% on M2 to M5 and 10% on M6; slack by the flow's extraction
 023,irb_lane,sign-off slack,-129.7,-343.6,4.0,0,0,,,,signoff --only slack electrical clocks on run 022: four gate enables miss at SS; electrical and clocks pass
 029,irb_lane,sign-off slack,-16.8,-423.5,0.3,0,0,15279,2636.2,55.4,RTL d6c6aae; 152 ends from hdr_valid and desc_ready miss at SS; electrical and clocks pass; flow WNS -21.1
+027,irb_lane,GDS,-124.6,-333.5,2.8,0,0,15387,2623.9,55.6,RTL 83ddcce; SRAM clocks by timed trials; four gate enables on lane inputs miss
+032,irb_lane,GDS,-21.1,-1506.7,2.0,0,0,15279,2636.2,55.4,RTL d6c6aae; hdr_valid and desc_ready ends miss (202); spare tie nets named apart from their cells; see 032_lane_routed.rst
+024,irb_host,global route,,,,19012,,,,,first top route on the routed lane's views; fences pushed the tree's buffers out (skew 626 ps)
+026,irb_host,global route,,,,829,,,,,fences lifted before the tree; repair after the route added 17101 buffers and stopped the route (GRT-0232)
+027,irb_host,global route,,,,323,,,,,no repair after the route; 14 um bank pin channels
+029,irb_host,global route,,,,198,,,,,band 123 um; die 440.208 x 338.580 um; lanes named u_lane0 to u_lane3
+030,irb_host,global route,,,,51,,,,,M6 straps in the band at 10.8 um
+031,irb_host,global route,-202.8,-691.5,10.0,0,,,,,configuration and AXI slave fenced between the inner pairs; axi trunk padded; WNS from scan_en only; see 031_host_global_route.rst
+032,irb_host,detailed route,,,,0,37,,,,M8 and M9 straps 0.8 um apart against 1 um
+035,irb_host,GDS,46.2,0,5.9,0,0,23508,3370.9,65.7,scan_en and test_mode at 0 (-100.0 with them free); routed hold repair; lanes by their views; see 035_host_routed.rst
