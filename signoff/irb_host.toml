@@ -43,16 +43,24 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_reset.lane_rst_n"]
+modes = ["func"]
+reason = "the test-mode bypass of the core reset synchronizer; test_mode is 0 in func, so the pin reaches this register only through the synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.cfg_status[3]"]
+to = ["u_axi_slave.s_axi_rdata[3]"]
+modes = ["func"]
+reason = "status bit 3 is tied to 0 in revision A0, so the lane's timing view gives it no clock"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-flop synchronizer of plain flops on its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both synchronizers, and the tester drives the resets in step with the shift clock"
 
 [[macro]]
 name = "irb_lane"
