@@ -64,7 +64,9 @@ def main():
     entries = {}
     files = []
     for name in sorted(values):
-        if name in others:
+        # a value that names the level's own results lists outputs, some of
+        # them by wildcard, and says nothing of a stage's inputs
+        if name in others or values["WORK_HOME"] in values[name]:
             continue
         entries[name] = hashlib.sha256(values[name].encode()).hexdigest()
         files.extend(token for token in values[name].split()
