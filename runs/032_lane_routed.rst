@@ -69,8 +69,35 @@ electrical and clocks and failed slack::
   by 0.4235 ns in all
   figures: period_ns=0.943 setup_slack_ns=-0.016779 hold_slack_ns=0.000262
 
-The typical corner now passes. The ends that miss are the lane inputs that
-act in their own cycle:
+The same checks on run 032 (run 036) gave the same result and these
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - SS
+     - TT
+     - FF
+   * - Setup slack, ``func`` (ps)
+     - -16.8
+     - +44.0
+     - +68.7
+   * - Hold slack, ``func`` and ``shift`` (ps)
+     - +14.9
+     - +8.4
+     - +0.3
+   * - Setup slack, ``shift`` (ns)
+     - +6.11
+     - +6.24
+     - +6.31
+
+Sign-off reads a clock latency of 250 ps, a skew of 43.4 ps between
+registers, 25.5 ps at the port registers and a clock slew of 31.4 ps. The
+worst hold end at FF is ``hdr_data[69]`` into an input slot register, a port
+path whose input comes the whole route across the top later once the lane is
+placed. The ends that miss setup are the lane inputs that act in their own
+cycle:
 
 .. list-table::
    :header-rows: 1

@@ -32,3 +32,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 031,irb_host,global route,-202.8,-691.5,10.0,0,,,,,configuration and AXI slave fenced between the inner pairs; axi trunk padded; WNS from scan_en only; see 031_host_global_route.rst
 032,irb_host,detailed route,,,,0,37,,,,M8 and M9 straps 0.8 um apart against 1 um
 035,irb_host,GDS,46.2,0,5.9,0,0,23508,3370.9,65.7,scan_en and test_mode at 0 (-100.0 with them free); routed hold repair; lanes by their views; see 035_host_routed.rst
+036,irb_lane,sign-off slack,-16.8,-423.5,0.3,0,0,15279,2636.2,55.4,signoff --only slack electrical clocks on run 032: SS misses on hdr_valid and desc_ready ends; TT and FF pass; electrical and clocks pass; skew 43.4 ps
