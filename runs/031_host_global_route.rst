@@ -73,6 +73,12 @@ Global route
      - no repair after the route; bank pin channels of 14 um, not 10
      - 300
      - 123%
+   * - 028
+     - stopped at the floorplan: the RTL now names the lanes ``u_lane0`` to
+       ``u_lane3``, and the queue fences looked for ``gen_lane[K]`` under the
+       lane's own name; lane ``u_laneK`` now takes ``gen_lane[K]``
+     -
+     -
    * - 029
      - band 123 um tall, not 115; die 440.2 x 338.6 um
      - 188

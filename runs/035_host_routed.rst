@@ -38,7 +38,9 @@ farthest of the eight from its aim of 40 ps ahead, and its read data then
 reaches the response registers early. A round of repair on the routed
 database (``flow/scripts/routed_repair.tcl``, run after the detailed route)
 mends them with 38 buffers, routes and extracts again, and keeps 5 ps of
-hold in hand (run 035, 80 s).
+hold in hand (run 035, 80 s). Run 034 stopped in that script, which read the
+flow's hold margin, a setting that the route stage no longer holds; the
+margin of 5 ps is now written in the script.
 
 .. list-table::
    :header-rows: 1
