@@ -466,10 +466,10 @@ standard cells for the block with its 32 SRAMs, against the estimate of
 95,000. Every unit is at full size, so the planned size is corrected here
 rather than the design. The lane's core is sized from its synthesized cells,
 each flop counted at its scan flop's size, and its taps, at 53%: 172.6 x 100.4
-um. The top's die is 429.7 x 330.5 um. Side strips beside the lanes are about
-34 um wide, because the lanes are narrower than planned while the band keeps
-its width for the eight banks and their channels. The 100 um height holds the 84 um adjacency macros
-with rows beside them.
+um at placement. The 100 um height holds the 84 um adjacency macros with
+rows beside them. The routed lane's die is 175.8 x 102.6 um, and its
+utilization 55.4% after the clock tree, repair and spare cells (layout run
+032).
 
 Band height and the centre cut
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,6 +510,13 @@ only about 105 um, whose 1,640 tracks would be 88% full. The band is
 therefore about 10 um taller than its cells need, and that strip is kept free
 of cells for the crossing headers and descriptors.
 
+The layout needed more than this estimate. The centre cut leaves out the
+vertical wires that turn into and out of every bank pair's channel, the M6
+power straps over the banks and the detours around the fences of the bank
+logic. A band of 115 um overflowed at global route, and the band is 123 um in
+the routed top, with 14 um channels between the banks of a pair (layout runs
+026 to 031, see *runs*).
+
 Channels
 ~~~~~~~~
 
@@ -529,6 +536,13 @@ The die height is two lanes, the band and two edge strips of about 5 um,
 which leaves strips of about 10 um on the west and east edges for the header
 and descriptor port buffers. The die is about 423 x 325 um (137,500 um²), and
 its 32 SRAMs cover about 50,400 um² of it.
+
+The routed top is 440.2 x 338.6 um (149,000 um², 1.30:1), with the 123 um
+band, lanes of 175.8 x 102.6 um and channels of 12.01 um between them, which
+is 0.01 um over the limit of 12 um and is listed as open. The
+lanes are narrower than planned, so the strips beside them on the west and
+east edges are about 38 um wide rather than 10 um, and they hold port
+buffers only.
 
 Routing layers
 ~~~~~~~~~~~~~~
