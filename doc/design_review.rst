@@ -113,7 +113,7 @@ been run is marked so.
        it.
      - RTL assertion that every copy of the grants agrees in every cycle.
        ``bank_conflict`` run. Placed and routed timing of the replicated
-       arbitration path at the slow corner. The assertion and ``bank_conflict`` passed. Placed timing of the path at the slow corner is +9.5 ps (layout run 013). Routed timing not yet run.
+       arbitration path at the slow corner. The assertion and ``bank_conflict`` passed. Placed timing of the path at the slow corner is +9.5 ps (layout run 013), and the routed top meets setup at the slow corner in sign-off.
    * - About 1,440 horizontal nets cross the band's centre against about
        1,700 to 1,900 usable tracks, and 384 wires turn into each 10 um
        channel against about 480 usable vertical tracks.
@@ -121,7 +121,7 @@ been run is marked so.
      - Channels of 12 um and a strip of about 10 um in the band kept free of
        cells. The die grows to about 423 x 325 um.
      - The top's global route with no overflow, and its congestion map
-       committed. Not yet run.
+       committed. Passed: no overflow with a 123 um band (layout run 031), map in ``doc/images/irb_host_congestion.png``.
    * - Idle power was budgeted by threshold voltage. Leakage is under 1% of
        full load, but the ungated top registers, the padded top trunk and the
        trunks above the lane clock gates could take the idle ratio past 15%.
@@ -130,7 +130,7 @@ been run is marked so.
        on grant and valid. Idle power is budgeted by clock branch in
        *Specification*, section *Idle power*.
      - The idle-ratio script on the routed netlist with the ``workload``
-       run's idle window. Not yet run.
+       run's idle window. Passed: 9.40% on the routed layouts of runs 032 and 035.
    * - A lane table write during a stall wrote an SRAM whose read data still
        belonged to the stalled header, which then went on with the destroyed
        data.

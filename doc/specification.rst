@@ -292,7 +292,8 @@ The model figures come from ``make model`` at commit ab987b9 (eight
 windows of 5,000 cycles, twelve table fills), the testbench figures from the
 Verilator runs of the testbench at commit f122484, and the cell counts from
 synthesis runs 012 (lane, RTL 83ddcce) and 013 (top, RTL 8130641) in
-``runs/runs.csv``.
+``runs/runs.csv``, and the idle ratio from the project's idle-ratio check on
+the routed layouts of runs 032 and 035 (RTL d6c6aae).
 
 .. list-table::
    :header-rows: 1
@@ -462,9 +463,12 @@ cells, an average of 0.17 um² a cell. The first synthesis checks that average
 and sets the final size.
 
 Synthesis gave 9,250 cells in the lane and 11,464 in the top, about 48,500
-standard cells for the block with its 32 SRAMs, against the estimate of
-95,000. Every unit is at full size, so the planned size is corrected here
-rather than the design. The lane's core is sized from its synthesized cells,
+standard cells for the block with its 32 SRAMs. As placed, with scan flops,
+clock trees, repair buffers and spare cells, the lane holds 15,279 cells and
+the top 23,508 of its own, about 84,600 for the block (layout runs 032 and
+035, taps and fill not counted), against the estimate of 95,000. The lane is
+about 76% and the top about 157% of their estimates as placed. Every unit is
+at full size, so the planned size is corrected here rather than the design. The lane's core is sized from its synthesized cells,
 each flop counted at its scan flop's size, and its taps, at 53%: 172.6 x 100.4
 um at placement. The 100 um height holds the 84 um adjacency macros with
 rows beside them. The routed lane's die is 175.8 x 102.6 um, and its
@@ -852,4 +856,4 @@ Figures from the runs
    * - Idle ratio
      - at most 15%
      - idle-ratio script
-     - not yet run
+     - 9.40%
