@@ -99,8 +99,22 @@ module irb_lane_input
   assign head_ttl = head_data[HDR_TTL_LSB - HDR_CSUM_LSB +: 8];
   assign head_csum = head_data[0 +: 16];
 
+`ifndef SYNTHESIS
+  // checks start once a reset has been seen, since control registers power up unknown
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(push && count == 2'd2))
         else $error("input skid buffer overflow");
       assert (!(head_pop && count == 2'd0))
@@ -109,5 +123,6 @@ module irb_lane_input
         else $error("slot gates disagree with hdr_ready");
     end
   end
+`endif
 
 endmodule

@@ -249,8 +249,22 @@ module irb_lane_lookup
     result_no_flood <= compare_no_flood;
   end
 
+`ifndef SYNTHESIS
+  // checks start once a reset has been seen, since control registers power up unknown
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(subnet_write && head_pop))
         else $error("header read the subnet table in its write cycle");
       assert (!(adjacency_write && hash_take))
@@ -261,5 +275,6 @@ module irb_lane_lookup
         else $error("adjacency words taken from a write cycle");
     end
   end
+`endif
 
 endmodule

@@ -121,8 +121,22 @@ module irb_lane_output
 
   assign cfg_status = {1'b0, status};
 
+`ifndef SYNTHESIS
+  // checks start once a reset has been seen, since control registers power up unknown
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(spare_valid && !desc_valid))
         else $error("spare entry without a head");
       assert (head_enable || !((!desc_valid || desc_ready) && (spare_valid || pending_pop)))
@@ -137,10 +151,11 @@ module irb_lane_output
   end
 
   // held entries stay put
-  assert property (@(posedge core_clk) disable iff (!reset_n)
+  assert property (@(posedge core_clk) disable iff (!reset_n || !reset_seen)
     desc_valid && !desc_ready |=> desc_valid && $stable(desc_data) && $stable(head_events));
 
-  assert property (@(posedge core_clk) disable iff (!reset_n)
+  assert property (@(posedge core_clk) disable iff (!reset_n || !reset_seen)
     spare_valid |=> $stable(spare_descriptor) && $stable(spare_events));
+`endif
 
 endmodule

@@ -300,8 +300,22 @@ module irb_lane_pending
     end
   end
 
+`ifndef SYNTHESIS
+  // checks start once a reset has been seen, since control registers power up unknown
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(allocate && count == COUNT_BITS'(ENTRIES)))
         else $error("pending buffer overflow");
       assert (!(head_pop && !head_ready))
@@ -320,5 +334,6 @@ module irb_lane_pending
         else $error("token completed an entry with a request");
     end
   end
+`endif
 
 endmodule

@@ -128,13 +128,28 @@ module irb_lane_request
     end
   end
 
+`ifndef SYNTHESIS
+  // checks start once a reset has been seen, since control registers power up unknown
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (credits_held <= 4'(CREDITS))
         else $error("more than %0d credits", CREDITS);
       assert (!(allocate_request && credits == 3'd0 && !credit_returned))
         else $error("request sent without a credit");
     end
   end
+`endif
 
 endmodule
