@@ -301,15 +301,23 @@ module irb_lane_pending
   end
 
 `ifndef SYNTHESIS
-  // checks start once a reset has been seen, since control registers power up unknown
-  logic reset_seen;
+  // checks start once a reset has been held for three edges, since control
+  // registers power up unknown and the reset pipeline can start with a stray low
+  logic       reset_seen;
+  logic [1:0] reset_edges;
 
   initial begin
     reset_seen = 1'b0;
+    reset_edges = 2'd0;
   end
 
   always @(posedge core_clk) begin
-    if (!reset_n) begin
+    if (reset_n) begin
+      reset_edges <= 2'd0;
+    end else if (reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+    if (!reset_n && reset_edges == 2'd2) begin
       reset_seen <= 1'b1;
     end
   end
