@@ -34,3 +34,6 @@ foreach {west east} $banks {
 puts "spare cells: $total instances named ${spare_prefix}*"
 
 source [file join [file dirname [info script]] fence_adopt.tcl]
+
+# the new cells take their supply pins from the grid's connection rules
+global_connect

@@ -27,3 +27,6 @@ foreach {group prefix} {adjacency u_lookup.result_hit status u_output.status} {
   incr total [spare_group $block $group $x [expr { min($y, $highest) }] $area $flops_per_group $clock_net]
 }
 puts "spare cells: $total instances named ${spare_prefix}*"
+
+# the new cells take their supply pins from the grid's connection rules
+global_connect
