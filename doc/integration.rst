@@ -22,27 +22,28 @@ same set of views.
      - Status
    * - GDS
      - ``irb_host`` with the four lanes and the SRAMs merged in
-     - not built yet
+     - A0 built, not signed off
    * - Netlists
      - Routed Verilog of ``irb_host`` and of ``irb_lane``, with scan
        stitched
-     - not built yet
+     - A0 built, not signed off
    * - SDC
      - One file for each mode, ``func`` and ``shift``
-     - not built yet
+     - A0 built, not signed off
    * - LEF abstract
      - Outline, pins, obstructions and the M9 supply pins of ``irb_host``
-     - not built yet
+     - A0 built, not signed off
    * - Liberty
      - Timing view of ``irb_host`` at the slow corner (SS, 0.63 V, 100 C)
        and at the fast corner (FF)
-     - not built yet
+     - A0 built, not signed off
    * - SPEF
      - Parasitics of the routed ``irb_host`` and ``irb_lane``
-     - not built yet
+     - A0 built, not signed off
 
 The views are produced from a clean checkout by the hand-off target of the
-Makefile. None of them has been built yet. The SRAMs have timing views at the
+Makefile (``make handoff``), which collects them in ``build/handoff/``. The A0
+views exist but A0 is not signed off, and A1 has not been started. The SRAMs have timing views at the
 typical corner only, so the block's Liberty is an estimate on paths that
 start or end at an SRAM.
 
@@ -142,8 +143,10 @@ none crossing a lane boundary.
 
 Shift is entered with ``scan_en`` and ``test_mode`` at 1, which opens every
 clock gate and bypasses the reset synchronizers. Both are 0 in functional
-operation. The number of flops on each chain is taken from the stitched
-database and is not known yet.
+operation. In the routed A0 layouts each lane chain holds 405 to 414 flops
+and each top chain 365 to 387, and every top chain inverts, because the
+kit's scan flop has only an inverted output (scan shift check on layout runs
+032 and 035).
 
 Power
 -----
