@@ -33,3 +33,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 032,irb_host,detailed route,,,,0,37,,,,M8 and M9 straps 0.8 um apart against 1 um
 035,irb_host,GDS,46.2,0,5.9,0,0,23508,3370.9,65.7,scan_en and test_mode at 0 (-100.0 with them free); routed hold repair; lanes by their views; see 035_host_routed.rst
 036,irb_lane,sign-off slack,-16.8,-423.5,0.3,0,0,15279,2636.2,55.4,signoff --only slack electrical clocks on run 032: SS misses on hdr_valid and desc_ready ends; TT and FF pass; electrical and clocks pass; skew 43.4 ps
+signoff_lane_001,irb_lane,sign-off,-129.7,-343.6,4.0,0,0,,2672.8,,whole run on the routed lane with spares (RTL 68e8436): spare tie names stopped the netlist checks; see signoff_lane_001.rst
+signoff_lane_002,irb_lane,sign-off,-16.8,-423.5,0.3,0,0,15279,2636.2,56.0,whole run on layout run 032 (RTL d6c6aae): 25 checks pass; slack and structure fail; see signoff_runs.rst
+signoff_host_001,irb_host,sign-off,59.6,0,-22.9,0,,,,,whole run on layout run 035 (RTL d6c6aae): hold fails in shift on axi_rst_n; crossings and gate-level runs fail; see signoff_runs.rst

@@ -1,0 +1,123 @@
+Sign-off runs lane 002 and top 001: the routed levels
+=====================================================
+
+Both whole runs read the routed layouts of layout runs 032 (lane) and 035
+(top), built from the RTL of commit d6c6aae, four cores each, one after the
+other. Neither level is signed off.
+
+Lane, run ``lead_lane_002``
+---------------------------
+
+The spare cells' tie nets now have names of their own, so every netlist
+check of run 001 could run: equivalence, RTL comparison, crossings, gate-level
+simulation, power and IR drop all pass, as do DRC and LVS. 25 checks passed
+and three failed::
+
+  FAIL  structure    4 of 6 items passed
+        fail constant_output: cfg_status[3]
+        fail unread_input: hdr_data[0] ... (40 inputs)
+  FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.016779 ns, hdr_valid to
+        u_input.g_slot[0].g_group[0].u_gate.u_cell/ENA; 152 of 8870 endpoints miss
+  ERROR record       runs/signoff.csv has no row for irb_lane
+
+The structure items are the reserved status bit, tied to 0 in revision A0,
+the header bits that the stage ignores and the returned request flag. They
+are now listed under ``[[allow]]`` with their reasons, and ``--only
+structure`` passes. The setup miss is the clock-gate lead of run 001, reduced
+from -129.7 ps to -16.8 ps by the RTL changes of commits 2bbfddc, 39e2811 and
+d6c6aae. The input slot's gate is clocked at 160 ps against a mean register
+arrival of 272 ps, and ``hdr_valid`` takes 57 ps through its input buffer and
+one AND gate. ``desc_ready`` misses by up to 8.5 ps at the output head
+registers through its fanout of about 190. It stays open in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 001
+     - Run 002
+   * - Setup WNS, func, SS
+     - -129.7 ps
+     - -16.8 ps
+   * - Setup WNS, func, TT and FF
+     - -29.6 ps, met
+     - +44.0 ps, +68.7 ps
+   * - Hold WNS
+     - +4.0 ps
+     - +0.3 ps (FF)
+   * - Clock skew, latency
+     - not read
+     - 43.4 ps, 250 ps
+   * - IR drop
+     - not run
+     - 0.74% (limit 1.0%)
+   * - Power on the workload
+     - not run
+     - 31.8 mW, 24.5 mW of it in the SRAMs
+   * - Cells placed, cell area
+     - not read
+     - 15,279, 2,636 um²
+   * - Coverage, lines and branches
+     - not read
+     - 98.9%, 97.9%
+   * - Mutants caught
+     - not read
+     - 30 of 30, 18 of 20 in control logic
+
+Top, run ``lead_host_001``
+--------------------------
+
+Setup passes at every corner in both modes, and DRC, LVS, routing, IR drop,
+power, equivalence and the RTL comparison pass. The failures were::
+
+  FAIL  crossings    1 of 4 items passed
+        fail unlisted/func: u_lane0.cfg_status[3] (asynchronous) to u_axi_slave.s_axi_rdata[3]
+        fail synchroniser/core_rst_n: core_rst_n to u_reset.lane_rst_n: stage 1 of 2 ...
+  FAIL  slack        33 of 36 items passed
+        fail hold/shift/FF: -0.022922 ns, axi_rst_n to u_reset.u_axi_sync.first_stage$_DFF_P_/D
+  FAIL  gatesim      0 of 20 items passed
+        fail synth/test=workload: fails from seed2, seed3, ones: irb_lane_pending.sv:316:
+        Assertion failed ... pending entry completed twice or while free
+
+The crossing check saw the test-mode bypass of the core reset synchronizer as
+a second path from the pin, and the reserved status bits, which the lane's
+timing view leaves unclocked, as asynchronous. Both are now listed with their
+reasons, and ``--only crossings`` passes. The gate-level failures all came at
+time 0, before the reset reached the lanes, whose RTL stands in the top's
+gate-level runs: the lane's assertions did not wait for a reset as the top's
+do. They now do (commits 29f34af and 51474cd), which leaves the netlists
+unchanged. A first re-run of the gate-level check still failed with seed 3,
+where the reset pipeline started with a single stray low that armed the
+checks before the real reset, so the checks now wait for a reset held three
+edges. The re-run after that change is recorded below. The hold miss in ``shift``
+is open in ``signoff/pending``: the reset port is clocked there with no
+minimum delay, and the layout flow repairs hold only in ``func``.
+
+Re-runs after the fixes, each with its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - ``crossings``
+     - 1 of 4 items
+     - 5 of 5 items (``lead_host_crossings``)
+   * - ``gatesim``
+     - 0 of 20 items
+     - 20 of 20 items (``lead_host_gatesim2``)
+   * - ``structure`` (lane)
+     - 4 of 6 items
+     - 7 of 7 items (``lead_lane_structure``)
+
+The top's run had passed lock, size, structure, placement, design, equiv,
+grid, coverage, rtl, parasitics, electrical, lvs, corners, macros, routing,
+bench, power, exceptions, clocks, constrained, sdc and ir (VDD 1.04%, VSS
+0.67% against 1.5%, with the lanes' power taken from their views) when this
+record was written. Its DRC, which the tool checks window by window over the
+whole die, and its mutant check were still running when this record was
+written, so neither result is recorded here. Setup at SS in ``func`` meets by
+59.6 ps, on the header path of lane 1 across the band.
