@@ -65,10 +65,10 @@ env CHECK_LIBS="$(call orfs_var,$(1),LIB_FILES)" \
   2>&1 | tee $(call logs,$(1))/check_$(notdir $(basename $(2))).log
 endef
 
-# prove a placed netlist equal to the RTL with scan held off: $(call eqcheck,LEVEL,DATABASE,SOURCES,CLOCKS)
+# prove a placed netlist equal to the RTL with scan held off: $(call prove_equal,LEVEL,DATABASE,SOURCES,CLOCKS)
 # the checker refuses paths through links and inputs in its own folder.
 eqcheck_dir = $(realpath $(PROJECT_ROOT)/$(FLOW_BUILD))/$(1)/eqcheck
-define eqcheck
+define prove_equal
 rm -rf $(call eqcheck_dir,$(1))
 mkdir -p $(call eqcheck_dir,$(1))/ref $(call eqcheck_dir,$(1))/net
 $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(call orfs_var,$(1),LIB_FILES),--lib $(lib)) \
