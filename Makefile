@@ -135,14 +135,14 @@ handoff: $(LANE_RESULTS)/6_final.gds $(HOST_RESULTS)/6_final.gds $(LANE_VIEWS) $
 	sha256sum $(HANDOFF)/* > $(HANDOFF)/SHA256SUMS
 
 # CI: the lane through global placement, held to its constraints, macros and supplies
-.PHONY: ci-flow eqcheck-lane
+.PHONY: ci-flow equiv-lane
 ci-flow: $(LANE_NETLIST)
 	$(call orfs,irb_lane,$(LANE_RESULTS)/3_3_place_gp.odb)
 	$(call check_placed,irb_lane,$(LANE_RESULTS)/2_floorplan.odb,floorplan)
 	$(call check_placed,irb_lane,$(LANE_RESULTS)/3_3_place_gp.odb,placement)
 
-eqcheck-lane:
-	$(call eqcheck,irb_lane,$(LANE_RESULTS)/3_3_place_gp.odb,$(LANE_RTL),core_clk)
+equiv-lane:
+	$(call prove_equal,irb_lane,$(LANE_RESULTS)/3_3_place_gp.odb,$(LANE_RTL),core_clk)
 
 # layout pictures and the top's congestion map
 .PHONY: picture-lane picture-host congestion-host

@@ -39,4 +39,4 @@ That path exists only with ``test_mode`` at 1. The flow's constraints leave
 fourth endpoint, ``u_lookup.hash_valid``, misses by 0.35 ps.
 
 The placed netlist at global placement was proved equal to the RTL with
-``scan_en`` at 0 (eqcheck, exit 0, 8 s), and the CI checks passed.
+``scan_en`` at 0 (the equivalence check, exit 0, 8 s), and the CI checks passed.

@@ -47,4 +47,4 @@ run 019 found crowded. The groups now keep below the SRAMs' lower edge.
 In run 029 (RTL d6c6aae) the routed lane holds 738 spare instances, 600
 gates, 16 flops and 122 ties, 73.3 um² or 2.78% of its 2,636 um² of standard
 cells. The placed netlist with the spares was proved equal to the RTL with
-``scan_en`` at 0 (eqcheck, exit 0, 8 s).
+``scan_en`` at 0 (the equivalence check, exit 0, 8 s).
