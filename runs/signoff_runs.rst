@@ -115,9 +115,10 @@ Re-runs after the fixes, each with its own output folder:
 
 The top's run had passed lock, size, structure, placement, design, equiv,
 grid, coverage, rtl, parasitics, electrical, lvs, corners, macros, routing,
-bench, power, exceptions, clocks, constrained, sdc and ir (VDD 1.04%, VSS
-0.67% against 1.5%, with the lanes' power taken from their views) when this
-record was written. Its DRC, which the tool checks window by window over the
-whole die, and its mutant check were still running when this record was
-written, so neither result is recorded here. Setup at SS in ``func`` meets by
+bench, power, exceptions, clocks, constrained, sdc, ir (VDD 1.04%, VSS
+0.67% against 1.5%, with the lanes' power taken from their views) and
+mutants when this record was written. Its DRC, which the tool checks window
+by window over the whole die (89 of 306 windows done after 55 minutes), was
+still running, so its result is not recorded here, nor the levels and record
+checks that follow it. Setup at SS in ``func`` meets by
 59.6 ps, on the header path of lane 1 across the band.
