@@ -193,11 +193,16 @@ layout serves all of them.
      - Top share (ps)
      - Budget (ps)
      - Left in the lane (ps)
-   * - ``hdr_valid``, ``hdr_data``
+   * - ``hdr_data``
      - in
      - 380 port, 50 port buffer, 208 for 260 um, 50 margin
      - 690
      - 223
+   * - ``hdr_valid``
+     - in
+     - as above, less 40 (see below)
+     - 650
+     - 263
    * - ``hdr_ready``
      - out
      - as above
@@ -210,9 +215,9 @@ layout serves all of them.
      - 183
    * - ``desc_ready``
      - in
-     - as above
-     - 730
-     - 183
+     - as above, less 40 (see below)
+     - 690
+     - 223
    * - ``mreq_valid``, ``mreq_bank``, ``mreq_index``, ``mreq_key``,
        ``mreq_flags``
      - out
@@ -279,6 +284,19 @@ one buffer level above its registers. ``mrsp_valid`` and ``cfg_wr_valid``
 also reach gate enables in their own cycle, with 453 and 493 ps left in the
 lane.
 
+With 690 and 730 ps, the routed lane (layout run 032, sign-off run
+lead_lane_002) missed setup at SS by up to 16.8 ps, on 152 endpoints behind
+``hdr_valid`` and ``desc_ready`` alone: its input slot gates are clocked about
+110 ps ahead of the mean arrival. The top's part of the same two paths is
+shorter than its share. Reported through the lane pins on the layout and
+parasitics of sign-off run lead_host_001 (top layout run 035, at SS, with the
+lane's slow view), the paths into ``hdr_valid`` kept at least 93.7 ps
+(lane 3) and those into ``desc_ready`` at least 107.1 ps (lane 0), and flat
+timing of the same layouts kept at least 88.6 ps on every path from an
+input port. 40 ps of each of the two budgets therefore move from the
+top to the lane: 650 ps for ``hdr_valid`` and 690 ps for ``desc_ready``. The
+data inputs keep 690 and 730 ps, since their lane share ends at registers.
+
 Test pins
 ---------
 
@@ -309,19 +327,24 @@ Exceptions
        bypassed.
    * - ``set_max_delay 943 -ignore_clock_latency`` and
        ``set_false_path -hold`` from ``core_rst_n``
-     - top, ``func``
+     - top, ``func``, the hold exception sign-off only
      - The reset is asynchronous and enters a two-flop synchronizer on
        ``core_clk``. The bound keeps the wire to the first stage within one
        period, so the reset latency in edges holds.
    * - ``set_max_delay 1886 -ignore_clock_latency`` and
        ``set_false_path -hold`` from ``axi_rst_n``
-     - top, ``func``
+     - top, ``func``, the hold exception sign-off only
      - The same for the synchronizer on ``axi_clk``.
 
 There is no multicycle path and no false path between registers. In
 ``shift`` the tester drives both resets in step with the shift clock, and
 ``test_mode`` passes them straight to the reset pipeline, so they are timed
-with the 3000 ps budget. The reset crossings are named in
+with the 3000 ps budget and a minimum of 0. The layout flow times only the
+``func`` files, so there, in place of the hold exception, both resets get an
+input delay of 0 on their own clocks: the flow then sees and repairs the same
+hold check as ``shift``, where the first synchronizer stage sits close to the
+reset pin (sign-off run lead_host_001 missed it by 22.9 ps at FF on
+``axi_rst_n``). The reset crossings are named in
 ``signoff/irb_host.toml``, as synchronizers in ``func`` and as bypassed in
 ``shift``. The lane's ``rst_n`` comes from a register of the top's reset
 pipeline and is timed like any other input.

@@ -17,7 +17,22 @@ sdc = ["constraints/irb_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/irb_lane_shift.sdc"]
 
-# port budgets of the partition, derived in doc/constraints.rst
+# port budgets of the partition, derived in doc/constraints.rst; the two inputs that act in their
+# own cycle come first, since the first entry that matches a port binds it
+[[timing.port]]
+name = "hdr_valid"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "desc_ready"
+modes = ["func"]
+input_ns = [0.0, 0.690]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = "hdr*"
 modes = ["func"]
