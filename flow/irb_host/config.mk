@@ -47,6 +47,7 @@ export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/host_channels.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/host_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/host_supply_pins.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

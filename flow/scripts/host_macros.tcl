@@ -54,6 +54,29 @@ place [lindex $lanes 1] $east_x $north_y R0
 place [lindex $lanes 2] $west_x $south_y MX
 place [lindex $lanes 3] $east_x $south_y MX
 
+# the placer snaps each lane to a grid of 48 nm, which can widen the channel
+# past its width; the east lanes then step west by one grid step at a time
+set grid_step 0.048
+proc channel_of { west east lane_width } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr { double([lindex [$east getLocation] 0] - [lindex [$west getLocation] 0]) / $dbu - $lane_width }]
+}
+foreach { west east y orientation } [list [lindex $lanes 0] [lindex $lanes 1] $north_y R0 \
+                                          [lindex $lanes 2] [lindex $lanes 3] $south_y MX] {
+  set x $east_x
+  for { set step 0 } { [channel_of $west $east $lane_width] > $channel + 1e-6 && $step < 4 } { incr step } {
+    set x [expr { $x - $grid_step }]
+    # the placer locks what it places
+    $east setPlacementStatus PLACED
+    place $east $x $y $orientation
+  }
+  set width [channel_of $west $east $lane_width]
+  if { $width > $channel + 1e-6 } {
+    utl::error FLW 953 [format "the channel east of %s stays %.3f um wide" [$west getName] $width]
+  }
+  puts [format "channel east of %s: %.3f um" [$west getName] $width]
+}
+
 # banks
 set banks [macros_of $block fakeram7_256x256]
 if { [llength $banks] != 8 } {
