@@ -45,10 +45,10 @@ early-host: $(HOST_SYNTH)
 bench: bench-lane bench-host
 
 bench-lane:
-	$(SIGNOFF) run signoff/irb_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/irb_lane.bench -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/irb_lane.bench -j $(SIGNOFF_CORES)
 
 bench-host:
-	$(SIGNOFF) run signoff/irb_host.toml --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/irb_host.bench -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_host.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/irb_host.bench -j $(SIGNOFF_CORES)
 
 # placed databases as DEF, which the open tools read
 $(LANE_PLACED_DEF): $(LANE_PLACED_DB)
