@@ -74,7 +74,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/host_fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # detailed route
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/routed_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/routed_repair.tcl
 
 # final report: the supply drop is judged by sign-off, which feeds the grid from its own sources
 export PWR_NETS_VOLTAGES =
