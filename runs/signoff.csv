@@ -1,0 +1,19 @@
+name,figure,value
+irb_lane,bench_headers_per_cycle,3.279
+irb_lane,bench_idle_end_ns,19942.6
+irb_lane,bench_idle_start_ns,18056.6
+irb_lane,bench_latency_cycles,12
+irb_lane,bench_load_end_ns,18037.7
+irb_lane,bench_load_start_ns,12379.7
+irb_lane,cell_area_um2,2674.06
+irb_lane,core_area_um2,17388.6
+irb_lane,die_area_um2,17984.1
+irb_lane,excepted_endpoints,0
+irb_lane,exceptions,4
+irb_lane,hold_slack_ns,0.005809
+irb_lane,period_ns,0.943
+irb_lane,power_mw,31.8373
+irb_lane,setup_slack_ns,0.004289
+irb_lane,synth_cells,9512
+irb_lane,timed_endpoints,18300
+irb_lane,wire_length_um,192084
