@@ -579,6 +579,42 @@ through the clock-gate wrapper, so an idle lane clocks only its control
 registers. In the top the queue entries are gated on write, and the bank key
 and response registers on grant and on a valid response.
 
+The trees are held to the targets below in ``func``, on the flat block with
+both levels' routed netlists and parasitics. An arrival is the mean of the
+early and late arrival of a rising edge at a flop's clock pin. Clock gates
+and SRAMs do not count as registers here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Figure
+     - Corners
+     - Target
+   * - Lane insertion delay, mean arrival at the lane's registers from its
+       clock pin
+     - SS
+     - at most 300 ps
+   * - Block insertion delay, mean arrival at every register from the
+       ``core_clk`` port
+     - SS
+     - at most 550 ps
+   * - Mean arrival at each lane's registers less that at the top's
+       ``core_clk`` registers
+     - SS, FF
+     - -30 to +30 ps
+   * - Mean arrival at the top's ``axi_clk`` registers less that at its
+       ``core_clk`` registers
+     - SS, FF
+     - -30 to +30 ps
+   * - Skew of ``core_clk`` between registers that share a path, for setup
+       and for hold
+     - SS, FF
+     - at most 94 ps (10% of the period)
+
+Sign-off measures each level's own skew and latency, and holds its port
+registers within 47 ps (5% of the period) of its mean arrival.
+
 Power grid and IR drop
 ----------------------
 
