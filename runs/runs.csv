@@ -36,3 +36,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 signoff_lane_001,irb_lane,sign-off,-129.7,-343.6,4.0,0,0,,2672.8,,whole run on the routed lane with spares (RTL 68e8436): spare tie names stopped the netlist checks; see signoff_lane_001.rst
 signoff_lane_002,irb_lane,sign-off,-16.8,-423.5,0.3,0,0,15279,2636.2,56.0,whole run on layout run 032 (RTL d6c6aae): 25 checks pass; slack and structure fail; see signoff_runs.rst
 signoff_host_001,irb_host,sign-off,59.6,0,-22.9,0,,,,,whole run on layout run 035 (RTL d6c6aae): hold fails in shift on axi_rst_n; crossings and gate-level runs fail; see signoff_runs.rst
+037,irb_lane,GDS,4.3,0,5.8,0,0,15906,2674.1,56.4,RTL 51474cd; hdr_valid budget 650 ps and desc_ready 690 ps; die 175.284 x 102.6 um; flow WNS -0.5; see 037_budget_split.rst
+037,irb_host,GDS,6.4,0,-20.8,0,,,,,lanes of run 037; channels 11.964 um; supply pins on M9 alone; hold misses on 8 scan inputs whose saved reference register lay off the routed mean; see 037_budget_split.rst
+038,irb_host,GDS,-31.6,-166.7,9.7,0,,,,,constraints read again before the routed repair: hold met; 15 header bits into lane 3 miss setup behind the flow's scan paths; see 037_budget_split.rst
+039,irb_host,GDS,8.2,0,10.6,0,,,,,second routed repair with func timed as at sign-off (flow: -33.2 to +14.8 ps); see 037_budget_split.rst
+signoff_lane_003,irb_lane,sign-off,4.3,0,5.8,0,0,15906,2674.1,56.4,whole run on layout run 037 (RTL 51474cd): SIGNOFF PASS, 27 checks; figures recorded in signoff.csv
