@@ -112,6 +112,38 @@ run-flat-timing:
 	  CHECK_FUNC_SDC=constraints/irb_host_func.sdc CHECK_SHIFT_SDC=constraints/irb_host_shift.sdc \
 	  CHECK_OUT=$(CHECKS_BUILD)/flat_timing TIMER="$(PNR_EXE) -threads $(PNR_THREADS)" checks/flat_timing.sh
 
+# insertion delay, balance between the levels and skew of the flat block's clock trees in func, from
+# one session a corner that the five results share
+OWN_CHECKS += check-clock-tree
+CLOCK_TREE_OUT = $(CHECKS_BUILD)/clock_tree
+CLOCK_TREE_RESULTS := clock_insertion_lane clock_insertion_block clock_balance clock_axi_balance clock_skew
+LANE_INSERTION_LIMIT := 300
+BLOCK_INSERTION_LIMIT := 550
+CLOCK_BALANCE_LIMIT := 30
+CLOCK_SKEW_LIMIT := 94
+limit_clock_insertion_lane = $(LANE_INSERTION_LIMIT)
+limit_clock_insertion_block = $(BLOCK_INSERTION_LIMIT)
+limit_clock_balance = -$(CLOCK_BALANCE_LIMIT) to $(CLOCK_BALANCE_LIMIT)
+limit_clock_axi_balance = -$(CLOCK_BALANCE_LIMIT) to $(CLOCK_BALANCE_LIMIT)
+limit_clock_skew = $(CLOCK_SKEW_LIMIT)
+clock_tree = env TIMER="$(PNR_EXE) -threads $(1)" CHECK_SLOW_LIBS="$(call corner_libs,WC)" CHECK_FAST_LIBS="$(call corner_libs,BC)" \
+  LANE_INSERTION_LIMIT=$(LANE_INSERTION_LIMIT) BLOCK_INSERTION_LIMIT=$(BLOCK_INSERTION_LIMIT) \
+  CLOCK_BALANCE_LIMIT=$(CLOCK_BALANCE_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)
+
+.PHONY: check-clock-tree run-clock-tree
+check-clock-tree:
+	@rm -f $(CLOCK_TREE_OUT)/slow.log $(CLOCK_TREE_OUT)/fast.log; status=0; \
+	$(foreach result,$(CLOCK_TREE_RESULTS),$(RUN_CHECK) $(result) ps "$(limit_$(result))" $(CHECK_SECONDS) \
+	  $(CHECKS_LOGS)/$(result).log $(CHECKS_MAKE) run-clock-tree CLOCK_TREE_RESULT=$(result) || status=1;) \
+	exit $$status
+
+run-clock-tree:
+	$(call views,irb_lane)
+	$(call views,irb_host)
+	$(call clock_tree,$(PNR_THREADS)) CHECK_LANE_NETLIST=$(CHECKS_VIEWS)/irb_lane.v CHECK_HOST_NETLIST=$(CHECKS_VIEWS)/irb_host.v \
+	  CHECK_LANE_SPEF=$(LANE_SPEF) CHECK_HOST_SPEF=$(HOST_SPEF) CHECK_SDC=constraints/irb_host_func.sdc \
+	  CHECK_OUT=$(CLOCK_TREE_OUT) checks/clock_tree.sh $(CLOCK_TREE_RESULT)
+
 # share of SLVT cells and of spare cell area, each level on its own
 check-slvt-share:
 	@status=0; \
@@ -203,6 +235,15 @@ run-case-flat_timing:
 	  CHECK_SLOW_LIBS="$(call corner_libs,WC)" CHECK_FAST_LIBS="$(call corner_libs,BC)" \
 	  CHECK_FUNC_SDC=$(CASES)/flat_timing_slow_lane.sdc CHECK_SHIFT_SDC=$(CASES)/flat_timing_slow_lane.sdc \
 	  CHECK_OUT=$(CASES_BUILD)/flat_timing TIMER="$(PNR_EXE) -threads 2" checks/flat_timing.sh
+
+# a lane clocked eight buffers later than the top's own registers
+OWN_CASES += clock_balance
+.PHONY: run-case-clock_balance
+run-case-clock_balance:
+	rm -f $(CASES_BUILD)/clock_tree/slow.log $(CASES_BUILD)/clock_tree/fast.log
+	$(call clock_tree,2) CHECK_LANE_NETLIST=$(CASES)/clock_tree_late_lane.v CHECK_HOST_NETLIST=$(CASES)/clock_tree_host.v \
+	  CHECK_LANE_SPEF=$(CASES)/clock_tree_late_lane.spef CHECK_HOST_SPEF=$(CASES)/clock_tree_host.spef \
+	  CHECK_SDC=$(CASES)/clock_tree.sdc CHECK_OUT=$(CASES_BUILD)/clock_tree checks/clock_tree.sh clock_balance
 
 run-case-slvt_share_lane run-case-spare_area_lane: run-case-%_lane:
 	$(call case_def,cell_share_bad_lane)
