@@ -112,8 +112,8 @@ run-flat-timing:
 	  CHECK_FUNC_SDC=constraints/irb_host_func.sdc CHECK_SHIFT_SDC=constraints/irb_host_shift.sdc \
 	  CHECK_OUT=$(CHECKS_BUILD)/flat_timing TIMER="$(PNR_EXE) -threads $(PNR_THREADS)" checks/flat_timing.sh
 
-# insertion delay, balance between the levels and skew of the flat block's clock trees in func, from
-# one session a corner that the five results share
+# insertion delay, balance between the levels and skew between flops of the flat block's clock trees
+# in func, from one session a corner that the five results share
 OWN_CHECKS += check-clock-tree
 CLOCK_TREE_OUT = $(CHECKS_BUILD)/clock_tree
 CLOCK_TREE_RESULTS := clock_insertion_lane clock_insertion_block clock_balance clock_axi_balance clock_skew
@@ -236,14 +236,14 @@ run-case-flat_timing:
 	  CHECK_FUNC_SDC=$(CASES)/flat_timing_slow_lane.sdc CHECK_SHIFT_SDC=$(CASES)/flat_timing_slow_lane.sdc \
 	  CHECK_OUT=$(CASES_BUILD)/flat_timing TIMER="$(PNR_EXE) -threads 2" checks/flat_timing.sh
 
-# a lane clocked eight buffers later than the top's own registers
-OWN_CASES += clock_balance
-.PHONY: run-case-clock_balance
-run-case-clock_balance:
+# a lane clocked eight buffers later than the top's own registers, which exchange data with its flop
+OWN_CASES += clock_balance clock_skew
+.PHONY: run-case-clock_balance run-case-clock_skew
+run-case-clock_balance run-case-clock_skew: run-case-%:
 	rm -f $(CASES_BUILD)/clock_tree/slow.log $(CASES_BUILD)/clock_tree/fast.log
 	$(call clock_tree,2) CHECK_LANE_NETLIST=$(CASES)/clock_tree_late_lane.v CHECK_HOST_NETLIST=$(CASES)/clock_tree_host.v \
 	  CHECK_LANE_SPEF=$(CASES)/clock_tree_late_lane.spef CHECK_HOST_SPEF=$(CASES)/clock_tree_host.spef \
-	  CHECK_SDC=$(CASES)/clock_tree.sdc CHECK_OUT=$(CASES_BUILD)/clock_tree checks/clock_tree.sh clock_balance
+	  CHECK_SDC=$(CASES)/clock_tree.sdc CHECK_OUT=$(CASES_BUILD)/clock_tree checks/clock_tree.sh $*
 
 run-case-slvt_share_lane run-case-spare_area_lane: run-case-%_lane:
 	$(call case_def,cell_share_bad_lane)

@@ -112,11 +112,8 @@ puts [format "  %-36s %9d %12.1f" "block core_clk" [llength $all] $block_mean]
 dict for {kind number} $left_out {
     puts [format "  %-36s %9d %12s" "left out: $kind" $number -]
 }
-puts ""
 
 # figures
-# report_clock_skew takes every pair of sinks joined by a path, clock gates and SRAMs included, and
-# adds the clock uncertainty and CRPR, so its figure is not a difference of the means above.
 foreach lane $lanes {
     lappend figures insertion_lane $lane [expr {[dict get $mean "core_clk $lane"] - $pin_arrival($lane)}]
 }
@@ -125,20 +122,71 @@ foreach lane $lanes {
     lappend figures balance_lane $lane [expr {[dict get $mean "core_clk $lane"] - [dict get $mean "core_clk top"]}]
 }
 lappend figures balance_axi axi_clk [expr {[dict get $mean "axi_clk top"] - [dict get $mean "core_clk top"]}]
+
+# skew between flops
+# report_clock_skew pairs every sink that has a check and adds the uncertainty and CRPR. Clock gates
+# lose their enable checks here and SRAMs every arc, cut on the library cell pin pair by pin pair,
+# because the report still counts the checks of a cut instance or of a library cell cut whole.
+foreach cell [get_cells -hier * -filter "is_hierarchical == 0"] {
+    dict lappend masters [get_property $cell ref_name] $cell
+}
+set cut {}
+dict for {master cells} $masters {
+    set arcs {}
+    set checks {}
+    foreach edge [get_timing_edges -of_objects [lindex $cells 0]] {
+        set pins [lmap end {from_pin to_pin} { get_property [get_property $edge $end] lib_pin_name }]
+        lappend arcs $pins
+        if {[regexp { (setup|hold|recovery|removal)$} [get_property $edge full_name]]} {
+            lappend checks $pins
+        }
+    }
+    if {![llength $checks] || [string match SDFH* $master] || [string match DFF* $master]} {
+        continue
+    }
+    set library_cell [get_property [lindex $cells 0] liberty_cell]
+    if {[get_property $library_cell is_memory]} {
+        set kind "all arcs"
+    } elseif {[get_property $library_cell is_clock_gate]} {
+        set arcs $checks
+        set kind "checks"
+    } else {
+        stop "cells of $master have timing checks but are neither flops, SRAMs nor clock gates"
+    }
+    foreach pins [lsort -unique $arcs] {
+        set_disable_timing -from [lindex $pins 0] -to [lindex $pins 1] $library_cell
+    }
+    lappend cut [format "  %-36s %9d %12s" "skew cut: $master $kind" [llength $cells] -]
+}
+
+# Each worst pair must be two flops that a timed path joins, or the figure is not the flops' skew.
 set pairs {}
-foreach check {setup hold} {
+foreach check {setup hold} delay {max min} {
     with_output_to_variable text { report_clock_skew -$check -clocks core_clk -digits 3 }
-    if {![regexp "(-?\[0-9.\]+) $check skew" $text -> skew]} {
-        stop "no $check skew of core_clk in the timer's report"
+    if {![regexp "(-?\[0-9.\]+) $check skew" $text -> skew]
+        || ![regexp {(-?[0-9.]+) source latency (\S+)} $text -> source source_pin]
+        || ![regexp {(-?[0-9.]+) target latency (\S+)} $text -> target target_pin]} {
+        stop "no $check skew of core_clk with its pair in the timer's report"
     }
-    if {[regexp {(-?[0-9.]+) source latency (\S+)} $text -> source source_pin]
-        && [regexp {(-?[0-9.]+) target latency (\S+)} $text -> target target_pin]} {
-        lappend pairs [format "skew %s at %s: launch %.1f ps at %s, capture %.1f ps at %s" \
-            $check $corner $source $source_pin [expr {-$target}] $target_pin]
+    foreach pin [list $source_pin $target_pin] {
+        set master [get_property [[get_pins $pin] instance] ref_name]
+        if {![string match SDFH* $master] && ![string match DFF* $master]} {
+            stop "the worst $check pair ends at $pin of $master, which is no flop"
+        }
     }
+    if {[catch {find_timing_paths -from [get_pins $source_pin] -to [[get_pins $target_pin] instance] \
+        -path_delay $delay -group_path_count 1} paths] || ![llength $paths]} {
+        stop "no timed path from $source_pin to the flop of $target_pin"
+    }
+    lappend pairs [format "skew %s at %s: launch %.1f ps at %s, capture %.1f ps at %s, path slack %.1f ps" \
+        $check $corner $source $source_pin [expr {-$target}] $target_pin [get_property [lindex $paths 0] slack]]
     lappend figures skew_$check core_clk $skew
 }
 
+foreach line $cut {
+    puts $line
+}
+puts ""
 puts [format "  %-16s %-10s %12s" "figure" "item" "$corner ps"]
 foreach {figure item value} $figures {
     puts [format "  %-16s %-10s %12.1f" $figure $item $value]
