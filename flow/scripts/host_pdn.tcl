@@ -15,8 +15,8 @@ add_pdn_stripe -grid host -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid host -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
 add_pdn_stripe -grid host -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 # straps of 1 um and wider need 1 um between them along runs of 1.8 um and more
-add_pdn_stripe -grid host -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid host -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid host -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid host -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid host -layers {M1 M2}
 add_pdn_connect -grid host -layers {M2 M5}
 add_pdn_connect -grid host -layers {M5 M6}
@@ -31,6 +31,10 @@ add_pdn_stripe -grid host_bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -
 add_pdn_connect -grid host_bank -layers {M4 M5}
 add_pdn_connect -grid host_bank -layers {M5 M6}
 
-# lanes: the M7 straps land on their M6 supply pins
+# lanes: M7 straps at half the core pitch land on their M6 supply pins. the
+# drop to a lane's pins is the top's share, and each lane draws 45 mA that its
+# M6 pins carry sideways to the nearest M7 strap of its net
 define_pdn_grid -name host_lane -macro -cells {irb_lane} -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid host_lane -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid host_lane -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid host_lane -layers {M7 M8}

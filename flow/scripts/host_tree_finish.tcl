@@ -4,6 +4,9 @@
 # trunk is padded here, buffer by buffer at its port, until the two clocks'
 # registers see the same mean arrival, so that paths between them see no skew.
 
+# one pad moves the axi registers by about 33 ps, so a pad goes in only while
+# the lead is over half that: with a fixed 15 ps bound the last pad left
+# axi_clk 17.8 ps behind here and 31.7 ps behind at SS once routed (run 039)
 set pad_master BUFx4_ASAP7_75t_R
 set tolerance 15.0
 
@@ -24,13 +27,18 @@ proc clock_mean { clock } {
 
 set block [ord::get_db_block]
 set pads 0
+set pad_delay 0.0
 for { set step 0 } { $step < 16 } { incr step } {
   estimate_parasitics -placement
   set lead [expr { [clock_mean core_clk] - [clock_mean axi_clk] }]
   puts [format "axi trunk: %d pad buffers, axi_clk %.1f ps ahead of core_clk" $pads $lead]
-  if { $lead < $tolerance } {
+  if { $pads > 0 } {
+    set pad_delay [expr { $last_lead - $lead }]
+  }
+  if { $lead < max($tolerance, $pad_delay / 2) } {
     break
   }
+  set last_lead $lead
   set port_net [[$block findBTerm axi_clk] getNet]
   insert_buffer -buffer_cell $pad_master -net [$port_net getName] -buffer_name axi_pad -net_name axi_pad
   incr pads
