@@ -130,7 +130,7 @@ been run is marked so.
        on grant and valid. Idle power is budgeted by clock branch in
        *Specification*, section *Idle power*.
      - The idle-ratio script on the routed netlist with the ``workload``
-       run's idle window. Passed: 9.40% on the routed layouts of runs 032 and 035.
+       run's idle window. Passed: 9.18% on the routed layouts of runs 037 and 041.
    * - A lane table write during a stall wrote an SRAM whose read data still
        belonged to the stalled header, which then went on with the destroyed
        data.

@@ -471,9 +471,9 @@ about 76% and the top about 157% of their estimates as placed. Every unit is
 at full size, so the planned size is corrected here rather than the design. The lane's core is sized from its synthesized cells,
 each flop counted at its scan flop's size, and its taps, at 53%: 172.6 x 100.4
 um at placement. The 100 um height holds the 84 um adjacency macros with
-rows beside them. The routed lane's die is 175.8 x 102.6 um, and its
-utilization 55.4% after the clock tree, repair and spare cells (layout run
-032).
+rows beside them. The routed lane's die is 175.284 x 102.6 um, with 54.2%
+utilization at global placement and 56.4% after the clock tree, repair and
+spare cells (layout run 037).
 
 Band height and the centre cut
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,12 +541,13 @@ which leaves strips of about 10 um on the west and east edges for the header
 and descriptor port buffers. The die is about 423 x 325 um (137,500 um²), and
 its 32 SRAMs cover about 50,400 um² of it.
 
-The routed top is 440.2 x 338.6 um (149,000 um², 1.30:1), with the 123 um
-band, lanes of 175.8 x 102.6 um and channels of 12.01 um between them, which
-is 0.01 um over the limit of 12 um and is listed as open. The
+The routed top is 440.208 x 338.580 um (149,046 um², 1.30:1), with the
+123 um band, lanes of 175.284 x 102.6 um and channels of 11.964 um between
+them (layout runs 037 and 041). The macro placer puts a lane on a 48 nm grid,
+so the east lanes are stepped west to keep each channel within 12 um. The
 lanes are narrower than planned, so the strips beside them on the west and
-east edges are about 38 um wide rather than 10 um, and they hold port
-buffers only.
+east edges are about 39 um wide rather than 10 um, and they hold port
+buffers only. This outline is the one that the limits take at RTL freeze.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -621,7 +622,11 @@ Power grid and IR drop
 The lane's grid has M1 and M2 rails, M5 and M6 straps, and M5 straps over the
 SRAMs. Its supply pins are its M6 straps. The top adds M5 and M6 straps in
 the band, M7 straps over the whole die that land on the lane pins, and an M8
-and M9 mesh whose M9 straps are the block's supply pins.
+and M9 mesh whose M9 straps are the block's supply pins. Over the lanes the M7
+straps stand at 5.4 um and the M8 and M9 straps everywhere at 10.8 um, so
+that each lane's 45 mA reaches its pins within the top's share. At the top,
+sign-off counts each lane with the power of its own run, which puts it on the
+lane's centre line.
 
 The drops of the two levels add, so the 2.5% static limit per rail is shared
 out between them. The top is allowed 1.5% from its M9 pins to its own cells
@@ -893,3 +898,13 @@ Figures from the runs
      - at most 15%
      - idle-ratio script
      - 9.40%
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 51474cd, whose lane and top pass sign-off's
+function, logic and coverage checks in the whole runs of layout runs 037 and
+041. From then on an RTL change needs a reason from a sign-off or check
+report, a design review finding or a failing test, and the run record names
+it. Revision A1 leaves this RTL as it stands: its changes are patches that
+are applied to a copy.
