@@ -43,3 +43,5 @@ signoff_host_001,irb_host,sign-off,59.6,0,-22.9,0,,,,,whole run on layout run 03
 signoff_lane_003,irb_lane,sign-off,4.3,0,5.8,0,0,15906,2674.1,56.4,whole run on layout run 037 (RTL 51474cd): SIGNOFF PASS, 27 checks; figures recorded in signoff.csv
 040,irb_host,GDS,25.2,0,10.7,0,,,,,lanes' own power now counted in the top's drop (2.34% on run 039); M7 at 5.4 um over the lanes, M8 and M9 at 10.8 um: drop 1.68% at the row under the banks, whose top rail lost its vias (PDN-0195); axi trunk 7 pads; see 040_top_grid.rst
 041,irb_host,GDS,31.3,0,10.2,0,,,,,rows kept 2 um from the banks: drop 0.84%; see 040_top_grid.rst
+signoff_host_002,irb_host,sign-off,,,,,,,,,whole run on layout run 039 stopped after 18 minutes: LVS and DRC read the GDS of run 035; drop 2.34% with the lanes' power counted; see signoff_runs.rst
+signoff_host_003,irb_host,sign-off,31.3,0,10.2,0,0,27777,3690.8,66.0,whole run on layout run 041 (RTL 51474cd): SIGNOFF PASS, 29 checks; figures recorded in signoff.csv

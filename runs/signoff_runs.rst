@@ -1,5 +1,5 @@
-Sign-off runs lane 002 and top 001: the routed levels
-=====================================================
+Sign-off runs of the routed levels
+==================================
 
 Both whole runs read the routed layouts of layout runs 032 (lane) and 035
 (top), built from the RTL of commit d6c6aae, four cores each, one after the
@@ -122,3 +122,64 @@ by window over the whole die (89 of 306 windows done after 55 minutes), was
 still running, so its result is not recorded here, nor the levels and record
 checks that follow it. Setup at SS in ``func`` meets by
 59.6 ps, on the header path of lane 1 across the band.
+
+Lane run 003 and top runs 002 and 003
+-------------------------------------
+
+These whole runs read the layouts of runs 037 (lane) and 039 and 041 (top),
+built from the RTL of commit 51474cd (see ``037_budget_split.rst`` and
+``040_top_grid.rst``).
+
+Lane run 003 (``--record``, six cores, 11.4 minutes) ended in SIGNOFF PASS,
+27 checks passed and none failed. Setup at SS meets by 4.3 ps, on
+``hdr_valid`` into an input slot's state register, and hold by 5.8 ps at FF.
+The drop is 0.70%, and coverage 99.0% of lines and 98.4% of branches.
+
+Top run 002, on layout run 039, was stopped after 18 minutes. Its LVS and DRC
+read a GDS of run 035, since the views of a level are made from its database
+and the GDS is a target of its own, which had not been made again::
+
+  FAIL  lvs          0 of 3 items passed
+        fail gds/cells: 266977 cells differ between the GDS and the database
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 2.341 % (at most 1.5), 16.4 mV at u_lane2 (126.474, 57.076)
+
+It was also the first top run to count the lanes at the power of their own
+run, which layout runs 040 and 041 answered with a denser grid.
+
+Top run 003 (``--record``, ten cores, 35 minutes, most of it DRC over 306
+windows) ended in SIGNOFF PASS, 29 checks passed and none failed::
+
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF PASS irb_host: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane run 003
+     - Top run 003
+   * - Setup WNS, func, SS
+     - +4.3 ps
+     - +31.3 ps (``hdr3_data[97]`` into lane 3)
+   * - Hold WNS, FF
+     - +5.8 ps
+     - +10.2 ps (``scan_in[44]`` into a synchronizer's scan input)
+   * - Static drop, VDD
+     - 0.70%
+     - 0.84%, each lane at 31.8 mW
+   * - Power on the workload, TT
+     - 31.8 mW
+     - 181.7 mW, lanes included
+   * - Cells placed, cell area
+     - 15,906, 2,674.1 um2
+     - 27,777, 3,690.8 um2
+   * - Coverage, lines and branches
+     - 99.0%, 98.4%
+     - 99.5%, 98.7%
+   * - Mutants, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 20 of 20
