@@ -45,3 +45,6 @@ signoff_lane_003,irb_lane,sign-off,4.3,0,5.8,0,0,15906,2674.1,56.4,whole run on 
 041,irb_host,GDS,31.3,0,10.2,0,,,,,rows kept 2 um from the banks: drop 0.84%; see 040_top_grid.rst
 signoff_host_002,irb_host,sign-off,,,,,,,,,whole run on layout run 039 stopped after 18 minutes: LVS and DRC read the GDS of run 035; drop 2.34% with the lanes' power counted; see signoff_runs.rst
 signoff_host_003,irb_host,sign-off,31.3,0,10.2,0,0,27777,3690.8,66.0,whole run on layout run 041 (RTL 51474cd): SIGNOFF PASS, 29 checks; figures recorded in signoff.csv
+042,irb_host,GDS,,,,2,,,,,trial in a scratch build: the tree with -max_skew 60 came out as before (CTS-0911: 68 ps kept back for routing take up the limit); not kept; see 042_clock_balance_trials.rst
+043,irb_host,GDS,,,,2,,,,,trial in a scratch build: M8 back at 21.6 um; global route still 2 tracks over (M3 and M5 in the band); not kept
+044,irb_host,GDS,11.9,0,10.7,2,,,,,trial: each lane clock pin padded by the flow's estimate of its registers' arrival; routed, lane 2 came 48.8 ps late and skew 180.5 ps; reverted to run 041; see 042_clock_balance_trials.rst
