@@ -44,4 +44,5 @@ Routed and extracted, the own check read:
 The estimate after the tree does not foretell the routed arrivals to better
 than about 50 ps lane by lane, so padding by it does not close the balance.
 The script was reverted and run 041 built again from the same files, which
-gave the same netlist and DEF byte for byte.
+gave the same netlist and DEF byte for byte. Its new GDS passed DRC (306
+windows) and LVS again in sign-off run host_041b_decks (``--only drc,lvs``).
