@@ -21,6 +21,43 @@ write_sdc [file join $::env(RESULTS_DIR) 5_2_route_repair.sdc]
 set_dont_use $::env(DONT_USE_CELLS)
 repair_routed_timing -hold_margin 5 -extract_args "-ext_model_file $::env(RCX_RULES)"
 
+# lanes: the tree is built against the lanes' timing views and can leave a
+# lane's registers some 50 ps ahead of the top's once routed (run 041). on the
+# extracted wires each lane's registers are taken as 240 ps behind its clock
+# pin at the slow corner (own clock tree check on lane run 037), arrivals
+# midway between early and late as sign-off takes them, and an early lane's
+# clock pin gets as many pad buffers as fit whole into the gap, so that no
+# lane ends behind the top's registers
+proc pin_arrival { pin corner } {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "(core_clk ^) r "
+  set at [string first $head $text]
+  if { $at < 0 || [scan [string range $text [expr { $at + [string length $head] }] end] %f:%f early late] != 2 } {
+    utl::error FLW 956 "no arrival of core_clk at $pin in the $corner corner"
+  }
+  return [expr { ($early + $late) / 2 }]
+}
+set lane_insertion 240.0
+set pad_delay 33.0
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+set top_mean [mean_clock_arrival core_clk slow]
+set padded 0
+foreach lane [lsort [lmap cell [get_cells u_lane*] { get_full_name $cell }]] {
+  set gap [expr { $top_mean - [pin_arrival $lane/core_clk slow] - $lane_insertion }]
+  set pads [expr { int(floor($gap / $pad_delay)) }]
+  puts [format "%s clock: registers %.1f ps ahead of the top's, %d pad buffers" $lane $gap [expr { max($pads, 0) }]]
+  for { set pad 0 } { $pad < $pads } { incr pad } {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $lane/core_clk] \
+      -buffer_name ${lane}_clock_pad -net_name ${lane}_clock_pad
+    incr padded
+  }
+}
+if { $padded } {
+  detailed_placement
+}
+
 # the layout flow times scan_en and test_mode free, so scan paths at the
 # functional clock, which no mode has, lead its setup slack by about 100 ps,
 # and the first round leaves real misses behind them: after layout run 038
