@@ -121,7 +121,7 @@ been run is marked so.
      - Channels of 12 um and a strip of about 10 um in the band kept free of
        cells. The die grows to about 423 x 325 um.
      - The top's global route with no overflow, and its congestion map
-       committed. Passed: no overflow with a 123 um band (layout run 031), map in ``doc/images/irb_host_congestion.png``. Open: with the denser supply straps of layout run 041 two tracks are over on two M7 gcell edges, which detailed routing resolves with no violation.
+       committed. Passed: no overflow with a 123 um band (layout run 031), map in ``doc/images/irb_host_congestion.png``. Open: with the denser supply straps of layout runs 041 and 047 two tracks are over on two M7 gcell edges, which detailed routing resolves with no violation.
    * - Idle power was budgeted by threshold voltage. Leakage is under 1% of
        full load, but the ungated top registers, the padded top trunk and the
        trunks above the lane clock gates could take the idle ratio past 15%.
@@ -130,7 +130,7 @@ been run is marked so.
        on grant and valid. Idle power is budgeted by clock branch in
        *Specification*, section *Idle power*.
      - The idle-ratio script on the routed netlist with the ``workload``
-       run's idle window. Passed: 9.18% on the routed layouts of runs 037 and 041.
+       run's idle window. Passed: 9.24% on the routed layouts of runs 037 and 047.
    * - A lane table write during a stall wrote an SRAM whose read data still
        belonged to the stalled header, which then went on with the destroyed
        data.

@@ -144,7 +144,7 @@ none crossing a lane boundary.
 Shift is entered with ``scan_en`` and ``test_mode`` at 1, which opens every
 clock gate and bypasses the reset synchronizers. Both are 0 in functional
 operation. In the routed A0 layouts each lane chain holds 405 to 421 flops
-and each top chain 365 to 387 (scan shift check on layout runs 037 and 041).
+and each top chain 365 to 387 (scan shift check on layout runs 037 and 047).
 The kit's scan flop has only an inverted output, so a chain's polarity follows
 the number of its flops and inverters: every top chain inverts, and of the
 lane's chains the even-numbered ones invert and the odd-numbered ones do not.
@@ -160,8 +160,8 @@ The static IR drop of the block is at most 2.5% per rail from its M9 pins to
 any cell, shared as 1.5% in the top and 1.0% in the lanes. The drop of the
 chip's own grid up to these pins adds to it, so the chip budget must leave
 2.5% for the block. On the ``workload`` run at the typical corner the block
-takes 181.7 mW, 31.8 mW in each lane, and the drop reads 0.84% on VDD and
-0.76% on VSS in the top (sign-off of layout run 041) and 0.70% in the lane
+takes 181.4 mW, 31.8 mW in each lane, and the drop reads 0.84% on VDD and
+0.76% on VSS in the top (sign-off of layout run 047) and 0.70% in the lane
 (sign-off of layout run 037).
 
 Routing layers

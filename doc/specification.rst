@@ -290,10 +290,9 @@ Memories
 
 The model figures come from ``make model`` at commit ab987b9 (eight
 windows of 5,000 cycles, twelve table fills), the testbench figures from the
-Verilator runs of the testbench at commit f122484, and the cell counts from
-synthesis runs 012 (lane, RTL 83ddcce) and 013 (top, RTL 8130641) in
-``runs/runs.csv``, and the idle ratio from the project's idle-ratio check on
-the routed layouts of runs 032 and 035 (RTL d6c6aae).
+Verilator runs of the testbench at commit f122484, and the cell counts and
+the idle ratio from the synthesis and the project's idle-ratio check of
+layout runs 037 (lane) and 047 (top) in ``runs/runs.csv`` (RTL 51474cd).
 
 .. list-table::
    :header-rows: 1
@@ -462,13 +461,14 @@ um (19,500 um²) holds 10,335 um² of both, which leaves 3,313 um² for the
 cells, an average of 0.17 um² a cell. The first synthesis checks that average
 and sets the final size.
 
-Synthesis gave 9,250 cells in the lane and 11,464 in the top, about 48,500
+Synthesis gave 9,512 cells in the lane and 11,357 in the top, about 49,400
 standard cells for the block with its 32 SRAMs. As placed, with scan flops,
-clock trees, repair buffers and spare cells, the lane holds 15,279 cells and
-the top 23,508 of its own, about 84,600 for the block (layout runs 032 and
-035, taps and fill not counted), against the estimate of 95,000. The lane is
-about 76% and the top about 157% of their estimates as placed. Every unit is
-at full size, so the planned size is corrected here rather than the design. The lane's core is sized from its synthesized cells,
+clock trees, repair buffers and spare cells, the lane holds 15,906 cells and
+the top 27,434 of its own, about 91,100 for the block (sign-off of layout
+runs 037 and 047, taps and fill not counted), against the estimate of
+95,000. The lane is about 80% and the top about 183% of their estimates as
+placed. Every unit is at full size, so the planned size is corrected here
+rather than the design. The lane's core is sized from its synthesized cells,
 each flop counted at its scan flop's size, and its taps, at 53%: 172.6 x 100.4
 um at placement. The 100 um height holds the 84 um adjacency macros with
 rows beside them. The routed lane's die is 175.284 x 102.6 um, with 54.2%
@@ -543,7 +543,7 @@ its 32 SRAMs cover about 50,400 um² of it.
 
 The routed top is 440.208 x 338.580 um (149,046 um², 1.30:1), with the
 123 um band, lanes of 175.284 x 102.6 um and channels of 11.964 um between
-them (layout runs 037 and 041). The macro placer puts a lane on a 48 nm grid,
+them (layout runs 037 and 047). The macro placer puts a lane on a 48 nm grid,
 so the east lanes are stepped west to keep each channel within 12 um. The
 lanes are narrower than planned, so the strips beside them on the west and
 east edges are about 39 um wide rather than 10 um, and they hold port
@@ -568,7 +568,10 @@ Clock tree
 and is rooted at the band's centre. The top's tree drives the four lane clock
 pins, the banks and the top registers. It is balanced to the lanes' internal
 insertion delay, taken from their timing views, so that lane and top
-registers see the same arrival. The SRAM clock pins hang on the register tree
+registers see the same arrival. The views bound a lane's insertion delay
+rather than give the mean arrival of its registers, so after routing the
+balance is measured on the extracted wires, and an early lane's clock pin
+gets pad buffers, as many as fit whole into the gap. The SRAM clock pins hang on the register tree
 rather than on a tree of their own, because the paths into and out of the
 banks are among the critical ones. ``axi_clk`` also enters at the south edge
 and feeds the AXI slave at the south centre. Its tree is balanced to the core
@@ -888,23 +891,23 @@ Figures from the runs
      - 12 (11 without a table write)
    * - Cells, ``irb_lane``
      - about 20,000
-     - synthesis
-     - 9,250 (4,053 registers)
+     - synthesis, layout run 037
+     - 9,512 (4,055 registers)
    * - Cells, ``irb_host`` own
      - about 15,000
-     - synthesis
-     - 11,464 (3,776 registers)
+     - synthesis, layout run 047
+     - 11,357 (3,776 registers)
    * - Idle ratio
      - at most 15%
-     - idle-ratio script
-     - 9.40%
+     - idle-ratio script, layout runs 037 and 047
+     - 9.24%
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 51474cd, whose lane and top pass sign-off's
 function, logic and coverage checks in the whole runs of layout runs 037 and
-041. From then on an RTL change needs a reason from a sign-off or check
+047. From then on an RTL change needs a reason from a sign-off or check
 report, a design review finding or a failing test, and the run record names
 it. Revision A1 leaves this RTL as it stands: its changes are patches that
 are applied to a copy.

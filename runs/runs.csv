@@ -48,3 +48,7 @@ signoff_host_003,irb_host,sign-off,31.3,0,10.2,0,0,27777,3690.8,66.0,whole run o
 042,irb_host,GDS,,,,2,,,,,trial in a scratch build: the tree with -max_skew 60 came out as before (CTS-0911: 68 ps kept back for routing take up the limit); not kept; see 042_clock_balance_trials.rst
 043,irb_host,GDS,,,,2,,,,,trial in a scratch build: M8 back at 21.6 um; global route still 2 tracks over (M3 and M5 in the band); not kept
 044,irb_host,GDS,11.9,0,10.7,2,,,,,trial: each lane clock pin padded by the flow's estimate of its registers' arrival; routed, lane 2 came 48.8 ps late and skew 180.5 ps; reverted to run 041; see 042_clock_balance_trials.rst
+045,irb_host,GDS,,,,2,,,,,trial in a scratch build: lane clock pins padded on extracted wires by late arrivals, 240 ps insertion, rounded; lane 3 came 45.5 ps late; not kept; see 045_lane_clock_pads.rst
+046,irb_host,GDS,,,,2,,,,,trial in a scratch build: early arrivals taken from the fast corner by mistake, no pad inserted; not kept
+047,irb_host,GDS,21.6,0,9.6,2,0,27434,3646.7,65.9,lane clock pins padded on extracted wires at the slow corner, whole pads only: lanes within -16.5 to +6.2 ps of the top's registers; see 045_lane_clock_pads.rst
+signoff_host_004,irb_host,sign-off,21.6,0,9.6,0,0,27434,3646.7,65.9,whole run on layout run 047 (RTL 51474cd): SIGNOFF PASS, 29 checks; figures recorded in signoff.csv

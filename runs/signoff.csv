@@ -5,19 +5,19 @@ irb_host,bench_idle_start_ns,18056.6
 irb_host,bench_latency_cycles,12
 irb_host,bench_load_end_ns,18037.7
 irb_host,bench_load_start_ns,12379.7
-irb_host,cell_area_um2,3690.84
+irb_host,cell_area_um2,3646.69
 irb_host,core_area_um2,149046
 irb_host,die_area_um2,149046
 irb_host,excepted_endpoints,10
 irb_host,exceptions,7
-irb_host,hold_slack_ns,0.010187
+irb_host,hold_slack_ns,0.009575
 irb_host,max_delays_ns,2.829
 irb_host,period_ns,0.943
-irb_host,power_mw,181.708
-irb_host,setup_slack_ns,0.03128
+irb_host,power_mw,181.395
+irb_host,setup_slack_ns,0.021634
 irb_host,synth_cells,11357
 irb_host,timed_endpoints,25048
-irb_host,wire_length_um,827353
+irb_host,wire_length_um,825851
 irb_lane,bench_headers_per_cycle,3.279
 irb_lane,bench_idle_end_ns,19942.6
 irb_lane,bench_idle_start_ns,18056.6

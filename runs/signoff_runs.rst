@@ -183,3 +183,38 @@ windows) ended in SIGNOFF PASS, 29 checks passed and none failed::
    * - Mutants, all and control
      - 30 of 30, 18 of 20
      - 30 of 30, 20 of 20
+
+Top run 004
+-----------
+
+Layout run 047 pads the early lanes' clock pins in the routed repair
+(``045_lane_clock_pads.rst``). Its whole run (``--record``, eight cores,
+46 minutes of DRC) ended in SIGNOFF PASS, 29 checks passed and none failed,
+and its figures replace those of run 003 in ``runs/signoff.csv``::
+
+  PASS  slack        36 of 36 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF PASS irb_host: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top run 003
+     - Top run 004
+   * - Setup WNS, func, SS
+     - +31.3 ps
+     - +21.6 ps (a bank's response register into lane 1)
+   * - Hold WNS, FF
+     - +10.2 ps
+     - +9.6 ps (``scan_in[44]`` into a synchronizer's scan input)
+   * - Static drop, VDD and VSS
+     - 0.84%, 0.76%
+     - 0.84%, 0.76%
+   * - Cells placed, cell area
+     - 27,777, 3,690.8 um2
+     - 27,434, 3,646.7 um2
+   * - Power on the workload, TT
+     - 181.7 mW
+     - 181.4 mW
