@@ -157,3 +157,6 @@ congestion-host: $(HOST_RESULTS)/5_1_grt.odb
 	$(call route_segments,$<,$(HOST_RESULTS)/5_1_grt.segments,$(HOST_RESULTS)/5_1_grt.grid)
 	$(PYTHON) flow/scripts/congestion_map.py $(HOST_RESULTS)/5_1_grt.segments $(HOST_RESULTS)/5_1_grt.grid \
 	  doc/images/irb_host_congestion.png
+
+# revision A1: patches, the metal-only layout changes and their checks
+-include eco/*.mk

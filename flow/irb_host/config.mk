@@ -1,6 +1,6 @@
 PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
-LANE_RESULTS = $(PROJECT_ROOT)/build/flow/irb_lane/results/asap7/irb_lane/base
+LANE_RESULTS ?= $(PROJECT_ROOT)/build/flow/irb_lane/results/asap7/irb_lane/base
 
 export PLATFORM = asap7
 export DESIGN_NAME = irb_host
