@@ -183,8 +183,8 @@ condition holds applies.
      - VTEP address
    * - 3
      - ``TRAP_MISS``
-     - No MAC-VRF entry hits and the adjacency entry's ``no_flood`` bit is 1.
-       Revision A1 only. In revision A0 this row never applies.
+     - No MAC-VRF entry hits and the ``no_flood`` bit of the adjacency entry
+       used is 1. Revision A1 only. In revision A0 this row never applies.
      - 0
    * - 2
      - ``FLOOD``
@@ -202,6 +202,11 @@ For ``FORWARD_LOCAL``, ``FORWARD_REMOTE`` and ``FLOOD`` the descriptor's
 out of bit 15 is added back into bit 0). This is the incremental update of
 RFC 1624, section 3, for a decrement of the TTL byte. For IPv6 ``csum`` is
 copied. For every other action ``ttl`` and ``csum`` are copied unchanged.
+
+A ``TRAP_MISS`` descriptor carries the host MAC in ``dmac``, the gateway MAC
+in ``smac`` and the subnet's L2VNI in ``l2vni``, as the ``FLOOD`` descriptor of
+the same header does. Its ``egress`` is 0 and its ``ttl`` and ``csum`` are the
+header's. No status bit records a ``TRAP_MISS``.
 
 Lane tables
 -----------
@@ -424,15 +429,54 @@ copy of every bucket. The staging buffer is not changed by a commit.
      - ``SUBNET_SEEN``
      - produces a ``DROP`` descriptor because the subnet entry is invalid.
    * - 3
-     - reserved
-     - Reads 0 and ignores writes in revision A0. In revision A1 it is set
-       when two or more adjacency ways or pairs hit one header (``MULTI_HIT``).
+     - ``MULTI_HIT``
+     - looks up a header on which two or more adjacency ways or pairs hit,
+       whatever the header's action. Revision A1 only. In revision A0 the
+       bit is reserved, reads 0 and ignores writes.
 
 Bits 31:4 read 0. A status bit stays set until software writes 1 to it. A
-write of 1 to a bit of ``STATUSK`` clears that bit of lane K only. Where a
-clearing write and a new setting event meet in the same cycle, the bit stays
-set. A status bit is set at most 10 cycles after the descriptor that set it
-has been sent.
+write of 1 to a bit of ``STATUSK`` clears that bit of lane K only, and a
+write of 0 leaves the bit as it is. Where a clearing write and a new setting
+event meet in the same cycle, the bit stays set. A status bit is set at most
+10 cycles after the descriptor that set it has been sent.
+
+The hits that count for ``MULTI_HIT`` are those of section *Lane tables*. An
+IPv4 header counts every way that it hits, and an IPv6 header every pair, so
+a pair counts once. A header never hits an IPv4 word and a pair together.
+With ``ADJ_WAYS`` below 4 there is only one pair, so an IPv6 header never sets
+the bit. The bit is set at the edge at which the header leaves the adjacency
+lookup. That is edge 4 for a header accepted at edge 0 when the lane neither
+stalls nor writes a table, and it always comes before the header's descriptor
+is offered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests that meet on ``MULTI_HIT`` (revision A1)
+     - Outcome
+   * - A header with two or more hits leaves the lookup
+     - The bit is 1 from that edge.
+   * - A write of 1 to bit 3
+     - The bit is 0 from the edge at which the clear takes effect, which comes
+       after the ``AW`` and ``W`` transfers and before ``BVALID`` rises.
+   * - Both of the above at one edge
+     - The bit stays 1, as bits 0 to 2 do.
+   * - A write of 0 to bit 3
+     - The bit keeps its value.
+   * - A header with two hits held in the lookup by a stall
+     - The header sets the bit once, at the edge at which it moves on. A clear
+       that takes effect while it is held is followed by that setting.
+   * - A clearing write and headers of the same lane
+     - A header accepted after the ``B`` handshake sets the bit after the
+       clear. A header whose descriptor was sent before both ``AW`` and ``W``
+       were accepted set it before the clear, which removes it. A header in
+       between leaves the bit either 0 or 1.
+   * - A core reset alone
+     - The bit is 0 from edge E + 4 (section *Resets*). Only a header accepted
+       after the reset can set it again.
+   * - An AXI reset alone
+     - The bit keeps its value.
 
 Responses
 ---------
@@ -481,6 +525,14 @@ Orderings
      - The write is served first, so the read returns the value after it.
    * - A clearing write and a status event on one bit
      - The bit stays set.
+   * - A ``STATUSK`` read and a status bit that changes
+     - The four bits are sampled together at the AXI edge after the ``AR``
+       transfer, at which ``RVALID`` rises. A bit that changes at that edge is
+       read with its old value.
+   * - A table write and a header that hits two ways or pairs
+     - ``MULTI_HIT`` follows the same adjacency read that gives the header
+       its ``dmac``, so a table write changes the bit only as it changes that
+       read.
    * - Headers of one lane
      - Exactly one descriptor for each header, in the order of the headers.
 
@@ -543,7 +595,10 @@ is sampled low. From AXI edge A + 2 the slave is idle, with ``awready``,
 ``wready``, ``arready``, ``bvalid`` and ``rvalid`` at 0, and a transaction
 that was not complete is dropped without a response. A table commit that has
 reached the core domain is completed at every lane, so the four lanes never
-hold different tables. Headers keep flowing in every lane throughout. Let B
+hold different tables. A write to ``CONFIG`` or a ``STATUS`` register that has
+reached the core domain likewise takes effect, although it is not answered,
+so a clear cut off by an AXI reset has either cleared all of its bits or
+none. Headers keep flowing in every lane throughout. Let B
 be the first AXI edge at which ``axi_rst_n`` is sampled high again. The slave
 accepts an address from AXI edge B + 3. ``CONFIG`` and ``STATUSK`` are
 core domain registers and keep their values through an AXI reset. The staging buffer has no reset and
@@ -625,7 +680,8 @@ arrive on the skid buffers, the stall register and the response pointer, and
    * - ``mrsp_action``
      - in
      - 2
-     - 0 local hit, 1 remote hit, 2 flood, 3 trap (A1 only).
+     - 0 local hit, 1 remote hit, 2 flood, 3 trap (A1 only). See the
+       response table below.
    * - ``mrsp_egress``
      - in
      - 32
@@ -658,7 +714,8 @@ arrive on the skid buffers, the stall register and the response pointer, and
    * - ``cfg_status``
      - out
      - 4
-     - This lane's status register.
+     - This lane's status register, bits 3:0 of ``STATUSK``. Bit 3 is 0 in
+       revision A0.
 
 The lane holds six credits after reset. It spends one with each request and
 regains one for each cycle in which ``mreq_credit`` is 1. The top returns a
@@ -666,6 +723,43 @@ credit when the request leaves its queue, so the lane's credits plus the
 requests in the top's queue and in flight are always six. A response reaches
 the lane exactly two cycles after its request wins its bank, and responses
 of one lane come in the order of its requests.
+
+The bank chooses the response action from the bucket and the request's
+flag. The revisions differ only on a miss with the flag set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 12 28
+
+   * - Bucket
+     - ``mreq_flags``
+     - A0
+     - A1
+     - Lane action
+   * - An entry hits with ``remote`` 0
+     - 0 or 1
+     - 0
+     - 0
+     - ``FORWARD_LOCAL``
+   * - An entry hits with ``remote`` 1
+     - 0 or 1
+     - 1
+     - 1
+     - ``FORWARD_REMOTE``
+   * - No entry hits
+     - 0
+     - 2
+     - 2
+     - ``FLOOD``
+   * - No entry hits
+     - 1
+     - 2
+     - 3
+     - ``FLOOD`` in A0, ``TRAP_MISS`` in A1
+
+``mrsp_egress`` is 0 for both miss actions, and ``mrsp_flags`` returns
+``mreq_flags`` in both revisions. A trap response takes the same two cycles
+as any other.
 
 A table write on ``cfg_wr_*`` is captured by every lane at the same edge and
 written to the SRAMs in the next cycle. It is complete two cycles after it

@@ -209,8 +209,9 @@ entry's local or remote action and its ``egress`` field. A miss returns the
 flood action, which the lane turns into a flood in the subnet's L2VNI. The
 request's flag bit, which carries the adjacency entry's ``no_flood`` bit, is
 registered through this stage and returned in ``mrsp_flags``, so that revision
-A1 changes only gates here. The response register beside each bank is clock
-gated on a valid response.
+A1 changes only gates here. In A1 a miss whose flag is set returns the trap
+action in place of the flood action (section *Revision A1 provisions*). The
+response register beside each bank is clock gated on a valid response.
 
 Response crossbar
 ~~~~~~~~~~~~~~~~~
@@ -802,7 +803,10 @@ Revision A1 provisions
 Revision A1 is metal-only. Every layer through V0 matches A0, and no instance
 is added, moved or resized. Each change is a script on the routed A0
 database that rewires spare cells from M1 up, and is proved equivalent to the
-patched RTL.
+patched RTL. The A0 RTL stays frozen at commit 51474cd. The RTL and testbench
+changes of A1 are patches in ``eco/``, which make applies to a copy under
+``build/``, and the A1 netlist and its equivalence proof are taken from that
+copy.
 
 A0 carries spare gates and spare scan flops, at least 2% of cell area in the
 lane and in the top. They stand in groups beside the bank compare logic in
@@ -833,18 +837,89 @@ signal that the changes tap, and a change only adds gates between flop
 outputs and flop inputs.
 
 For change a, the request's flag is registered through the bank compare stage
-beside every bank. The flood and trap responses differ only in the low bit of
-``mrsp_action``, so the change costs about two gates at each of the eight
-banks. The lane decodes ``mrsp_action`` 3 into ``TRAP_MISS`` in A0 already,
-and the change touches only the top.
+beside every bank. The action is chosen in front of the response register,
+which keeps its name ``response_action``:
+
+``action = (hit0 || hit1) ? (remote ? RSP_REMOTE : RSP_LOCAL) : (key_flags ? RSP_TRAP : RSP_FLOOD)``
+
+The flood and trap codes (2 and 3) differ only in bit 0, and the data of
+bit 1 is the miss. The data of bit 0 therefore becomes its A0 data OR the
+miss AND ``key_flags``, about one gate at each of the eight banks. The
+response keeps its timing. The lane decodes ``mrsp_action`` 3 into
+``TRAP_MISS`` in A0 already, so the change touches only the top.
 
 For change b, the lane registers its hit vector per way. An IPv6 pair hit is
 recorded on the pair's even way only, so two set bits mean two hits whatever
 the address family. The vector is qualified by its stage valid, because the
-clock-gated register holds stale hits while the lane is idle. The per-lane
-status write strobe and all four status data bits already reach the lane and
-are registered there. Synthesis must keep the registers of these taps, bit 3
-of the status data included, although A0 leaves some of them unused.
+clock-gated register holds stale hits while the lane is idle, and by the
+stall, so that a held header counts once. The per-lane status write strobe
+and all four status data bits already reach the lane and are registered
+there. The flag ``multi_hit`` is clocked by the ungated ``core_clk``:
+
+``set = result_valid && !stall && (two or more bits of result_hit are 1)``
+
+``multi_hit <= !reset_n ? 0 : (multi_hit && !(clear_valid && clear_bits[3])) || set``
+
+and the lane drives ``cfg_status = {multi_hit, status}``. The set term is
+true in the cycle in which the result stage hands its header on, which ends
+at edge 4 when nothing holds the header. Bits 0 to 2 are set later, when the
+descriptor is taken. A set and a clear in the same cycle leave the flag set,
+as they leave bits 0 to 2, and a write of 0 to bit 3 keeps it. The core
+reset clears the flag and an AXI reset does not reach it. The outcomes at
+the registers are listed in *Interface*, section *Register map*.
+
+The flag is one spare scan flop on a ``core_clk`` leaf beside the status
+registers. A spare flop has no reset pin, so the reset is part of the gates
+in front of it, as it is for every control register. The top reads all four
+bits of each lane's ``cfg_status`` in A0 already, so the read path is not
+changed.
+
+The changes tap these A0 registers. Top instances are named from
+``irb_host`` and lane instances from ``irb_lane``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 34 28
+
+   * - Change
+     - Register tapped
+     - Instance
+     - Use in A1
+   * - a
+     - Bank key register, flag bit, which also feeds ``response_flags``
+     - ``gen_bank[b].u_bank.u_request_mux.key_flags``
+     - The request's ``no_flood`` bit
+   * - a
+     - Bank response action register
+     - ``gen_bank[b].u_bank.u_compare.response_action``
+     - Data of bit 1 is the miss, data of bit 0 is rewired
+   * - b
+     - Per-way hit vector
+     - ``u_lookup.result_hit``
+     - Two or more hits
+   * - b
+     - Result stage valid
+     - ``u_lookup.result_valid``
+     - Qualifies the vector
+   * - b
+     - Lane stall
+     - ``u_request.stall``
+     - Counts a held header once
+   * - b
+     - Status write strobe, registered
+     - ``u_output.clear_valid``
+     - Clear
+   * - b
+     - Status write data bit 3, registered
+     - ``u_output.clear_bits[3]``
+     - Clear
+   * - b
+     - Control reset of the lane
+     - ``reset_n``, from ``rst_q``
+     - Clears the flag
+
+Synthesis must keep the registers of these taps, bit 3 of the status data
+included, although A0 leaves some of them unused.
 
 Figures from the runs
 ---------------------
