@@ -285,11 +285,11 @@ also reach gate enables in their own cycle, with 453 and 493 ps left in the
 lane.
 
 With 690 and 730 ps, the routed lane (layout run 032, sign-off run
-lead_lane_002) missed setup at SS by up to 16.8 ps, on 152 endpoints behind
+signoff_lane_002) missed setup at SS by up to 16.8 ps, on 152 endpoints behind
 ``hdr_valid`` and ``desc_ready`` alone: its input slot gates are clocked about
 110 ps ahead of the mean arrival. The top's part of the same two paths is
 shorter than its share. Reported through the lane pins on the layout and
-parasitics of sign-off run lead_host_001 (top layout run 035, at SS, with the
+parasitics of sign-off run signoff_host_001 (top layout run 035, at SS, with the
 lane's slow view), the paths into ``hdr_valid`` kept at least 93.7 ps
 (lane 3) and those into ``desc_ready`` at least 107.1 ps (lane 0), and flat
 timing of the same layouts kept at least 88.6 ps on every path from an
@@ -343,7 +343,7 @@ with the 3000 ps budget and a minimum of 0. The layout flow times only the
 ``func`` files, so there, in place of the hold exception, both resets get an
 input delay of 0 on their own clocks: the flow then sees and repairs the same
 hold check as ``shift``, where the first synchronizer stage sits close to the
-reset pin (sign-off run lead_host_001 missed it by 22.9 ps at FF on
+reset pin (sign-off run signoff_host_001 missed it by 22.9 ps at FF on
 ``axi_rst_n``). The reset crossings are named in
 ``signoff/irb_host.toml``, as synchronizers in ``func`` and as bypassed in
 ``shift``. The lane's ``rst_n`` comes from a register of the top's reset

@@ -8,7 +8,7 @@ that it names, unless it says otherwise.
 Lane, run 037
 -------------
 
-Sign-off run lead_lane_002 on layout run 032 missed setup at SS by up to
+Sign-off run signoff_lane_002 on layout run 032 missed setup at SS by up to
 16.8 ps, on 152 endpoints behind ``hdr_valid`` and ``desc_ready`` alone (see
 ``signoff_runs.rst``). The same top layout timed through the lane pins kept
 at least 93.7 ps on ``hdr_valid`` and 107.1 ps on ``desc_ready``, so 40 ps of

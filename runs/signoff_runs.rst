@@ -5,7 +5,7 @@ Both whole runs read the routed layouts of layout runs 032 (lane) and 035
 (top), built from the RTL of commit d6c6aae, four cores each, one after the
 other. Neither level is signed off.
 
-Lane, run ``lead_lane_002``
+Lane, run ``signoff_lane_002``
 ---------------------------
 
 The spare cells' tie nets now have names of their own, so every netlist
@@ -66,7 +66,7 @@ registers through its fanout of about 190. It stays open in
      - not read
      - 30 of 30, 18 of 20 in control logic
 
-Top, run ``lead_host_001``
+Top, run ``signoff_host_001``
 --------------------------
 
 Setup passes at every corner in both modes, and DRC, LVS, routing, IR drop,
@@ -105,13 +105,13 @@ Re-runs after the fixes, each with its own output folder:
      - After
    * - ``crossings``
      - 1 of 4 items
-     - 5 of 5 items (``lead_host_crossings``)
+     - 5 of 5 items (``signoff_host_001_crossings``)
    * - ``gatesim``
      - 0 of 20 items
-     - 20 of 20 items (``lead_host_gatesim2``)
+     - 20 of 20 items (``signoff_host_001_gatesim``)
    * - ``structure`` (lane)
      - 4 of 6 items
-     - 7 of 7 items (``lead_lane_structure``)
+     - 7 of 7 items (``signoff_lane_002_structure``)
 
 The top's run had passed lock, size, structure, placement, design, equiv,
 grid, coverage, rtl, parasitics, electrical, lvs, corners, macros, routing,
