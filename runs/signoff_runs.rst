@@ -6,7 +6,7 @@ Both whole runs read the routed layouts of layout runs 032 (lane) and 035
 other. Neither level is signed off.
 
 Lane, run ``signoff_lane_002``
----------------------------
+------------------------------
 
 The spare cells' tie nets now have names of their own, so every netlist
 check of run 001 could run: equivalence, RTL comparison, crossings, gate-level
@@ -67,7 +67,7 @@ registers through its fanout of about 190. It stays open in
      - 30 of 30, 18 of 20 in control logic
 
 Top, run ``signoff_host_001``
---------------------------
+-----------------------------
 
 Setup passes at every corner in both modes, and DRC, LVS, routing, IR drop,
 power, equivalence and the RTL comparison pass. The failures were::
