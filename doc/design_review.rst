@@ -172,3 +172,110 @@ multiplexers, the field widths of every table entry, request, response,
 header and descriptor, the SRAM and port paths at the slow corner, scan chain
 capacity, the IR split, the 2% of spare cells, the 943 ps between the aligned
 clocks, and the A1 rewiring from M1 up.
+
+Revision A1
+-----------
+
+The revision A1 provisions of the *Specification* and the A1 rows of
+*Interface* were reviewed against the requirements in the same way. The
+cases were worked on the routed A0 layouts of layout runs 037 (lane) and 047
+(top), their netlists and the timing reports of their sign-off runs, and on
+one timing run of the routed top in which the lane view's ``cfg_status[3]``
+took the arcs of ``cfg_status[2]``. The A1 sign-off runs and the A1 directed
+runs of the testbench named below have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - A repair swaps an RVT cell of A1 for its LVT twin. The two cells
+       differ only on layer 98 (LVT), which the routed A0 GDS of both levels
+       contains along with layer 88 (SDT). A comparison of the layers
+       numbered up to V0's 18 passes, although a base mask has changed.
+     - high
+     - The specification lists every layer through V0 by name and GDS
+       number, 88, 97, 98, 99 and 110 included, and A1 is compared with A0
+       on all of them.
+     - The XOR of A1 against A0 on the listed layers, and sign-off's frozen
+       check of A1 with the base layers kept.
+   * - ``cfg_status[3]`` switches in A1, and the lane's ECO drives it from a
+       spare inverter. Every other port of both levels has a buffer, the
+       spare mix holds none, and sign-off requires a buffer or pad at every
+       port that switches, with no allowance for an exception.
+     - high
+     - The port is driven through a buffer that the ECO frees from A0 by
+       rewiring, such as a hold buffer beside the pin whose path keeps its
+       hold without it. The fix is in the lane's layout ECO, and the
+       specification states the need.
+     - A1 lane sign-off, its electrical check and the output timing of
+       ``cfg_status[3]`` at SS and FF.
+   * - The A0 lane view gives ``cfg_status[3]`` no arc, so the top's A0
+       sign-off lists the read of bit 3 as a static crossing and the top's
+       flow never timed that path. A1 configurations copied from A0, or an
+       A1 top timed with the A0 lane views, would leave the one new path
+       between the levels untimed, although *Interface* promises how a read
+       samples a changing bit.
+     - medium
+     - The A1 top is timed with the A1 lane's views, and the A1 sign-off
+       configurations drop the static crossing of bit 3 and the lane's
+       allowance for a constant ``cfg_status[3]``. With the arcs of bit 2
+       standing in, the path keeps 171.3 ps of setup at SS and 175.1 ps of
+       hold at FF (estimate).
+     - A1 top sign-off, timing at SS and FF and the crossings check.
+       A1 directed run: status read while bit 3 changes.
+   * - The specification placed the flag in the spare group beside the
+       status registers, 66 to 100 um from every register that change b
+       taps and 73 um from the ``cfg_status[3]`` pin, so that each new net
+       ran that far from a drive of x1.
+     - low
+     - The flag and its gates come from the group beside the adjacency hit
+       registers, whose eight spare flops stand at most 37 um from any tap
+       and 21 um from the pin, on an ungated leaf.
+     - A1 lane sign-off, timing of the new paths at SS and FF.
+   * - The specification said that the response keeps its timing. The AO22
+       of change a sits after the bank compare on bit 0, on path 2, whose
+       least A0 setup slack at that input is 82.2 ps (bank 5).
+     - low
+     - The specification gives the added level, the least slack and the
+       distance to each bank's spare AO22 (19 um at bank 5, at most 61 um).
+     - A1 top sign-off, setup at SS on ``response_action`` of every bank.
+       A1 directed run: MAC-VRF miss with the flag set and clear, and a hit
+       with the flag set.
+   * - An AXI reset comes after a clear of bit 3 reached the core domain,
+       or while a header with two hits leaves the lookup. The bit changes,
+       where *Interface* said that it keeps its value through an AXI reset.
+     - low
+     - *Interface* says that the reset does not change the bit, that headers
+       go on setting it and that a clear that reached the core takes effect.
+     - A1 directed run: AXI reset alone during a clear of bit 3, with
+       headers that hit two ways.
+   * - The lane's output budget for ``cfg_status`` (430 ps, leaving 483 ps in
+       the lane) is derived with the 30 ps uncertainty of ``core_clk``, but
+       the read ends at ``s_axi_rdata`` on ``axi_clk``, which carries 55 ps.
+       A lane and a top that each meet their share exactly miss by 25 ps.
+     - low
+     - None. The 50 ps margin in the top's share covers the 25 ps, and the
+       routed top reads bits 0 to 2 with 223.9 ps of setup slack at SS and
+       bit 3 with about 171 ps (estimate above).
+     - Top sign-off timing of the status read, passed for bits 0 to 2 in
+       A0. A1 top sign-off for bit 3.
+
+Checked and found sound for A1: change a needs one AO22 at each bank (the
+data of ``response_action[1]`` is the miss in true polarity, and each pair
+group holds 20 AO22), change b about eight gates of the mix, and both stay
+within 30. Every tap register of the specification is in the routed
+netlists, ``clear_bits[3]`` included. The spare flops of both levels hang on
+ungated ``core_clk`` leaves. At SS the lane's spare flops and the registers
+that change b taps are clocked within 26 ps of each other, and the new paths
+of change b are about 40 um long at most. The lane's chains hold 405 to 421
+flops (all 16 spare flops are on the chain of ``scan_in[6]``) and the top's
+365 to 387, against 500, and A1 changes no chain. The lowest via of the
+technology LEF is V1, so the rewiring stays above V0. The outcomes of bit 3
+for a set and a clear in one cycle, a write of 0, a stalled header, an IPv6
+pair, a table write, a core reset and a read, and those of the trap for a
+hit with the flag set, a miss with it clear and the contents of a
+``TRAP_MISS`` descriptor, follow from the A0 RTL and the A1 logic as given.

@@ -476,7 +476,9 @@ is offered.
      - The bit is 0 from edge E + 4 (section *Resets*). Only a header accepted
        after the reset can set it again.
    * - An AXI reset alone
-     - The bit keeps its value.
+     - The reset does not change the bit. Headers go on setting it, and a
+       clear that reached the core domain before the reset takes effect
+       (section *Resets*).
 
 Responses
 ---------

@@ -808,6 +808,17 @@ changes of A1 are patches in ``eco/``, which make applies to a copy under
 ``build/``, and the A1 netlist and its equivalence proof are taken from that
 copy.
 
+The layers through V0 are all drawing layers of the kit's layer map below M1,
+whatever their GDS numbers: well (1), fin (2), gate (7), dummy gate (8), gate
+cut (10), active (11), n and p select (12 and 13), LIG (16), LISD (17), V0
+(18), SDT (88), SLVT (97), LVT (98), SRAMDRC (99) and SRAMVT (110). A1 is
+compared with A0 on every one of them. Note that a change of threshold
+flavour, such as a repair that swaps an RVT cell for its LVT twin, alters
+layer 98 alone, which a comparison of the layers numbered up to 18 would not
+see. The router reaches the cells' M1 pins through V1, the lowest via of the
+technology LEF, and V0 exists only inside the cells, so the rewiring draws
+nothing below M1.
+
 A0 carries spare gates and spare scan flops, at least 2% of cell area in the
 lane and in the top. They stand in groups beside the bank compare logic in
 every pair channel, beside the lane's adjacency compare and beside the lane's
@@ -833,8 +844,8 @@ status registers. The spare flops are on clock leaves and on scan chains.
        one header and cleared by writing 1.
 
 Each change must fit in 30 spare gates. A0 therefore already registers every
-signal that the changes tap, and a change only adds gates between flop
-outputs and flop inputs.
+signal that the changes tap, and a change only adds gates in front of flop
+inputs, fed by flop outputs or by the data already present at those inputs.
 
 For change a, the request's flag is registered through the bank compare stage
 beside every bank. The action is chosen in front of the response register,
@@ -844,9 +855,14 @@ which keeps its name ``response_action``:
 
 The flood and trap codes (2 and 3) differ only in bit 0, and the data of
 bit 1 is the miss. The data of bit 0 therefore becomes its A0 data OR the
-miss AND ``key_flags``, about one gate at each of the eight banks. The
-response keeps its timing. The lane decodes ``mrsp_action`` 3 into
-``TRAP_MISS`` in A0 already, so the change touches only the top.
+miss AND ``key_flags``, one AO22 at each of the eight banks. That gate and
+the wire to its pair's spare group are added to path 2 of section *Critical
+paths* on bit 0. In layout run 047 the least setup slack at that input is
+82.2 ps at SS (bank 5, which has a spare AO22 within 19 um of all that it
+joins), and every bank has a spare AO22 within 61 um of the registers and
+gates that it joins.
+The lane decodes ``mrsp_action`` 3 into ``TRAP_MISS`` in A0 already, so the
+change touches only the top.
 
 For change b, the lane registers its hit vector per way. An IPv6 pair hit is
 recorded on the pair's even way only, so two set bits mean two hits whatever
@@ -868,11 +884,32 @@ as they leave bits 0 to 2, and a write of 0 to bit 3 keeps it. The core
 reset clears the flag and an AXI reset does not reach it. The outcomes at
 the registers are listed in *Interface*, section *Register map*.
 
-The flag is one spare scan flop on a ``core_clk`` leaf beside the status
-registers. A spare flop has no reset pin, so the reset is part of the gates
-in front of it, as it is for every control register. The top reads all four
-bits of each lane's ``cfg_status`` in A0 already, so the read path is not
-changed.
+The flag is one spare scan flop of the group beside the adjacency hit
+registers, on an ungated ``core_clk`` leaf. In layout run 037 that group has
+spare cells within 28 um of every tap and 6 um of the ``cfg_status[3]`` pin,
+and its flops stand at most 37 um from any tap and 21 um from the pin. The
+nearest cells of the group beside the status registers are 66 to 100 um from
+them. A spare flop has no reset pin, so the reset is part of the gates in
+front of it, as it is for every control register.
+
+In A0 ``cfg_status[3]`` is driven by a tie cell and never switches. In A1 it
+switches, and sign-off requires a buffer or pad at every port that switches.
+Every other port of both levels meets a buffer. The spare mix holds none, so
+the ECO must free a buffer of A0 within reach of the pin by rewiring (a hold
+buffer whose path keeps its hold without it, for example) and drive the port
+through it, not from an inverter or gate of the mix.
+
+The top reads all four bits of each lane's ``cfg_status`` in A0 already, so
+no top logic changes for change b. The read path from ``cfg_status[3]`` to
+``s_axi_rdata[3]`` is timed for the first time in A1, however. The A0 lane's
+timing view gives bit 3 no arc, so the top's A0 sign-off takes that bit as a
+static crossing and its layout flow never timed the path. The A1 top is
+therefore timed with the A1 lane's views, and the A1 sign-off configurations
+carry neither that crossing nor the lane's allowance for a constant
+``cfg_status[3]``. With the arcs of bit 2 standing in for those of bit 3 on
+the routed top of layout run 047, the path keeps 171.3 ps of setup slack at
+SS and 175.1 ps of hold slack at FF. These two figures are estimates from a
+timing run outside sign-off.
 
 The changes tap these A0 registers. Top instances are named from
 ``irb_host`` and lane instances from ``irb_lane``.
