@@ -163,9 +163,12 @@ package irb_model_pkg;
 
   typedef unit_state_t unit_state_queue_t[$];
 
+  // request tells whether the lane sends a MAC-VRF request, and no_flood is its flag
   typedef struct {
     descriptor_t descriptor;
     logic [3:0] events;
+    bit request;
+    bit no_flood;
   } outcome_t;
 
   typedef outcome_t outcome_queue_t[$];
@@ -499,11 +502,11 @@ package irb_model_pkg;
                   action = FLOOD;
                   egress = {4'b0, bd, 16'b0};
                 end
-                add_outcome(outcomes, finish(descriptor, action, egress, ipv6, ttl, checksum), events);
+                add_outcome(outcomes, finish(descriptor, action, egress, ipv6, ttl, checksum), events, 1, no_flood);
               end
               continue;
             end
-            add_outcome(outcomes, finish(descriptor, action, egress, ipv6, ttl, checksum), events);
+            add_outcome(outcomes, finish(descriptor, action, egress, ipv6, ttl, checksum), events, 0, 0);
           end
         end
       end
@@ -524,13 +527,17 @@ package irb_model_pkg;
       return descriptor;
     endfunction
 
-    function void add_outcome(ref outcome_queue_t outcomes, input descriptor_t descriptor, input logic [3:0] events);
+    function void add_outcome(ref outcome_queue_t outcomes, input descriptor_t descriptor, input logic [3:0] events,
+                              input bit request, input bit no_flood);
       outcome_t outcome;
       foreach (outcomes[i]) begin
-        if (outcomes[i].descriptor === descriptor && outcomes[i].events === events) return;
+        if (outcomes[i].descriptor === descriptor && outcomes[i].events === events && outcomes[i].request == request &&
+            outcomes[i].no_flood == no_flood) return;
       end
       outcome.descriptor = descriptor;
       outcome.events = events;
+      outcome.request = request;
+      outcome.no_flood = no_flood;
       outcomes.push_back(outcome);
     endfunction
 
