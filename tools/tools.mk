@@ -65,10 +65,13 @@ env CHECK_LIBS="$(call orfs_var,$(1),LIB_FILES)" \
   2>&1 | tee $(call logs,$(1))/check_$(notdir $(basename $(2))).log
 endef
 
-# prove a placed netlist equal to the RTL with scan held off: $(call prove_equal,LEVEL,DATABASE,SOURCES,CLOCKS)
+# prove a placed netlist equal to the RTL with scan held off: $(call prove_equal,LEVEL,DATABASE,SOURCES,CLOCKS[,UNHINTED])
 # the checker refuses paths through links and inputs in its own folder. with several clocks its
 # guard against pulses on clocks and resets is turned off, or the top's proof ends without an
-# answer; crossings are left to sign-off.
+# answer; crossings are left to sign-off. the synthesis stages guide the search unless a fifth
+# argument is given: a revision A1 layout descends from the A0 synthesis and holds its flag in a
+# spare flop, and with the A1 stages the lane's proof ended without an answer after 4 minutes,
+# where without them it passed in 9 seconds.
 eqcheck_dir = $(realpath $(PROJECT_ROOT)/$(FLOW_BUILD))/$(1)/eqcheck
 define prove_equal
 rm -rf $(call eqcheck_dir,$(1))
@@ -78,7 +81,7 @@ $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(call orfs_var,$(1),LIB_FILES),--lib 
   2>&1 | tee $(call eqcheck_dir,$(1))/ref.log
 env EQ_DB=$(2) EQ_NETLIST=$(call eqcheck_dir,$(1))/net/net.v \
   $(PNR_EXE) -exit $(PROJECT_ROOT)/flow/scripts/write_eq_netlist.tcl > $(call eqcheck_dir,$(1))/net.log 2>&1
-cp -r $(call results,$(1))/1_2_stages $(call eqcheck_dir,$(1))/ref/stages
+$(if $(5),,cp -r $(call results,$(1))/1_2_stages $(call eqcheck_dir,$(1))/ref/stages)
 ( echo "input_paths:"; \
   echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
   echo "  - ['net/net.v', 'ref/ref.v.boxes']"; \
@@ -91,7 +94,7 @@ cp -r $(call results,$(1))/1_2_stages $(call eqcheck_dir,$(1))/ref/stages
   echo "clock: [$(subst $(space),$(comma) ,$(strip $(4)))]"; \
   $(if $(word 2,$(4)),echo "control_rule: off";) \
   echo "constants: {scan_en: 0}"; \
-  echo "hints: ['ref/stages']"; \
+  $(if $(5),,echo "hints: ['ref/stages']";) \
   echo "report_json: 'report.json'"; \
   echo "log_file: 'eqcheck.log'"; \
   echo "threads: $(SYNTH_THREADS)"; \
