@@ -1,0 +1,57 @@
+{
+  "top": "irb_lane",
+  "files": [
+    "build/a1/src/rtl/common/irb_pkg.sv",
+    "build/a1/src/rtl/common/irb_clock_gate.sv",
+    "build/a1/src/rtl/common/irb_sram_256x64.sv",
+    "build/a1/src/rtl/common/irb_sram_256x128.sv",
+    "build/a1/src/rtl/lane/irb_lane_input.sv",
+    "build/a1/src/rtl/lane/irb_lane_lookup.sv",
+    "build/a1/src/rtl/lane/irb_lane_way_compare.sv",
+    "build/a1/src/rtl/lane/irb_lane_request.sv",
+    "build/a1/src/rtl/lane/irb_lane_pending.sv",
+    "build/a1/src/rtl/lane/irb_lane_output.sv",
+    "build/a1/src/rtl/lane/irb_lane_table_write.sv",
+    "build/a1/src/rtl/lane/irb_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "irb_host_tb",
+    "files": [
+      "build/a1/src/rtl/common/irb_sync.sv",
+      "build/a1/src/rtl/common/irb_sram_256x256.sv",
+      "build/a1/src/rtl/top/irb_reset.sv",
+      "build/a1/src/rtl/top/irb_axi_slave.sv",
+      "build/a1/src/rtl/top/irb_host_config.sv",
+      "build/a1/src/rtl/top/irb_request_queue.sv",
+      "build/a1/src/rtl/top/irb_bank_arbiter.sv",
+      "build/a1/src/rtl/top/irb_request_mux.sv",
+      "build/a1/src/rtl/top/irb_bank_compare.sv",
+      "build/a1/src/rtl/top/irb_mac_bank.sv",
+      "build/a1/src/rtl/top/irb_response_mux.sv",
+      "build/a1/src/rtl/top/irb_host.sv",
+      "build/a1/src/model/irb_model_pkg.sv",
+      "build/a1/src/tb/irb_bench_pkg.sv",
+      "build/a1/src/tb/irb_host_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset_core", "+test=reset_axi", "+test=axi_regs", "+test=table_writes", "+test=backpressure", "+test=adjacency_load", "+test=actions", "+test=bank_conflict", "+test=trap_miss", "+test=multi_hit"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/a1/src/model/irb_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {"config": "flow/irb_lane/config.mk", "sdc": ["constraints/irb_lane_func.sdc"]},
+  "goal": {"figure": "bench_latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
