@@ -107,3 +107,75 @@ equiv-a1-lane: $(ECO_LANE)/6_final.odb a1-sources
 
 equiv-a1-host: $(ECO_HOST)/6_final.odb a1-sources
 	$(call prove_equal,irb_host,$(PROJECT_ROOT)/$(ECO_HOST)/6_final.odb,$(A1_HOST_RTL),core_clk axi_clk,unhinted)
+
+# spare cells in use by each change, and A1 against A0 on every layer through
+# V0; each check is also run once on a bad input, where it must fail
+SPARE_GATE_LIMIT := 30
+ECO_CHECKS := build/a1/checks
+ECO_LAYER_TECH = $(call orfs_var,irb_lane,KLAYOUT_TECH_FILE)
+eco_lefs = $(call eco_var,$(1),TECH_LEF) $(call eco_var,$(1),SC_LEF) $(call eco_var,$(1),ADDITIONAL_LEFS)
+spare_count = env CHECK_NAME=$(1) CHECK_CHANGE=$(2) CHECK_DEF=$(3) CHECK_LEFS="$(4)" CHECK_SPARE_PREFIX=$(SPARE_PREFIX) \
+  CHECK_LIMIT=$(SPARE_GATE_LIMIT) $(PNR_EXE) -exit checks/spare_count.tcl
+gds_xor = $(PYTHON_EXE) checks/gds_xor.py --name $(1) --technology $(ECO_LAYER_TECH) \
+  --tech-lef $(call orfs_var,irb_lane,TECH_LEF) --threads $(ECO_THREADS) $(2) $(3)
+
+.PHONY: check-spare-count check-gds-xor check-a1-cases run-spare-count-lane run-spare-count-host
+check-spare-count:
+	@mkdir -p $(ECO_CHECKS); status=0; \
+	for level in lane host; do \
+	  $(RUN_CHECK) spare_count_$$level gates $(SPARE_GATE_LIMIT) $(CHECK_SECONDS) $(ECO_CHECKS)/spare_count_$$level.log \
+	    $(CHECKS_MAKE) run-spare-count-$$level || status=1; \
+	done; \
+	exit $$status
+
+run-spare-count-lane: $(ECO_LANE)/6_final.odb
+	$(call spare_count,spare_count_lane,b,$(ECO_LANE)/6_final.def,$(call eco_lefs,irb_lane))
+
+run-spare-count-host: $(ECO_HOST)/6_final.odb
+	$(call spare_count,spare_count_host,a,$(ECO_HOST)/6_final.def,$(call eco_lefs,irb_host))
+
+check-gds-xor:
+	@mkdir -p $(ECO_CHECKS); status=0; \
+	for level in lane host; do \
+	  $(RUN_CHECK) gds_xor_$$level layers 0 $(CHECK_SECONDS) $(ECO_CHECKS)/gds_xor_$$level.log \
+	    $(CHECKS_MAKE) run-gds-xor-$$level || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: run-gds-xor-lane run-gds-xor-host
+run-gds-xor-lane: $(ECO_LANE)/6_final.gds
+	$(call gds_xor,lane,$(ECO_A0_LANE)/6_final.gds,$(ECO_LANE)/6_final.gds)
+
+run-gds-xor-host: $(ECO_HOST)/6_final.gds
+	$(call gds_xor,host,$(ECO_A0_HOST)/6_final.gds,$(ECO_HOST)/6_final.gds)
+
+# the bad inputs: 31 spare gates in use, and the A0 lane's GDS with one cell
+# moved by a site, made at run time. the target fails unless each check fails
+# on its input with a result line that the case's .expect file, an extended
+# regular expression, matches whole.
+.PHONY: run-case-spare_count run-case-gds_xor
+check-a1-cases:
+	@mkdir -p $(ECO_CHECKS)/cases; status=0; \
+	for name in spare_count_case gds_xor_case; do \
+	  $(RUN_CHECK) $$name case 0 600 $(ECO_CHECKS)/cases/$$name.log \
+	    $(CHECKS_MAKE) run-case-$${name%_case} > $(ECO_CHECKS)/cases/$$name.out && status=1; \
+	  line=$$(grep '^CHECK ' $(ECO_CHECKS)/cases/$$name.out | sed -E 's/ \([0-9]+ s\)$$//'); \
+	  if grep -q -x -E -f tests/cases/$$name.expect <<< "$$line"; then \
+	    echo "case $$name: $$line, as expected"; \
+	  else \
+	    echo "case $$name: $$line, where the case expects $$(cat tests/cases/$$name.expect)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+run-case-spare_count:
+	mkdir -p $(ECO_CHECKS)/cases
+	env CHECK_LEFS="$(CASE_LEFS)" CHECK_NETLIST=tests/cases/spare_count_bad_lane.v CHECK_LEVEL=irb_lane \
+	  CHECK_DEF=$(ECO_CHECKS)/cases/spare_count_bad_lane.def $(PNR_EXE) -exit checks/case_def.tcl
+	$(call spare_count,spare_count_case,b,$(ECO_CHECKS)/cases/spare_count_bad_lane.def,$(CASE_LEFS))
+
+run-case-gds_xor:
+	mkdir -p $(ECO_CHECKS)/cases
+	$(PYTHON_EXE) tests/cases/gds_xor_moved_cell.py $(call orfs_var,irb_lane,SC_LEF) $(ECO_A0_LANE)/6_final.gds \
+	  $(ECO_CHECKS)/cases/moved_cell.gds
+	$(call gds_xor,case,$(ECO_A0_LANE)/6_final.gds,$(ECO_CHECKS)/cases/moved_cell.gds)
