@@ -122,6 +122,7 @@ def main():
         indexes, xor = flat_xor(reference, revision, layer, datatype, args.threads)
         label = f"{layer}/{datatype} {name} {purpose}"
         if indexes == [None, None]:
+            print(f"layer {label}: in neither")
             continue
         if xor is None:
             print(f"layer {label}: missing in {args.reference if indexes[0] is None else args.revision}")
