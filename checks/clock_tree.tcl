@@ -159,6 +159,14 @@ dict for {master cells} $masters {
     lappend cut [format "  %-36s %9d %12s" "skew cut: $master $kind" [llength $cells] -]
 }
 
+# The skew is taken between arrivals as defined above, midway between early and late: the derates and
+# the uncertainty, which the timer's skew report would add, are set aside here, since the slack already
+# carries them.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+
 # Each worst pair must be two flops that a timed path joins, or the figure is not the flops' skew.
 set pairs {}
 foreach check {setup hold} delay {max min} {

@@ -586,8 +586,10 @@ and response registers on grant and on a valid response.
 
 The trees are held to the targets below in ``func``, on the flat block with
 both levels' routed netlists and parasitics. An arrival is the mean of the
-early and late arrival of a rising edge at a flop's clock pin. Clock gates
-and SRAMs do not count as registers here.
+early and late arrival of a rising edge at a flop's clock pin, and the skew
+of two flops is the difference of their arrivals, since the OCV derates and
+the clock uncertainty are carried by the slack. Clock gates and SRAMs do not
+count as registers here.
 
 .. list-table::
    :header-rows: 1
