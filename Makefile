@@ -22,7 +22,7 @@ LANE_RESULTS := $(call results,irb_lane)
 HOST_RESULTS := $(call results,irb_host)
 LANE_NETLIST := $(LANE_RESULTS)/1_2_yosys.v
 HOST_NETLIST := $(HOST_RESULTS)/1_2_yosys.v
-LANE_VIEWS := $(addprefix $(LANE_RESULTS)/,irb_lane.lef irb_lane_slow.lib irb_lane_typical.lib irb_lane_fast.lib)
+LANE_VIEWS := $(addprefix $(LANE_RESULTS)/,irb_lane.lef irb_lane_slow.lib irb_lane_typical.lib irb_lane_fast.lib irb_lane_slow.insertion)
 HOST_VIEWS := $(addprefix $(HOST_RESULTS)/,irb_host.lef irb_host_slow.lib irb_host_typical.lib irb_host_fast.lib)
 
 .PHONY: FORCE

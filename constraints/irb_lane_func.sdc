@@ -29,16 +29,16 @@ set core [at_mean_arrival core_clk]
 set_input_delay {*}$core -min 0 [get_ports {hdr_valid hdr_data[*]}]
 set_input_delay {*}$core -max 690 [get_ports {hdr_data[*]}]
 # hdr_valid acts in its own cycle on the input slots' clock gate enables, which are clocked ahead of the
-# mean arrival; the top's part of its path is the shorter one, so 40 ps of the budget move to the lane
-set_input_delay {*}$core -max 650 [get_ports hdr_valid]
+# mean arrival; the top's part of its path is the shorter one, so 70 ps of the budget move to the lane
+set_input_delay {*}$core -max 620 [get_ports hdr_valid]
 set_output_delay {*}$core -min 0 [get_ports hdr_ready]
 set_output_delay {*}$core -max 690 [get_ports hdr_ready]
 
 # descriptors
 set_input_delay {*}$core -min 0 [get_ports desc_ready]
 # desc_ready selects in its own cycle between loading and holding about 190 head registers; as for
-# hdr_valid, 40 ps of its budget move to the lane
-set_input_delay {*}$core -max 690 [get_ports desc_ready]
+# hdr_valid, 70 ps of its budget move to the lane
+set_input_delay {*}$core -max 660 [get_ports desc_ready]
 set_output_delay {*}$core -min 0 [get_ports {desc_valid desc_data[*]}]
 set_output_delay {*}$core -max 730 [get_ports {desc_valid desc_data[*]}]
 

@@ -200,9 +200,9 @@ layout serves all of them.
      - 223
    * - ``hdr_valid``
      - in
-     - as above, less 40 (see below)
-     - 650
-     - 263
+     - as above, less 70 (see below)
+     - 620
+     - 293
    * - ``hdr_ready``
      - out
      - as above
@@ -215,9 +215,9 @@ layout serves all of them.
      - 183
    * - ``desc_ready``
      - in
-     - as above, less 40 (see below)
-     - 690
-     - 223
+     - as above, less 70 (see below)
+     - 660
+     - 253
    * - ``mreq_valid``, ``mreq_bank``, ``mreq_index``, ``mreq_key``,
        ``mreq_flags``
      - out
@@ -296,6 +296,13 @@ timing of the same layouts kept at least 88.6 ps on every path from an
 input port. 40 ps of each of the two budgets therefore move from the
 top to the lane: 650 ps for ``hdr_valid`` and 690 ps for ``desc_ready``. The
 data inputs keep 690 and 730 ps, since their lane share ends at registers.
+
+The routed lane of layout run 037 then met setup at SS by 4.3 ps, on
+``hdr_valid``, which leaves nothing for the metal-only respin, since it can
+resize no cell. The routed top of layout run 047 kept at least 82.2 ps on the
+paths into ``hdr_valid`` and 84.3 ps on those into ``desc_ready`` (flow
+extraction, SS), so 30 ps more of each budget move to the lane: 620 and
+660 ps.
 
 Test pins
 ---------

@@ -22,14 +22,14 @@ sdc = ["constraints/irb_lane_shift.sdc"]
 [[timing.port]]
 name = "hdr_valid"
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.620]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "desc_ready"
 modes = ["func"]
-input_ns = [0.0, 0.690]
+input_ns = [0.0, 0.660]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

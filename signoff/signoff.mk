@@ -29,10 +29,10 @@ signoff:
 
 # whole runs, one at a time on the machine; the lane first, since the top's levels check reads its report
 signoff-lane:
-	$(SIGNOFF) run signoff/irb_lane.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_lane.toml --record -j $(SIGNOFF_CORES)
 
 signoff-host:
-	$(SIGNOFF) run signoff/irb_host.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_host.toml --record -j $(SIGNOFF_CORES)
 
 # constraints before routing: the lane on its placed DEF, the top on its synthesized netlist
 early-lane: $(LANE_PLACED_DEF)

@@ -1,6 +1,6 @@
 PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
-LANE_RESULTS ?= $(PROJECT_ROOT)/build/flow/irb_lane/results/asap7/irb_lane/base
+LANE_RESULTS ?= $(PROJECT_ROOT)/$(or $(FLOW_BUILD),build/flow)/irb_lane/results/asap7/irb_lane/base
 
 export PLATFORM = asap7
 export DESIGN_NAME = irb_host
@@ -62,6 +62,8 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/fence_adopt.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/host_tree_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/host_tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# the lane's mean register arrival behind its clock pin, written with its views
+export LANE_CLOCK_INSERTION = $(LANE_RESULTS)/irb_lane_slow.insertion
 export FLOW_SDC_FILE = $(SDC_FILE)
 # hold inside the top reads a few ps worse in flat timing than by the lanes' views
 export HOLD_SLACK_MARGIN = 10

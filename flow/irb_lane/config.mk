@@ -58,6 +58,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 # hold inside the lane reads a few ps worse in flat timing than in the lane alone
 export HOLD_SLACK_MARGIN = 10
+# setup margin for the metal-only respin, whose rerouted nets may not resize a cell
+export SETUP_SLACK_MARGIN = 20
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_fastroute.tcl

@@ -28,6 +28,21 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 set_clock_latency -source 0 [all_clocks]
 
+# mean late clock arrival at the registers from the clock pin, to which the
+# level above balances its tree; the view itself gives only the earliest and
+# the latest register
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if { [string match SDFH* [get_property [$pin instance] ref_name]] } {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+}
+set insertion [open $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).insertion w]
+puts $insertion [format "%.1f" [expr { $total / $count }]]
+close $insertion
+
 write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) \
   $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).lib
 if { $::env(VIEW_LEF) } {

@@ -1,3 +1,12 @@
+source [file join [file dirname [info script]] host_tree_balance.tcl]
+balance_clock_groups $groups
+
+set ::sram_clock_inner_nets 1
+source [file join [file dirname [info script]] sram_clock_attach.tcl]
+
+# the repair moves the groups apart again
+balance_clock_groups $groups
+
 # axi_clk shares its rising edges with core_clk, but its own small tree is
 # built for its registers alone and reaches them about 250 ps before the core
 # tree, which waits for the lanes' insertion delay, reaches its own. the axi
@@ -44,4 +53,12 @@ for { set step 0 } { $step < 16 } { incr step } {
   incr pads
 }
 
-source [file join [file dirname [info script]] sram_clock_attach.tcl]
+# the pads have moved setup and hold
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+
+estimate_parasitics -placement
+set means [dict map {key entry} $groups { group_mean $entry }]
+puts [format "clock balance: after repair %d groups from %.1f to %.1f ps" [dict size $means] \
+  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]

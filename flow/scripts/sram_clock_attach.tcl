@@ -43,6 +43,15 @@ proc mean_register_arrivals { } {
   return $means
 }
 
+proc register_net { net } {
+  foreach load [$net getITerms] {
+    if { [$load isInputSignal] && [string match SDFH* [[[$load getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # nets driven by the tree's own buffers, with the arrival at their driver
 proc tree_nets { block } {
   set nets {}
@@ -52,6 +61,11 @@ proc tree_nets { block } {
     }
     set output [$inst findITerm Y]
     if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      continue
+    }
+    # where asked, a net that clocks registers is passed over, since the
+    # buffer and its long wire would make them late against the rest
+    if { [info exists ::sram_clock_inner_nets] && [register_net [$output getNet]] } {
       continue
     }
     set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
