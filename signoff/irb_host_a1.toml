@@ -4,6 +4,7 @@ patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
+a0 = "build/flow/irb_host/results/asap7/irb_host/base"
 flow = "build/a1/flow/irb_host/results/asap7/irb_host/base"
 lane = "build/a1/flow/irb_lane/results/asap7/irb_lane/base"
 src = "build/a1/src"
@@ -58,6 +59,7 @@ reason = "asynchronous reset pins, each sampled by a two-flop synchronizer of pl
 
 [[macro]]
 name = "irb_lane"
+report = "build/signoff/irb_lane_a1/report.json"
 lef = "$lane/irb_lane.lef"
 gds = "$lane/6_final.gds"
 lib = { slow = "$lane/irb_lane_slow.lib", typical = "$lane/irb_lane_typical.lib", fast = "$lane/irb_lane_fast.lib" }
@@ -79,6 +81,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# revision A1 is metal-only on the routed A0 layout: every cell, its place and the clock tree stay,
+# and the base layers, pins and outline with them
+[frozen]
+start = "$a0/6_final.odb"
+keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "revision A1 rewires spare cells from M1 up and adds, moves or resizes no instance"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [power]
 workload = "test=workload"

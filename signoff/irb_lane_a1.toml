@@ -2,6 +2,7 @@ include = "signoff/irb_lane.limits.toml"
 design = "designs/irb_lane_a1.json"
 
 [vars]
+a0 = "build/flow/irb_lane/results/asap7/irb_lane/base"
 flow = "build/a1/flow/irb_lane/results/asap7/irb_lane/base"
 src = "build/a1/src"
 
@@ -23,14 +24,14 @@ sdc = ["constraints/irb_lane_shift.sdc"]
 [[timing.port]]
 name = "hdr_valid"
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.620]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "desc_ready"
 modes = ["func"]
-input_ns = [0.0, 0.690]
+input_ns = [0.0, 0.660]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -150,6 +151,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# revision A1 is metal-only on the routed A0 layout: every cell, its place and the clock tree stay,
+# and the base layers, pins and outline with them
+[frozen]
+start = "$a0/6_final.odb"
+keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "revision A1 rewires spare cells from M1 up and adds, moves or resizes no instance"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [power]
 workload = "test=workload"
