@@ -54,6 +54,19 @@ foreach lane [lsort [lmap cell [get_cells u_lane*] { get_full_name $cell }]] {
     incr padded
   }
 }
+
+# axi_clk: its trunk is padded after the tree by the estimate, and the routed
+# wires moved core_clk some 17 ps later against it (29.8 ps lead on layout run
+# 047 against 12.9 estimated), so one more pad goes in at the port where the
+# routed lead is over half a pad
+set axi_lead [expr { $top_mean - [mean_clock_arrival axi_clk slow] }]
+set axi_pads [expr { int(floor($axi_lead / $pad_delay + 0.5)) }]
+puts [format "axi_clk: registers %.1f ps ahead of the top's core_clk registers, %d pad buffers" $axi_lead [expr { max($axi_pads, 0) }]]
+set axi_net [get_full_name [get_nets -of_objects [get_ports axi_clk]]]
+for { set pad 0 } { $pad < $axi_pads } { incr pad } {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $axi_net -buffer_name axi_routed_pad -net_name axi_routed_pad
+  incr padded
+}
 if { $padded } {
   detailed_placement
 }
