@@ -179,3 +179,13 @@ run-case-gds_xor:
 	$(PYTHON_EXE) tests/cases/gds_xor_moved_cell.py $(call orfs_var,irb_lane,SC_LEF) $(ECO_A0_LANE)/6_final.gds \
 	  $(ECO_CHECKS)/cases/moved_cell.gds
 	$(call gds_xor,case,$(ECO_A0_LANE)/6_final.gds,$(ECO_CHECKS)/cases/moved_cell.gds)
+
+# the project's own checks on the A1 layouts, as on A0, and the checks of A1 against A0
+.PHONY: own-checks-a1
+own-checks-a1:
+	status=0; \
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) CHECKS_BUILD=$(ECO_CHECKS)/own own-checks || status=1; \
+	$(MAKE) --no-print-directory check-spare-count check-gds-xor || status=1; \
+	$(MAKE) --no-print-directory equiv-a1-lane || status=1; \
+	$(MAKE) --no-print-directory equiv-a1-host || status=1; \
+	exit $$status

@@ -85,7 +85,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # revision A1 is metal-only on the routed A0 layout: every cell, its place and the clock tree stay,
 # and the base layers, pins and outline with them
 [frozen]
-start = "$a0/6_final.odb"
+start = "$a0/6_final.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 reason = "revision A1 rewires spare cells from M1 up and adds, moves or resizes no instance"
 

@@ -17,14 +17,20 @@ HOST_SYNTH = $(call results,irb_host)/1_2_yosys.v
 
 .PHONY: signoff
 
-# every level rebuilt to GDS, whole runs one at a time (the lane first, since the top's levels check reads
-# its report), then the project's own checks; every step runs, and the target fails if any failed
+# every level of both revisions rebuilt to GDS, A1 by its scripts on the A0 layouts, whole runs one at
+# a time (the lane before the top, since the top's levels check reads its report), then the project's
+# own checks on both revisions; every step runs, and the target fails if any failed
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory gds-lane gds-host views-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-host || status=1; \
+	$(MAKE) --no-print-directory synth-a1-lane eco-lane views-a1-lane gds-a1-lane || status=1; \
+	$(MAKE) --no-print-directory synth-a1-host eco-host gds-a1-host || status=1; \
+	$(MAKE) --no-print-directory signoff-a1-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-a1-host || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-a1 || status=1; \
 	exit $$status
 
 # whole runs, one at a time on the machine; the lane first, since the top's levels check reads its report
@@ -33,6 +39,12 @@ signoff-lane:
 
 signoff-host:
 	$(SIGNOFF) run signoff/irb_host.toml --record -j $(SIGNOFF_CORES)
+
+signoff-a1-lane:
+	$(SIGNOFF) run signoff/irb_lane_a1.toml --record -j $(SIGNOFF_CORES)
+
+signoff-a1-host:
+	$(SIGNOFF) run signoff/irb_host_a1.toml --record -j $(SIGNOFF_CORES)
 
 # constraints before routing: the lane on its placed DEF, the top on its synthesized netlist
 early-lane: $(LANE_PLACED_DEF)
