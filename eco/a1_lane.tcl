@@ -20,38 +20,75 @@ set clear_registers [list [eco_register u_output.clear_valid] [eco_register u_ou
 lassign [lmap register $clear_registers { eco_pin_net $register QN }] clear_valid_n clear_bit_n
 
 # the core reset as the output stage sees it: test_mode selects rst_n or the
-# synchronized reset, in the first gate that both ports reach through buffers
-proc port_loads { name } {
-  set loads {}
-  set nets [list [[[eco_block] findBTerm $name] getNet]]
-  while { [llength $nets] } {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] ne "INPUT" } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [string match BUF* [[$inst getMaster] getName]] } {
-        lappend nets [eco_pin_net $inst Y]
-      } else {
-        lappend loads $inst
+# synchronized reset. synthesis splits the select into gates, so the reset is
+# the first net that rst_n, test_mode and rst_q all reach. a gate that only
+# rst_n and test_mode reach carries the test branch alone, which is 0 in
+# functional mode.
+proc fanout_depths { source } {
+  set depths [dict create [$source getName] [list 0 NULL]]
+  set nets [list $source]
+  for { set depth 1 } { $depth <= 4 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [$iterm getIoType] ne "INPUT" || [[$inst getMaster] findMTerm CLK] ne "NULL" } {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          set load [$output getNet]
+          if { [$output getIoType] eq "OUTPUT" && $load ne "NULL" && ![dict exists $depths [$load getName]] } {
+            dict set depths [$load getName] [list $depth $iterm]
+            lappend next $load
+          }
+        }
       }
     }
+    set nets $next
   }
-  return $loads
+  return $depths
 }
-set test_loads [port_loads test_mode]
+set reset_sources [list [[$block findBTerm rst_n] getNet] [[$block findBTerm test_mode] getNet] \
+  [eco_pin_net [eco_register rst_q] QN]]
+lassign [lmap source $reset_sources { fanout_depths $source }] from_reset from_test from_sync
 set select {}
-foreach inst [port_loads rst_n] {
-  if { $inst in $test_loads && $inst ni $select } {
-    lappend select $inst
+dict for {name reached} $from_reset {
+  if { [dict exists $from_test $name] && [dict exists $from_sync $name] } {
+    lappend select [list [expr { max([lindex $reached 0], [lindex [dict get $from_test $name] 0], \
+      [lindex [dict get $from_sync $name] 0]) }] $name]
   }
 }
-if { [llength $select] != 1 } {
-  utl::error ECO 30 "[llength $select] gates take both rst_n and test_mode"
+set select [lsort -integer -index 0 $select]
+if { [llength $select] == 0 || [llength $select] > 1 && [lindex $select 0 0] == [lindex $select 1 0] } {
+  utl::error ECO 30 "no single first net that rst_n, test_mode and rst_q reach"
 }
-set reset [eco_pin_net [lindex $select 0] Y]
-puts "core reset: [$reset getName], from [[lindex $select 0] getName]"
+set reset [$block findNet [lindex $select 0 1]]
+
+# the flag needs the reset active low, so every gate from rst_n to the select
+# must keep its sense
+set net $reset
+set sense positive_unate
+while { [set input [lindex [dict get $from_reset [$net getName]] 1]] ne "NULL" } {
+  set inst [$input getInst]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] eq $net } {
+      set driven $iterm
+    }
+  }
+  set arc [get_timing_edges -from [get_pins [$inst getName]/[[$input getMTerm] getName]] \
+    -to [get_pins [$inst getName]/[[$driven getMTerm] getName]]]
+  set arc_sense [get_property [lindex $arc 0] sense]
+  if { $arc_sense eq "negative_unate" } {
+    set sense [expr { $sense eq "positive_unate" ? "negative_unate" : "positive_unate" }]
+  } elseif { $arc_sense ne "positive_unate" } {
+    utl::error ECO 32 "[$inst getName] has no single sense from rst_n"
+  }
+  set net [$input getNet]
+}
+if { $sense ne "positive_unate" } {
+  utl::error ECO 33 "the reset select [$reset getName] inverts rst_n"
+}
+puts "core reset: [$reset getName], [lindex $select 0 0] gates from rst_n, test_mode and rst_q"
 
 # buffered copies of the reset, any of which the flag may take
 set reset_copies [list $reset]
@@ -189,8 +226,9 @@ puts [format "port buffer %s, %.1f um from the pin, freed from %s/%s, which keep
   [eco_micron $port_distance] [[$port_load getInst] getName] [[$port_load getMTerm] getName] $port_hold]
 eco_connect [$port_load getInst] [[$port_load getMTerm] getName] [eco_pin_net $port_buffer A]
 
-# the flag leaves through an inverter and the freed buffer; the tie cell of
-# A0 stays, unconnected
+# the flag leaves through an inverter and the freed buffer. the tie cell of
+# A0 keeps a net of its own, because a cell with no connection drops out of a
+# written netlist and would read as removed.
 set output [eco_spare INVx1_ASAP7_75t_R [list $flag $port_buffer]]
 set flag_out [eco_new_net a1_multi_hit]
 eco_connect $output A $flag_n
@@ -199,7 +237,7 @@ eco_connect $port_buffer A $flag_out
 foreach iterm [$status_net getITerms] {
   if { [$iterm getIoType] eq "OUTPUT" } {
     puts "cfg_status\[3\] leaves [[$iterm getInst] getName]"
-    eco_disconnect $iterm
+    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] [eco_new_net a1_status_low]
   }
 }
 eco_connect $port_buffer Y $status_net
