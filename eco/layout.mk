@@ -54,7 +54,9 @@ $(ECO_LANE)/6_final.odb: $(ECO_LANE)/5_route.odb
 	$(call eco_flow,irb_lane,do-finish)
 
 views-a1-lane: $(ECO_LANE_VIEWS)
-$(ECO_LANE_VIEWS): FLOW_BUILD := $(ECO_FLOW)
+# override, since a FLOW_BUILD given on the command line would otherwise send
+# the A1 views and proofs into the A0 folder
+$(ECO_LANE_VIEWS): override FLOW_BUILD := $(ECO_FLOW)
 $(ECO_LANE_VIEWS) &: $(ECO_LANE)/6_final.odb flow/scripts/block_views.tcl constraints/irb_lane_func.sdc
 	$(call block_view,irb_lane,slow,$(call orfs_var,irb_lane,SLOW_LIB_FILES),1)
 	$(call block_view,irb_lane,typical,$(call orfs_var,irb_lane,TYPICAL_LIB_FILES),0)
@@ -101,7 +103,7 @@ slack-a1: $(ECO_LANE)/6_final.odb $(ECO_HOST)/6_final.odb
 # descend from the A0 synthesis, and registers are paired by behaviour, so
 # the lane's flag stands for u_output.multi_hit under its spare's name.
 .PHONY: equiv-a1-lane equiv-a1-host
-equiv-a1-lane equiv-a1-host: FLOW_BUILD := $(ECO_FLOW)
+equiv-a1-lane equiv-a1-host: override FLOW_BUILD := $(ECO_FLOW)
 equiv-a1-lane: $(ECO_LANE)/6_final.odb a1-sources
 	$(call prove_equal,irb_lane,$(PROJECT_ROOT)/$(ECO_LANE)/6_final.odb,$(A1_LANE_RTL),core_clk,unhinted)
 
