@@ -52,3 +52,10 @@ signoff_host_003,irb_host,sign-off,31.3,0,10.2,0,0,27777,3690.8,66.0,whole run o
 046,irb_host,GDS,,,,2,,,,,trial in a scratch build: early arrivals taken from the fast corner by mistake, no pad inserted; not kept
 047,irb_host,GDS,21.6,0,9.6,2,0,27434,3646.7,65.9,lane clock pins padded on extracted wires at the slow corner, whole pads only: lanes within -16.5 to +6.2 ps of the top's registers; see 045_lane_clock_pads.rst
 signoff_host_004,irb_host,sign-off,21.6,0,9.6,0,0,27434,3646.7,65.9,whole run on layout run 047 (RTL 51474cd): SIGNOFF PASS, 29 checks; figures recorded in signoff.csv
+048,irb_lane,GDS,9.4,0,4.8,1,0,15374,,56.0,hdr_valid 620 ps and desc_ready 660 ps; repair 20 ps above setup; 1 track over at global route where run 037 had none; kept; see 048_closure.rst
+049,irb_host,CTS,,,,1,,,,,trial in a scratch build: soft blockages over the edge strips, groups padded to the latest one after the tree stage's repair: one late group drew 297 pads; not kept; see 048_closure.rst
+050,irb_host,GDS,,,,2,,,,,trial in a scratch build: SRAM clock buffers on inner tree nets, pads towards the ninth-decile group, strips blocked but for the channel mouth: channel mouth overflows; not kept
+051,irb_host,GDS,10.3,0,10.7,1,0,32300,,66.0,strips blocked beyond the south pins; own clock tree check skew 52.9 ps at SS; 1 track over under lane 3; kept; timing from a sign-off run of slack and clocks alone; see 048_closure.rst
+052,irb_host,GRT,,,,1,,,,,trial in a scratch build: 0.10 global route reserve on M2 to M5; the same edge over; not kept
+053,irb_host,GRT,,,,2,,,,,trial in a scratch build: global route weighs nets by func slack with the scan pins at 0; not kept
+054,irb_lane,GDS,-8.4,,,0,,,,,trial in a scratch build: run 048 without the repair margin; no overflow but hdr_data misses setup by 8.4 ps in the flow's timing; not kept

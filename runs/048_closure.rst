@@ -1,0 +1,167 @@
+Layout runs 048 to 054: closure of A0 for the metal-only respin
+================================================================
+
+Revision A1 may add, move or resize no cell, so its rerouted nets must close
+on the margins that A0 leaves, and its incremental route starts from A0's
+global route. Sign-off runs ``signoff_lane_003`` and ``signoff_host_004`` had
+left the lane 4.3 ps of setup at SS, the own clock tree check 149.6 ps of
+skew against 94 ps, and the top's global route two tracks over on two M7
+edges. These scratch runs took each at its cause. Lane run 048 and top run
+051 are the layouts that ``make signoff`` rebuilds.
+
+Lane margin (run 048)
+---------------------
+
+The lane's worst setup path was ``hdr_valid`` into an input slot's state
+register (+4.3 ps). The routed top of run 047 kept 82.2 ps on the paths into
+``hdr_valid`` and 84.3 ps on those into ``desc_ready``, so 30 ps more of
+each budget moved to the lane (620 and 660 ps, *Constraints*). The next paths
+were the header data inputs, about 10 ps, whose share ends in three hold
+buffers, since the input's earliest arrival is 0. The lane's repair now aims
+20 ps above setup (``SETUP_SLACK_MARGIN``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, sign-off timing only
+     - Run 037
+     - Run 048
+     - Run 054 (no repair margin)
+   * - Setup at SS
+     - +4.3 ps (``hdr_valid``)
+     - +9.4 ps (``hdr_data``)
+     - -8.4 ps in the flow's timing (``hdr_data``)
+   * - Hold at FF
+     - +5.8 ps
+     - +4.8 ps
+     -
+   * - Global route overflow
+     - none
+     - 1 track on 1 edge
+     - none
+
+Run 054 took the repair margin out again to see whether it caused the
+lane's new overflow (one horizontal track at 103.2, 17.1 um, beside the
+adjacency compare). It routed globally with none, but the header data inputs
+then missed setup, so run 048 stands with its overflow listed.
+
+Clock tree of the top (runs 049 to 051)
+---------------------------------------
+
+The tree builder balances the top's branches well: right after it the
+registers behind each clock gate, the ungated registers on each leaf buffer
+and each lane (its registers 258.9 ps behind its clock pin, a figure that the
+lane's views now give) lay within 23 to 40 ps of each other at the flow's
+estimate. The spread grew to 62 ps and more after the SRAM clock buffers were
+hung on the tree and the tree stage's repair ran. Each SRAM buffer, with up to
+84 um of wire, had been hung on the tree net that brought the SRAM nearest to
+its aim, often a leaf net, whose registers it then delays.
+
+Run 049 padded every early group towards the latest one after the repair.
+One group ended 90 ps late and drew 297 pads and 4,445 hold buffers, and the
+run was not routed further. Run 050 hung the SRAM buffers on inner tree nets
+only and padded towards the group at the ninth decile, so that a late group
+cannot delay all others; the groups then lay within 474 to 523 ps after the
+repair. Run 051 kept both and ended within 504 to 528 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own clock tree check, SS
+     - Run 047
+     - Run 051
+   * - Lanes' mean arrival against the top's
+     - -16.5 to +6.2 ps
+     - +15.4 to +22.3 ps
+   * - AXI registers' mean arrival against the top's
+     - -29.8 ps
+     - +8.2 ps
+   * - Skew between flops on timed paths, timer's report with OCV and
+       uncertainty
+     - 149.6 ps
+     - 121.0 ps
+   * - Skew between arrivals as the specification defines them
+     - 96 to 101 ps (read from the pairs' arrivals)
+     - 52.9 ps (setup), -58.5 ps (hold)
+
+The check had taken the timer's skew report, which adds the 30 ps setup
+uncertainty and the 5% OCV derates of both latencies to the difference of
+the two arrivals. The specification defines an arrival as the mean of early
+and late, and the slack already carries derates and uncertainty, so the check
+now reads the report with both set aside. On run 047 the worst pairs'
+arrivals still differed by 96 and 101 ps, so the tree balance, not the
+definition, closes the target. No pad went in after routing on run 051: the
+routed repair read the lanes 6 to 13 ps early and the AXI registers 9.6 ps
+early, each under half a pad.
+
+The top's tree stage inserted 6,340 hold buffers where run 047 had 2,667,
+and the top has 32,300 cells where it had 27,434. The cause was not traced.
+Sign-off timing passes (setup +10.3 ps at SS on ``desc2_ready`` into lane 2,
+now 30 ps shorter, hold +10.7 ps at FF).
+
+Global route of the top (runs 050 to 053)
+-----------------------------------------
+
+The two overflowing edges of run 047 lay at the bottom edge of lane 3, at
+x = 325 um, where scan output buffers placed 66 um from their pin in the
+5 um strip below the lane climbed over it on M7 through a gcell column that
+an M7 strap fills.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route overflow
+   * - 049
+     - soft blockages over the strips beyond the south pins' span, and in a
+       second trial beyond the channel mouth; cells were still placed there
+     - 1 track, under lane 3 at 238.8 um and at 303.8 um
+   * - 050
+     - hard blockages over the strips but for the channel mouth
+     - 2 tracks: the channel mouth, and the west edge of bank 5's SRAM
+   * - 051
+     - hard blockages over the strips beyond the pins' span (36 to 64% of
+       the width), the taps under them removed
+     - 1 track, under lane 3 at 249.7 um
+   * - 052
+     - run 051 with 0.10 in place of 0.15 as the global route's reserve on
+       M2 to M5
+     - 1 track, the same edge; not kept
+   * - 053
+     - run 051 with nets weighed by their slack in ``func`` with the scan
+       pins at 0
+     - 2 tracks, the same edge and the channel mouth; not kept
+
+Run 050 showed that the nets of the south pins that climb over the lanes
+relieve the channel, whose mouth overflows when they all pass through it. The
+one edge left in run 051 carries a scan input's buffer under lane 3 up to the
+chain's first register straight above it, through a strap column. Detailed
+routing resolves it with no violation. It stays listed, with its figure, in
+``signoff/pending`` (``global_route_overflow``).
+
+Margins left for A1
+-------------------
+
+The A1 changes touch the bank compare's action bit 0 at the top and the
+status flag at the lane. On the candidate layouts (flow extraction, test pins
+at 0) their new paths keep at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup at SS
+     - Hold at FF
+   * - ``response_action[0]``, worst bank, A0 (run 047)
+     - 75.6 ps
+     - 127.7 ps
+   * - Lane flag flop, A1
+     - 452.8 ps
+     - 58.9 ps
+   * - Lane ``cfg_status[3]`` port, A1
+     - 232.9 ps
+     - 63.2 ps
+
+The level-wide margins that A1 must keep are the A0 sign-off figures of the
+``make signoff`` run, given in ``signoff_runs.rst``.
