@@ -50,3 +50,9 @@ a1-netlist-lane:
 
 a1-netlist-host:
 	$(call synthesize,irb_host,$(A1_HOST_RTL),constraints/irb_host_func.sdc,irb_lane)
+
+# CI: lock, design and testbench of A1 on both levels, within CI's time
+.PHONY: ci-a1
+ci-a1: a1-sources
+	$(SIGNOFF) run signoff/irb_lane_a1.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/irb_lane_a1.ci -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_host_a1.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/irb_host_a1.ci -j $(SIGNOFF_CORES)
