@@ -257,3 +257,18 @@ run-case-idle_ratio:
 	  CHECK_LANE_SPEF=$(CASES)/flat_timing_slow_lane.spef CHECK_HOST_SPEF=$(CASES)/flat_timing_host.spef \
 	  CHECK_TYPICAL_LIBS="$(call corner_libs,TC)" CHECK_SDC=$(CASES)/flat_timing_slow_lane.sdc \
 	  CHECK_LOAD_VCD=$(CASES)/idle_ratio_busy_load.vcd CHECK_IDLE_VCD=$(CASES)/idle_ratio_busy_idle.vcd checks/idle_ratio.sh
+
+# a hand-off SDC that must stand alone, which make handoff runs on every SDC that it writes:
+# $(call sdc_alone,NAME,SDC,TOP,NETLISTS,SLOW LIBS,FAST LIBS,LOG FOLDER)
+sdc_alone = env CHECK_NAME=$(1) CHECK_SDC=$(2) CHECK_TOP=$(3) CHECK_NETLISTS="$(4)" CHECK_SLOW_LIBS="$(5)" \
+  CHECK_FAST_LIBS="$(6)" CHECK_OUT=$(7) TIMER="$(PNR_EXE)" checks/sdc_alone.sh
+
+# the committed kind of lane SDC on a small lane netlist
+OWN_CASES += sdc_alone_case
+.PHONY: run-case-sdc_alone_case check-sdc-alone-case
+run-case-sdc_alone_case:
+	$(call sdc_alone,sdc_alone_case,$(CASES)/sdc_alone_bad_lane.sdc,irb_lane,$(CASES)/flat_timing_slow_lane.v, \
+	  $(call orfs_var,irb_lane,SLOW_LIB_FILES),$(call orfs_var,irb_lane,FAST_LIB_FILES),$(CASES_BUILD)/sdc_alone)
+
+check-sdc-alone-case:
+	@$(CHECKS_MAKE) own-checks-cases OWN_CASES=sdc_alone_case
