@@ -191,3 +191,16 @@ own-checks-a1:
 	$(MAKE) --no-print-directory equiv-a1-lane || status=1; \
 	$(MAKE) --no-print-directory equiv-a1-host || status=1; \
 	exit $$status
+
+# the A1 top's views, as the lane's above, read with the A1 lane's views; private,
+# so that the A1 top's own stages, made first when stale, keep their settings
+ECO_HOST_VIEWS := $(addprefix $(ECO_HOST)/,irb_host.lef irb_host_slow.lib irb_host_typical.lib irb_host_fast.lib)
+
+.PHONY: views-a1-host
+views-a1-host: $(ECO_HOST_VIEWS)
+$(ECO_HOST_VIEWS): override private FLOW_BUILD := $(ECO_FLOW)
+$(ECO_HOST_VIEWS): override private LANE_RESULTS := $(PROJECT_ROOT)/$(ECO_LANE)
+$(ECO_HOST_VIEWS) &: $(ECO_HOST)/6_final.odb $(ECO_LANE_VIEWS) flow/scripts/block_views.tcl constraints/irb_host_func.sdc
+	$(call block_view,irb_host,slow,$(call eco_var,irb_host,SLOW_LIB_FILES),1)
+	$(call block_view,irb_host,typical,$(call eco_var,irb_host,TYPICAL_LIB_FILES),0)
+	$(call block_view,irb_host,fast,$(call eco_var,irb_host,FAST_LIB_FILES),0)
