@@ -119,21 +119,6 @@ $(HOST_VIEWS) &: $(HOST_RESULTS)/6_final.odb $(call stamp,irb_host,generate_abst
 	$(call block_view,irb_host,typical,$(call orfs_var,irb_host,TYPICAL_LIB_FILES),0)
 	$(call block_view,irb_host,fast,$(call orfs_var,irb_host,FAST_LIB_FILES),0)
 
-# hand-off: the views of both levels that the chip top takes
-.PHONY: handoff
-handoff: $(LANE_RESULTS)/6_final.gds $(HOST_RESULTS)/6_final.gds $(LANE_VIEWS) $(HOST_VIEWS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	for level in irb_lane irb_host; do \
-	  results=$(PROJECT_ROOT)/$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
-	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib $$results/$${level}_fast.lib $(HANDOFF)/; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
-	done
-	sha256sum $(HANDOFF)/* > $(HANDOFF)/SHA256SUMS
-
 # CI: the lane through global placement, held to its constraints, macros and supplies
 .PHONY: ci-flow equiv-lane
 ci-flow: $(LANE_NETLIST)
@@ -160,3 +145,54 @@ congestion-host: $(HOST_RESULTS)/5_1_grt.odb
 
 # revision A1: patches, the metal-only layout changes and their checks
 -include eco/*.mk
+
+# hand-off: each revision's views of both levels in a folder of its own, A0
+# from FLOW_BUILD and A1 from its ECO folder
+.PHONY: handoff handoff-a0 handoff-a1
+handoff: handoff-a0 handoff-a1
+
+handoff-a0: $(LANE_RESULTS)/6_final.gds $(HOST_RESULTS)/6_final.gds $(LANE_VIEWS) $(HOST_VIEWS)
+	$(call handoff,A0,$(LANE_RESULTS),$(HOST_RESULTS),$(call orfs_var,irb_host,SLOW_LIB_FILES),$(call orfs_var,irb_host,FAST_LIB_FILES))
+
+handoff-a1: $(ECO_LANE)/6_final.gds $(ECO_HOST)/6_final.gds $(ECO_LANE_VIEWS) $(ECO_HOST_VIEWS)
+	$(call handoff,A1,$(ECO_LANE),$(ECO_HOST),$(call eco_var,irb_host,SLOW_LIB_FILES),$(call eco_var,irb_host,FAST_LIB_FILES))
+
+# The committed SDC sources sign-off's helper and reads its mode from the
+# environment, so each level and mode is written again from the routed
+# database with its numbers resolved, and must then pass the check that it
+# reads alone. A folder whose check failed gets no SHA256SUMS.
+# $(call handoff,REVISION,LANE RESULTS,HOST RESULTS,HOST SLOW LIBS,HOST FAST LIBS)
+HANDOFF_LANE_SLOW = $(call orfs_var,irb_lane,SLOW_LIB_FILES)
+HANDOFF_LANE_FAST = $(call orfs_var,irb_lane,FAST_LIB_FILES)
+define handoff
+rm -rf $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
+mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
+$(call handoff_views,irb_lane,$(2),$(HANDOFF)/$(1))
+$(call handoff_views,irb_host,$(3),$(HANDOFF)/$(1))
+status=0; \
+$(call handoff_sdc,irb_lane,$(2),$(HANDOFF_LANE_SLOW),$(HANDOFF_LANE_FAST),func,$(1)) || status=1; \
+$(call handoff_sdc,irb_lane,$(2),$(HANDOFF_LANE_SLOW),$(HANDOFF_LANE_FAST),shift,$(1)) || status=1; \
+$(call handoff_sdc,irb_host,$(3),$(4),$(5),func,$(1)) || status=1; \
+$(call handoff_sdc,irb_host,$(3),$(4),$(5),shift,$(1)) || status=1; \
+exit $$status
+cd $(HANDOFF)/$(1) && sha256sum -- * > SHA256SUMS
+endef
+
+# one level's routed views under the hand-off's names: $(call handoff_views,LEVEL,RESULTS,FOLDER)
+define handoff_views
+cp $(2)/6_final.gds $(3)/$(1).gds
+cp $(2)/6_final.v $(3)/$(1).v
+cp $(2)/6_final.spef $(3)/$(1).spef
+cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(3)/
+endef
+
+# one level's SDC in one mode, then the check on it with the folder's own
+# netlist and, at the top, the folder's lane Liberty in place of the build's:
+# $(call handoff_sdc,LEVEL,RESULTS,SLOW LIBS,FAST LIBS,MODE,REVISION)
+handoff_sdc = env HANDOFF_SLOW_LIBS="$(3)" HANDOFF_FAST_LIBS="$(4)" HANDOFF_MODE=$(5) \
+    HANDOFF_DB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef HANDOFF_CONSTRAINTS=constraints/$(1)_$(5).sdc \
+    HANDOFF_OUT=$(HANDOFF)/$(6)/$(1)_$(5).sdc $(PNR_EXE) -threads $(PNR_THREADS) -exit flow/scripts/handoff_sdc.tcl \
+    > $(HANDOFF)/logs/$(6)/$(1)_$(5).log 2>&1 && \
+  $(RUN_CHECK) sdc_alone_$(6)_$(1)_$(5) faults 0 $(CHECK_SECONDS) $(HANDOFF)/logs/$(6)/sdc_alone_$(1)_$(5).log \
+    $(call sdc_alone,sdc_alone_$(6)_$(1)_$(5),$(HANDOFF)/$(6)/$(1)_$(5).sdc,$(1),$(HANDOFF)/$(6)/$(1).v,$(call handoff_libs,$(3),slow,$(1),$(6)),$(call handoff_libs,$(4),fast,$(1),$(6)),$(HANDOFF)/logs/$(6))
+handoff_libs = $(filter-out %/irb_lane_$(2).lib,$(1)) $(if $(filter irb_host,$(3)),$(HANDOFF)/$(4)/irb_lane_$(2).lib)
