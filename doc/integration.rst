@@ -2,94 +2,164 @@ Integration
 ===========
 
 The block ``irb_host`` is delivered to the chip top as a hardened macro of
-about 423 x 325 um in ASAP7, placed once for each of the chip's four ingress
-pipelines. It contains four instances of the hardened lane ``irb_lane`` and
-32 SRAMs. Its behaviour at the ports and registers is given in *Interface*,
-and its design in *Specification*.
+440.208 x 338.580 um in ASAP7, placed once for each of the chip's four ingress
+pipelines. It contains four instances of the hardened lane ``irb_lane``, each
+175.338 x 102.6 um, and 32 SRAMs. Both outlines are those of the routed DEF of
+layout runs 051 (top) and 048 (lane), and revision A1 keeps them. The
+behaviour at the ports and registers is given in *Interface*, and the design
+in *Specification*.
 
 Deliverables
 ------------
 
-Both revisions, A0 and the metal-only stepping A1, are delivered with the
-same set of views.
+Both revisions, A0 and the metal-only stepping A1, are delivered as the same
+set of files, each revision in a folder of its own. ``make handoff`` writes
+``build/handoff/A0/`` from the routed layouts of the build folder
+(``FLOW_BUILD``) and ``build/handoff/A1/`` from the A1 layouts in
+``build/a1/flow/``, which the ECO scripts make from the A0 layouts. Each folder
+ends with ``SHA256SUMS``, which is written only after every SDC in the folder
+has passed its check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 14 36 50
 
    * - View
+     - Files
      - Contents
-     - Status
    * - GDS
-     - ``irb_host`` with the four lanes and the SRAMs merged in
-     - A0 built, not signed off
-   * - Netlists
-     - Routed Verilog of ``irb_host`` and of ``irb_lane``, with scan
-       stitched
-     - A0 built, not signed off
-   * - SDC
-     - One file for each mode, ``func`` and ``shift``
-     - A0 built, not signed off
+     - ``irb_host.gds``, ``irb_lane.gds``
+     - Routed layout, the top with the four lanes merged in. The SRAMs are
+       empty cells under the kit's macro names, because the kit gives them no
+       layout.
    * - LEF abstract
-     - Outline, pins, obstructions and the M9 supply pins of ``irb_host``
-     - A0 built, not signed off
+     - ``irb_host.lef``, ``irb_lane.lef``
+     - Outline, signal pins, supply pins, and obstructions on every layer
    * - Liberty
-     - Timing view of ``irb_host`` at the slow corner (SS, 0.63 V, 100 C)
-       and at the fast corner (FF)
-     - A0 built, not signed off
+     - ``irb_host_slow.lib``, ``irb_host_typical.lib``,
+       ``irb_host_fast.lib``, and the same three of ``irb_lane``
+     - Timing views at SS (0.63 V, 100 C), TT and FF, each written in a
+       session with that corner alone loaded
+   * - Netlists
+     - ``irb_host.v``, ``irb_lane.v``
+     - Routed Verilog with scan stitched. The top instantiates the lanes and
+       the SRAMs as cells.
    * - SPEF
-     - Parasitics of the routed ``irb_host`` and ``irb_lane``
-     - A0 built, not signed off
+     - ``irb_host.spef``, ``irb_lane.spef``
+     - Parasitics extracted from each routed level. The top's file holds the
+       top's own nets.
+   * - SDC
+     - ``irb_host_func.sdc``, ``irb_host_shift.sdc``, ``irb_lane_func.sdc``,
+       ``irb_lane_shift.sdc``
+     - Constraints of each level in each mode, see below
 
-The views are produced from a clean checkout by the hand-off target of the
-Makefile (``make handoff``), which collects them in ``build/handoff/``. The A0
-views exist but A0 is not signed off, and A1 has not been started. The SRAMs have timing views at the
-typical corner only, so the block's Liberty is an estimate on paths that
-start or end at an SRAM.
+Whether a revision is signed off depends on the sign-off runs of the layouts
+that its folder is built from (see the README). The SRAMs have timing views at
+the typical corner only, so the arcs of the block's Liberty that start or end
+at an SRAM are estimates.
+
+Delivered constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+The constraints in ``constraints/`` count the port delays from the mean clock
+arrival at the registers through a helper of the sign-off command, which they
+source, and hold the test pins at 0 only when the sign-off mode is set in the
+environment. The chip top gets each level and mode in a form that stands alone
+instead. It is written from the routed database with its parasitics, at the
+slow and the fast corner together, with the test pins held at 0 in ``func`` as
+sign-off holds them (``flow/scripts/handoff_sdc.tcl``). Every number is
+resolved, and each port delay names the clock pin of the register nearest to
+the mean arrival with ``-reference_pin``, so the file is read with the level's
+routed netlist linked. The driving cell is named without a library, so that a
+session at any corner finds it.
+
+``make handoff`` checks each file before it writes the checksums
+(``checks/sdc_alone.sh``). The file must not source a file, read the
+environment or name a file outside its folder, and a new timer session at the
+slow corner and another at the fast corner must read it without error, with
+the kit's Liberty, the folder's netlist and, at the top, the folder's lane
+Liberty, every object query of the file finding something. All eight files
+passed in the build of both folders from layout runs 048 and 051 and their A1
+layouts.
 
 Ports by edge
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 36 10 34
+   :widths: 18 34 8 12 28
 
    * - Interface
      - Ports
+     - Pins
      - Edge
      - Budget in ``func``
-   * - Headers, lane K
+   * - Headers
      - ``hdrK_valid``, ``hdrK_ready``, ``hdrK_data``
+     - 808
      - west
      - 380 ps input and output delay on ``core_clk``
-   * - Descriptors, lane K
+   * - Descriptors
      - ``descK_valid``, ``descK_ready``, ``descK_data``
+     - 728
      - east
      - 420 ps input and output delay on ``core_clk``
    * - AXI4-Lite
      - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``,
        ``s_axi_r*``
+     - 106
      - south
      - 850 ps input and output delay on ``axi_clk``
    * - Clocks
      - ``core_clk``, ``axi_clk``
+     - 2
      - south
      -
    * - Resets
      - ``core_rst_n``, ``axi_rst_n``
+     - 2
      - south
      - asynchronous, see *Resets* below
    * - Test
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 102
      - south
-     - static in ``func``
+     - 50 ps input and output delay, held at 0 (``scan_en``,
+       ``test_mode``)
+
+The pins lie at these places in layout run 051, measured from the lower left
+corner of the outline (DEF of the top). Header and descriptor pins are on M4,
+with some handshake pins on M6, and the south pins on M5 and M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Place
+   * - ``hdr0_*``, ``hdr1_*``
+     - west edge, y = 231.9 to 254.9 um and 211.9 to 231.0 um
+   * - ``hdr2_*``, ``hdr3_*``
+     - west edge, y = 83.7 to 107.0 um and 107.7 to 126.8 um
+   * - ``desc0_*``, ``desc1_*``
+     - east edge, y = 213.8 to 231.0 um and 231.8 to 254.9 um
+   * - ``desc2_*``, ``desc3_*``
+     - east edge, y = 107.7 to 124.9 um and 83.7 to 106.8 um
+   * - AXI4-Lite
+     - south edge, x = 205.2 to 211.2 um
+   * - ``axi_clk``, ``axi_rst_n``, ``core_rst_n``, ``test_mode``
+     - south edge, x = 215.1 to 215.3 um
+   * - ``scan_en``, ``core_clk``
+     - south edge, x = 220.1 and 220.5 um
+   * - ``scan_in``, ``scan_out``
+     - south edge, x = 229.0 to 235.3 um and 255.4 to 261.6 um
 
 In ``shift`` every port has 3.0 ns of input and output delay against the
-10 ns clocks. Sign-off of the block assumes every input driven by a
-``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF, so the chip top's
-drivers must be no weaker and its loads no larger. Widths and functions of
-the ports are given in *Interface*, section *Block ports*, and exact pin
-positions in the LEF abstract.
+10 ns clocks. Sign-off of the block assumes every input, clocks included,
+driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF, in both
+modes, so the chip top's drivers must be no weaker and its loads no larger.
+Widths and functions of the ports are given in *Interface*, section *Block
+ports*, and the exact pin shapes in the LEF abstract.
 
 Clocks
 ------
@@ -97,15 +167,41 @@ Clocks
 ``core_clk`` has a period of 943 ps (1.06 GHz) and ``axi_clk`` of 1886 ps.
 ``axi_clk`` is divided from ``core_clk`` outside the block, and the chip top
 delivers the divided clock itself to the ``axi_clk`` pin with its rising
-edges aligned to every second rising edge of ``core_clk``. Paths between the
-two domains are timed as single-cycle paths of 943 ps with no synchronizer,
-so any skew between the two pins counts against them. Both clocks enter at
-the south edge, ``core_clk`` in the channel between lanes 2 and 3. In
-``shift`` both clocks run at 10 ns.
+edges aligned to every second rising edge of ``core_clk``. The two clocks are
+synchronous. Paths between them are timed as single-cycle paths of 943 ps
+with no synchronizer. Both clocks enter at the south edge, in the channel
+between lanes 2 and 3. In ``shift`` both clocks run at 10 ns.
 
-The block is constrained with 30 ps of setup and 8 ps of hold uncertainty on
-``core_clk``, and 55 ps and 8 ps on ``axi_clk`` and on the paths between the
-two clocks.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 943 ps
+     - 30 ps
+     - 8 ps
+   * - ``axi_clk``
+     - 1886 ps
+     - 55 ps
+     - 8 ps
+   * - Between the two
+     -
+     - 55 ps
+     - 8 ps
+
+The constraints create each clock at its own pin with its first rising edge at
+time 0 and no latency, so the block assumes no skew between the two pins: an
+``axi_clk`` edge reaches its pin together with the ``core_clk`` edge that it
+coincides with. Skew between the pins and the jitter of both clocks must fit
+within the uncertainty between the two clocks, so the hold figure bounds the
+skew at 8 ps in either direction, less the jitter. The paths between the
+domains lie inside the block, and its Liberty does not show them. A chip top
+that cannot hold the two pins within that bound must time the block flat, from
+its netlists, SPEF and SDC, with the skew as latency on one clock.
 
 Resets
 ------
@@ -114,9 +210,13 @@ Resets
 clocks at the pins. Each is sampled inside the block by a two-flop
 synchronizer on its own clock. A pulse must last at least 4 cycles of that
 clock, with the clock running. A shorter pulse resets the whole domain or
-nothing. ``test_mode`` bypasses both synchronizers, so in test the resets act
-straight from the pins. What each reset does to traffic in flight, and when
-the ports accept transfers again, is given in *Interface*, section *Resets*.
+nothing. In ``func`` the wire from each pin to its synchronizer is bounded by
+one period of its clock (943 ps and 1886 ps) and has no hold check, so the
+chip top may drive the resets from any clock or from none. ``test_mode``
+bypasses both synchronizers, so in test the resets act straight from the pins
+and are timed as inputs on their clocks. What each reset does to traffic in
+flight, and when the ports accept transfers again, is given in *Interface*,
+section *Resets*.
 
 Scan
 ----
@@ -143,26 +243,66 @@ none crossing a lane boundary.
 
 Shift is entered with ``scan_en`` and ``test_mode`` at 1, which opens every
 clock gate and bypasses the reset synchronizers. Both are 0 in functional
-operation. In the routed A0 layouts each lane chain holds 405 to 421 flops
-and each top chain 365 to 387 (scan shift check on layout runs 037 and 047).
-The kit's scan flop has only an inverted output, so a chain's polarity follows
-the number of its flops and inverters: every top chain inverts, and of the
-lane's chains the even-numbered ones invert and the odd-numbered ones do not.
+operation. In the chain tables traced from the routed netlists of layout runs
+048 and 051 each lane chain holds 405 to 413 flops and each top chain 365 to
+387. The kit's scan flop has only an inverted output, so a chain's polarity
+follows the number of its flops and inverters: every top chain inverts, and
+of the lane's chains the even-numbered ones invert and the odd-numbered ones
+do not. Revision A1 takes the flag of change b from a spare flop that stays on
+its chain, so the chains are the same in both revisions.
 
 Power
 -----
 
-The supply pins of the block are its M9 straps, VDD and VSS, on which the
-chip top lands its own grid. M8 and M9 inside the block form a mesh down to
-M7 straps over the whole die, which feed the lanes' own M6 supply pins.
+The supply pins of the block are its M9 straps, on which the chip top lands
+its own grid. M8 and M9 inside the block form a mesh down to M7 straps over
+the whole die, which feed the lanes' M6 supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Level
+     - Pins
+     - Shapes (LEF abstract)
+   * - ``irb_host``
+     - ``VDD``, ``VSS``
+     - 42 vertical M9 straps each, 1.6 um wide at a pitch of 10.8 um over the
+       full height, ``VSS`` from x = 1.2 um and ``VDD`` from x = 3.8 um
+   * - ``irb_lane``
+     - ``VDD``, ``VSS``
+     - 20 horizontal M6 straps each, 0.288 um wide at a pitch of 5.4 um,
+       from x = 1.08 to 174.258 um
 
 The static IR drop of the block is at most 2.5% per rail from its M9 pins to
-any cell, shared as 1.5% in the top and 1.0% in the lanes. The drop of the
-chip's own grid up to these pins adds to it, so the chip budget must leave
-2.5% for the block. On the ``workload`` run at the typical corner the block
-takes 181.4 mW, 31.8 mW in each lane, and the drop reads 0.84% on VDD and
-0.76% on VSS in the top (sign-off of layout run 047) and 0.70% in the lane
-(sign-off of layout run 037).
+any cell, 17.5 mV at the nominal 0.7 V. It is shared out between the levels,
+whose drops add. The drop of the chip's own grid up to the M9 pins adds to
+the block's, so the chip budget must leave the whole 2.5% to the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Part of the path
+     - Share
+     - At 0.7 V
+     - Sign-off figure
+   * - Top, M9 pins to its cells and to the lane pins
+     - 1.5%
+     - 10.5 mV
+     - 0.84% on ``VDD``, 0.76% on ``VSS`` (layout run 047)
+   * - Lane, M6 pins to its cells
+     - 1.0%
+     - 7.0 mV
+     - 0.70% (layout run 037)
+
+Each rail carries the block's whole current, into ``VDD`` and out of
+``VSS``. On the ``workload`` run at the typical corner the block takes
+181.4 mW (sign-off of layout run 047), about 259 mA per rail at 0.7 V, of
+which each lane takes 31.8 mW (sign-off of layout run 037), about 45 mA. The
+SRAMs enter these figures with the power that the specification plans for
+them, so the figures are estimates. The figures of the layouts in the
+hand-off folders come with their sign-off runs (see the README).
 
 Routing layers
 --------------
@@ -188,10 +328,74 @@ Revision A1
 -----------
 
 A1 is a metal-only stepping of A0. Every layer through V0 is the same as in
-A0, and no instance is added, moved or resized. Ports, pin positions,
-outline and supply pins are unchanged, so A1 replaces A0 in the chip top
-without other changes. Two behaviours differ at the registers and ports, and
-both are given in *Interface*: a MAC-VRF miss of a host whose adjacency entry
-has ``no_flood`` set is trapped (``TRAP_MISS``) in place of flooded, and
-bit 3 of each ``STATUSK`` register is the sticky ``MULTI_HIT`` flag in place
-of a reserved 0.
+A0, and no instance is added, moved or resized. The block's ports, pin
+positions, outline and supply pins are unchanged, so A1 takes the place of A0
+in the chip top without a change to the floorplan. Two behaviours differ, and
+*Interface* gives both in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port or register
+     - A0
+     - A1
+   * - ``descK_data`` action of a MAC-VRF miss whose adjacency entry has
+       ``no_flood`` set
+     - ``FLOOD`` (2)
+     - ``TRAP_MISS`` (3), with ``egress`` 0
+   * - ``STATUSK`` bit 3
+     - reserved, reads 0
+     - ``MULTI_HIT``, set when two or more adjacency ways or pairs hit one
+       header, cleared by writing 1
+   * - Lane port ``cfg_status[3]``
+     - tied to 0
+     - the flag register, through a buffer
+   * - Lane port ``mrsp_action``
+     - 0 to 2
+     - 0 to 3
+
+The files of the two folders, built from layout runs 048 and 051 and their A1
+layouts, compare as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - A1 against A0
+   * - LEF
+     - The same, byte for byte, at both levels.
+   * - GDS
+     - Different at both levels in the metal and via layers that carry the
+       rewired nets. The layers through V0 are compared with A0 by the XOR
+       check of A1 (see the README for its run).
+   * - Netlists
+     - In the lane, eight spare gates and one spare flop make the flag, and
+       ``cfg_status[3]`` is driven through a buffer freed from A0 in place of
+       its tie cell. At the top, the data input of
+       ``response_action[0]`` at each of the eight banks comes from a spare
+       AO22.
+   * - SPEF
+     - Extracted again for both levels.
+   * - Liberty
+     - The lane's ``cfg_status[3]`` gains a clock-to-output arc, which A0
+       lacks because the pin is tied. The other arcs of both levels move with
+       the new extraction, most of them by under 1 ps.
+   * - SDC
+     - The lane's files are the same. The top's differ only in the register
+       whose clock pin the ``core_clk`` port delays name, a neighbour in the
+       same request queue entry, and every number is the same.
+
+For A1 the chip top must take every view but the LEF again and check again:
+
+- DRC and LVS of the chip with the A1 GDS and netlists, and the comparison of
+  the layers through V0 with A0, since the masks below M1 are reused.
+- Timing with the A1 Liberty at each corner, or flat with the A1 netlists,
+  SPEF and SDC.
+- The chip's simulations and software with the two behaviours above: the CPU
+  path must take ``TRAP_MISS`` descriptors, and software may read and clear
+  ``MULTI_HIT``.
+
+The sign-off of A1, its XOR against A0 and its equivalence with the patched
+RTL are recorded with their runs (see the README).
