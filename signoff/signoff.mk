@@ -18,18 +18,18 @@ HOST_SYNTH = $(call results,irb_host)/1_2_yosys.v
 .PHONY: signoff
 
 # every level of both revisions rebuilt to GDS, A1 by its scripts on the A0 layouts, whole runs one at
-# a time (the lane before the top, since the top's levels check reads its report), then the project's
-# own checks on both revisions; every step runs, and the target fails if any failed
+# a time (the lane before the top, since the top's levels check reads its report), and the project's
+# own checks after each revision; every step runs, and the target fails if any failed
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory gds-lane gds-host views-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-host || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory synth-a1-lane eco-lane views-a1-lane gds-a1-lane || status=1; \
 	$(MAKE) --no-print-directory synth-a1-host eco-host gds-a1-host || status=1; \
 	$(MAKE) --no-print-directory signoff-a1-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-a1-host || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-a1 || status=1; \
 	exit $$status
 

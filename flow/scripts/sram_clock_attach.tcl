@@ -52,7 +52,29 @@ proc register_net { net } {
   return 0
 }
 
-# nets driven by the tree's own buffers, with the arrival at their driver
+# whether a clock gate stands above a tree buffer
+proc behind_gate { inst } {
+  set input [$inst findITerm A]
+  while { $input ne "NULL" && [$input getNet] ne "NULL" } {
+    set driver NULL
+    foreach iterm [[$input getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return 1
+    }
+    set input [$driver findITerm A]
+  }
+  return 0
+}
+
+# nets driven by the tree's own buffers, with the arrival at their driver, the
+# clocks that they carry and whether a clock gate stands above them
 proc tree_nets { block } {
   set nets {}
   foreach inst [$block getInsts] {
@@ -68,8 +90,10 @@ proc tree_nets { block } {
     if { [info exists ::sram_clock_inner_nets] && [register_net [$output getNet]] } {
       continue
     }
-    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-    lappend nets [list [$output getNet] $inst $arrival]
+    set pin [get_pins [$inst getName]/Y]
+    set arrival [get_property $pin arrival_max_rise]
+    set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+    lappend nets [list [$output getNet] $inst $arrival $clocks [behind_gate $inst]]
   }
   return $nets
 }
@@ -103,7 +127,15 @@ foreach entry $sram_clock_pins {
   set name [[$iterm getInst] getName]
   set clock [get_full_name [lindex [get_property [get_pins $name/clk] clocks] 0]]
   set target [expr { [dict get $means $clock] - $sram_clock_lead }]
-  set trials [ranked_nets $candidates $pin_x $pin_y $target $trial_count]
+  # only free-running nets of the SRAM's own clock: with inner nets alone on
+  # offer, three bank SRAMs of layout run 051 were hung on the axi_clk tree,
+  # one of them behind a clock gate of the AXI slave
+  set own [lmap candidate $candidates {
+    lassign $candidate net driver arrival clocks gated
+    if { $gated || [lsearch -exact $clocks $clock] < 0 } { continue }
+    set candidate
+  }]
+  set trials [ranked_nets $own $pin_x $pin_y $target $trial_count]
   $iterm disconnect
   $iterm connect [lindex $trials 0]
   set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $name/clk] \
