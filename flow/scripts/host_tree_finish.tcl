@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] host_tree_balance.tcl]
 balance_clock_groups $groups
 
 set ::sram_clock_inner_nets 1
+set ::sram_clock_buffer_at_driver 1
 source [file join [file dirname [info script]] sram_clock_attach.tcl]
 
 # the repair moves the groups apart again

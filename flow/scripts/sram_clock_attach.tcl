@@ -118,6 +118,22 @@ proc ranked_nets { candidates pin_x pin_y aim count } {
   return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr { $count - 1 }]] { lindex $entry 1 }]
 }
 
+# where asked, the buffer stands beside the driver of the net it hangs on and
+# drives the long wire to the SRAM itself, so that the tree net takes only its
+# input: with the buffer beside the pin, the wire of up to 84 um on an inner
+# net of the top delayed two bank compare gates and a lane clock pin by 60 ps
+proc buffer_place { buffer net } {
+  if { ![info exists ::sram_clock_buffer_at_driver] } {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      $buffer setLocation $x $y
+    }
+  }
+}
+
 # the model misses long thin wires, so each SRAM tries the nets that it ranks
 # first and keeps the one whose timed arrival comes nearest to the aim
 foreach entry $sram_clock_pins {
@@ -147,6 +163,7 @@ foreach entry $sram_clock_pins {
   foreach net $trials {
     $input disconnect
     $input connect $net
+    buffer_place $buffer $net
     estimate_parasitics -placement
     set error [expr { abs([get_property [get_pins $name/clk] arrival_max_rise] - $target) }]
     if { $error < $best_error } {
@@ -156,6 +173,7 @@ foreach entry $sram_clock_pins {
   }
   $input disconnect
   $input connect $best
+  buffer_place $buffer $best
 }
 
 estimate_parasitics -placement
