@@ -60,20 +60,27 @@ proc eco_pin_net { inst pin } {
   return $net
 }
 
-# the net ahead of any buffers that drive this one: the earliest point that
-# carries the same signal
-proc eco_source_net { net } {
+proc eco_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# the points from a pin back through the buffers that drive it, each a net and
+# the pin that it feeds: {net inst pin}, the given pin first
+proc eco_chain { inst pin } {
+  set points {}
   while 1 {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] eq "OUTPUT" } {
-        set driver [$iterm getInst]
-      }
+    set net [eco_pin_net $inst $pin]
+    lappend points [list $net $inst $pin]
+    set inst [eco_driver $net]
+    if { $inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]] } {
+      return $points
     }
-    if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
-      return $net
-    }
-    set net [eco_pin_net $driver A]
+    set pin A
   }
 }
 
@@ -143,38 +150,65 @@ proc eco_free { inst } {
   return 1
 }
 
+# the spares that are free when first asked for, by master. a spare leaves
+# the list only by a claim, since a change wires no spare that it has not
+# claimed.
+proc eco_spares { master_name } {
+  global eco_prefix eco_spare_lists
+  if { ![info exists eco_spare_lists] } {
+    set eco_spare_lists [dict create]
+    foreach inst [[eco_block] getInsts] {
+      if { [string first $eco_prefix [$inst getName]] == 0 && [eco_free $inst] } {
+        dict lappend eco_spare_lists [[$inst getMaster] getName] $inst
+      }
+    }
+  }
+  if { ![dict exists $eco_spare_lists $master_name] } {
+    return {}
+  }
+  return [dict get $eco_spare_lists $master_name]
+}
+
+proc eco_distance { inst places } {
+  lassign [eco_centre $inst] x y
+  set distance 0
+  foreach place $places {
+    lassign $place px py
+    incr distance [expr { abs($x - $px) + abs($y - $py) }]
+  }
+  return $distance
+}
+
+# the free spares of a master, fewest first by summed distance to the places
+proc eco_spare_candidates { master_name places count } {
+  global eco_claimed
+  set found {}
+  foreach inst [eco_spares $master_name] {
+    if { [dict exists $eco_claimed [$inst getName]] } {
+      continue
+    }
+    lappend found [list $inst [eco_distance $inst $places]]
+  }
+  return [lmap entry [lrange [lsort -integer -index 1 $found] 0 [expr { $count - 1 }]] { lindex $entry 0 }]
+}
+
+proc eco_claim { inst } {
+  global eco_claimed
+  dict set eco_claimed [$inst getName] 1
+}
+
 # the free spare of a master whose summed distance to the given objects is
 # least, so that it lies on the way between them
 proc eco_spare { master_name objects } {
-  global eco_prefix eco_claimed
   set places [lmap object $objects { eco_place $object }]
-  set best NULL
-  set best_distance 0
-  foreach inst [[eco_block] getInsts] {
-    if { [string first $eco_prefix [$inst getName]] != 0 || [[$inst getMaster] getName] ne $master_name } {
-      continue
-    }
-    if { [dict exists $eco_claimed [$inst getName]] || ![eco_free $inst] } {
-      continue
-    }
-    lassign [eco_centre $inst] x y
-    set distance 0
-    foreach place $places {
-      lassign $place px py
-      incr distance [expr { abs($x - $px) + abs($y - $py) }]
-    }
-    if { $best eq "NULL" || $distance < $best_distance } {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if { $best eq "NULL" } {
+  set best [lindex [eco_spare_candidates $master_name $places 1] 0]
+  if { $best eq "" } {
     utl::error ECO 5 "no free spare $master_name"
   }
-  dict set eco_claimed [$best getName] 1
+  eco_claim $best
   lassign [eco_centre $best] x y
   puts [format "spare %s (%s) at %.2f %.2f um, %.1f um in all from what it joins" [$best getName] $master_name \
-    [eco_micron $x] [eco_micron $y] [eco_micron $best_distance]]
+    [eco_micron $x] [eco_micron $y] [eco_micron [eco_distance $best $places]]]
   return $best
 }
 
@@ -220,6 +254,39 @@ proc eco_new_net { name } {
 proc eco_slack { inst pin } {
   set sta_pin [get_pins "[$inst getName]/$pin"]
   return [list [get_property $sta_pin slack_max] [get_property $sta_pin slack_min]]
+}
+
+# a trial edit, {inst pin net} each, that eco_undo takes back. it is made
+# before eco_begin, so that the router never sees it.
+proc eco_try { edits } {
+  set undo {}
+  foreach edit $edits {
+    lassign $edit inst pin net
+    set iterm [$inst findITerm $pin]
+    lappend undo [list $iterm [$iterm getNet]]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if { [$iterm getNet] ne "NULL" } {
+      $iterm disconnect
+    }
+    $iterm connect $net
+    $inst setDoNotTouch $held
+  }
+  return $undo
+}
+
+proc eco_undo { undo } {
+  foreach entry [lreverse $undo] {
+    lassign $entry iterm net
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    if { $net ne "NULL" } {
+      $iterm connect $net
+    }
+    $inst setDoNotTouch $held
+  }
 }
 
 # every instance with its master, place and orientation
