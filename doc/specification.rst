@@ -1005,16 +1005,16 @@ Figures from the runs
      - 12 (11 without a table write)
    * - Cells, ``irb_lane``
      - about 20,000
-     - synthesis, layout run 037
-     - 9,512 (4,055 registers)
+     - synthesis and layout, layout run 048
+     - 9,775 synthesized, 15,374 placed
    * - Cells, ``irb_host`` own
      - about 15,000
-     - synthesis, layout run 047
-     - 11,357 (3,776 registers)
+     - synthesis and layout, layout run 055
+     - 11,549 synthesized, 29,371 placed
    * - Idle ratio
      - at most 15%
-     - idle-ratio script, layout runs 037 and 047
-     - 9.24%
+     - idle-ratio script, layout runs 048 and 055
+     - 9.73%
 
 RTL freeze
 ----------

@@ -6,8 +6,9 @@ on the margins that A0 leaves, and its incremental route starts from A0's
 global route. Sign-off runs ``signoff_lane_003`` and ``signoff_host_004`` had
 left the lane 4.3 ps of setup at SS, the own clock tree check 149.6 ps of
 skew against 94 ps, and the top's global route two tracks over on two M7
-edges. These scratch runs took each at its cause. Lane run 048 and top run
-051 are the layouts that ``make signoff`` rebuilds.
+edges. These runs took each at its cause. Lane run 048 and top run 055 are
+the layouts that ``make signoff`` rebuilds; runs 049 to 054 were scratch
+builds.
 
 Lane margin (run 048)
 ---------------------
@@ -165,3 +166,50 @@ at 0) their new paths keep at SS and FF:
 
 The level-wide margins that A1 must keep are the A0 sign-off figures of the
 ``make signoff`` run, given in ``signoff_runs.rst``.
+
+SRAM clocks and the rebuilt top (run 055)
+-----------------------------------------
+
+With inner nets alone on offer, run 051 had hung the SRAMs of banks 3 and 6
+on the ``axi_clk`` tree and that of bank 7 behind a clock gate of the AXI
+slave. The trace of the hand-off netlist and the A1 top's equivalence found
+it; sign-off's equiv check on run 051 failed on the three clock pins. The
+SRAM buffers now take only free-running nets of their own clock. A first
+rebuild then made two bank compare gates and lane 1's clock pin 60 ps late,
+since each buffer stood beside its SRAM and its wire of up to 84 um hung on
+the tree net. Each buffer now stands beside the driver of its net and drives
+the long wire itself. Run 055 is that layout, built by ``make signoff`` from a
+clean checkout; the lane is run 048 byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Run 051
+     - Run 055
+   * - Register groups after the tree stage's repair
+     - 504 to 528 ps
+     - 505 to 527 ps
+   * - SRAM clock arrival at the tree stage
+     - 411 to 446 ps, three on the wrong clock
+     - 478 to 503 ps, all on ``core_clk``
+   * - Setup at SS, hold at FF (sign-off)
+     - +10.3 ps, +10.7 ps
+     - +10.1 ps, +9.6 ps
+   * - Own clock tree check: skew at SS, lanes, AXI
+     - 52.9 ps, +15.4 to +22.3 ps, +8.2 ps
+     - 58.7 ps, +16.1 to +21.0 ps, +33.5 ps
+   * - Global route overflow
+     - 1 track on 1 edge
+     - 4 tracks on 3 edges
+   * - Cells placed
+     - 32,300
+     - 29,371
+
+The AXI registers now end 33.5 ps behind the core registers at SS, against
+30 ps: at the tree stage the trunk's seventh pad left them 18.5 ps ahead,
+just over half a pad, so an eighth went in and left them 14.7 ps behind, and
+the routed wires added 19 ps. The repair after routing pads only an early
+trunk. This stays listed in ``signoff/pending``. The global route of run 055
+overflows at the channel mouth between lanes 2 and 3 (2 tracks) and on two
+M7 strap columns at the south edge of lane 3, and is listed too.

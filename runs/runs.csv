@@ -59,3 +59,8 @@ signoff_host_004,irb_host,sign-off,21.6,0,9.6,0,0,27434,3646.7,65.9,whole run on
 052,irb_host,GRT,,,,1,,,,,trial in a scratch build: 0.10 global route reserve on M2 to M5; the same edge over; not kept
 053,irb_host,GRT,,,,2,,,,,trial in a scratch build: global route weighs nets by func slack with the scan pins at 0; not kept
 054,irb_lane,GDS,-8.4,,,0,,,,,trial in a scratch build: run 048 without the repair margin; no overflow but hdr_data misses setup by 8.4 ps in the flow's timing; not kept
+055,irb_host,GDS,10.1,0,9.6,4,0,29371,,66.0,SRAM clock buffers on free-running core_clk nets beside their driver (run 051 had three banks on axi_clk); built by make signoff from a clean checkout at 9f76e24; own clock tree check skew 58.7 ps at SS, AXI balance 33.5 ps (missed); see 048_closure.rst
+signoff_lane_004,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run on layout run 048 in make signoff from a clean checkout (9f76e24): SIGNOFF PASS, 28 checks; figures recorded in signoff.csv
+signoff_host_005,irb_host,sign-off,10.1,0,9.6,4,0,29371,,66.0,whole run on layout run 055 in the same make signoff: SIGNOFF PASS, 29 checks; figures recorded in signoff.csv
+signoff_lane_a1_001,irb_lane_a1,sign-off,8.5,0,3.9,,,15374,,56.0,every check but DRC and record on the A1 lane (ECO on run 048): 28 pass, SIGNOFF PARTIAL; 0 cells added, removed, moved or resized; 29 nets rerouted
+signoff_host_a1_001,irb_host_a1,sign-off,10.3,0,9.6,,,29371,,66.0,every check but DRC and record on the A1 top (ECO on run 055): 28 pass, levels fails on the partial lane run; 46 nets rerouted

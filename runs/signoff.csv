@@ -5,34 +5,34 @@ irb_host,bench_idle_start_ns,18056.6
 irb_host,bench_latency_cycles,12
 irb_host,bench_load_end_ns,18037.7
 irb_host,bench_load_start_ns,12379.7
-irb_host,cell_area_um2,3646.69
+irb_host,cell_area_um2,3744.07
 irb_host,core_area_um2,149046
 irb_host,die_area_um2,149046
 irb_host,excepted_endpoints,10
 irb_host,exceptions,7
-irb_host,hold_slack_ns,0.009575
+irb_host,hold_slack_ns,0.009574
 irb_host,max_delays_ns,2.829
 irb_host,period_ns,0.943
-irb_host,power_mw,181.395
-irb_host,setup_slack_ns,0.021634
-irb_host,synth_cells,11357
+irb_host,power_mw,180.94
+irb_host,setup_slack_ns,0.010149
+irb_host,synth_cells,11549
 irb_host,timed_endpoints,25048
-irb_host,wire_length_um,825851
+irb_host,wire_length_um,840373
 irb_lane,bench_headers_per_cycle,3.279
 irb_lane,bench_idle_end_ns,19942.6
 irb_lane,bench_idle_start_ns,18056.6
 irb_lane,bench_latency_cycles,12
 irb_lane,bench_load_end_ns,18037.7
 irb_lane,bench_load_start_ns,12379.7
-irb_lane,cell_area_um2,2674.06
-irb_lane,core_area_um2,17388.6
-irb_lane,die_area_um2,17984.1
+irb_lane,cell_area_um2,2623.36
+irb_lane,core_area_um2,17394
+irb_lane,die_area_um2,17989.7
 irb_lane,excepted_endpoints,0
 irb_lane,exceptions,4
-irb_lane,hold_slack_ns,0.005809
+irb_lane,hold_slack_ns,0.004788
 irb_lane,period_ns,0.943
-irb_lane,power_mw,31.8373
-irb_lane,setup_slack_ns,0.004289
-irb_lane,synth_cells,9512
+irb_lane,power_mw,31.7777
+irb_lane,setup_slack_ns,0.009351
+irb_lane,synth_cells,9775
 irb_lane,timed_endpoints,18300
-irb_lane,wire_length_um,192084
+irb_lane,wire_length_um,189637

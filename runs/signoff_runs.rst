@@ -218,3 +218,70 @@ and its figures replace those of run 003 in ``runs/signoff.csv``::
    * - Power on the workload, TT
      - 181.7 mW
      - 181.4 mW
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` ran in a fresh clone of commit 9f76e24 with ``build/``
+empty, four cores for sign-off and eight threads for the layout, from 03:41
+to 05:57 UTC for revision A0: both levels to GDS (layout runs 048 and 055),
+the lane's whole run, the top's whole run, which reads the lane's for its
+level, both with ``--record``, and the project's own checks. Its lane DEF
+equals that of scratch run 048 byte for byte.
+
+::
+
+  SIGNOFF PASS irb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  CHECK clock_skew PASS -63.6 ps (limit 94)
+  CHECK clock_axi_balance FAIL 33.5 ps (limit -30 to 30)
+  14 passed, 1 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane ``signoff_lane_004``
+     - Top ``signoff_host_005``
+   * - Setup WNS, func, SS
+     - +9.4 ps (``hdr_data[160]`` into an input slot)
+     - +10.1 ps (``hdr3_valid`` into lane 3)
+   * - Hold WNS, FF
+     - +4.8 ps (``hdr_data[54]``)
+     - +9.6 ps (a response multiplexer's scan input)
+   * - Static drop, VDD and VSS
+     - 0.60%, 0.45%
+     - 0.84%, 0.76%
+   * - Mutants, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - Cells synthesized, placed
+     - 9,775, 15,374
+     - 11,549, 29,371
+   * - Die area
+     - 17,989.7 um2 (goal 17,990)
+     - 149,046 um2 (goal 149,050)
+
+The own checks on the same layouts: scan shift through every chain, the
+four-state reset checks, flat timing (+7.2 ps), SLVT share (0%), spare area
+(2.79% and 2.72%), idle ratio (9.73%), clock insertion (250.1 and 481.1 ps),
+lane balance (+21.0 ps worst) and skew (58.7 and -63.6 ps at SS) pass. The
+AXI balance fails (``048_closure.rst``).
+
+The run went on to revision A1 with the ECO scripts of commit 0f6c84f, pulled
+into the clone after the A0 runs had started, since the ECO of change a had
+been made to meet timing on the new A0 top in the meantime.
+
+Revision A1, every check but DRC
+--------------------------------
+
+The A1 layouts built in the working tree from the same A0 databases (their
+DEF equal the clean run's) were run through every check but DRC and the
+record, four cores each, one after the other: ``signoff_lane_a1_001``
+(28 passed, SIGNOFF PARTIAL) and ``signoff_host_a1_001`` (28 passed, levels
+failed, since the lane's run is partial). Frozen placement, base layers,
+clock tree, pins, pin order and outline show no change, and cells added,
+removed, moved and resized are 0 at both levels; 29 and 46 nets were
+rerouted. Setup at SS and hold at FF are +8.5 and +3.9 ps at the lane and
++10.3 and +9.6 ps at the top, on the same paths as A0's. Neither run is a
+sign-off of A1.
