@@ -64,3 +64,4 @@ signoff_lane_004,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run on 
 signoff_host_005,irb_host,sign-off,10.1,0,9.6,4,0,29371,,66.0,whole run on layout run 055 in the same make signoff: SIGNOFF PASS, 29 checks; figures recorded in signoff.csv
 signoff_lane_a1_001,irb_lane_a1,sign-off,8.5,0,3.9,,,15374,,56.0,every check but DRC and record on the A1 lane (ECO on run 048): 28 pass, SIGNOFF PARTIAL; 0 cells added, removed, moved or resized; 29 nets rerouted
 signoff_host_a1_001,irb_host_a1,sign-off,10.3,0,9.6,,,29371,,66.0,every check but DRC and record on the A1 top (ECO on run 055): 28 pass, levels fails on the partial lane run; 46 nets rerouted
+signoff_lane_a1_002,irb_lane_a1,sign-off,8.5,0,3.9,1,0,15374,,56.0,whole run on the A1 lane in make signoff (ECO scripts of 0f6c84f on layout run 048): SIGNOFF PASS, 29 checks; figures recorded in signoff.csv

@@ -36,3 +36,21 @@ irb_lane,setup_slack_ns,0.009351
 irb_lane,synth_cells,9775
 irb_lane,timed_endpoints,18300
 irb_lane,wire_length_um,189637
+irb_lane_a1,bench_headers_per_cycle,3.279
+irb_lane_a1,bench_idle_end_ns,19942.6
+irb_lane_a1,bench_idle_start_ns,18056.6
+irb_lane_a1,bench_latency_cycles,12
+irb_lane_a1,bench_load_end_ns,18037.7
+irb_lane_a1,bench_load_start_ns,12379.7
+irb_lane_a1,cell_area_um2,2623.36
+irb_lane_a1,core_area_um2,17394
+irb_lane_a1,die_area_um2,17989.7
+irb_lane_a1,excepted_endpoints,0
+irb_lane_a1,exceptions,4
+irb_lane_a1,hold_slack_ns,0.003901
+irb_lane_a1,period_ns,0.943
+irb_lane_a1,power_mw,31.7823
+irb_lane_a1,setup_slack_ns,0.008465
+irb_lane_a1,synth_cells,9785
+irb_lane_a1,timed_endpoints,18304
+irb_lane_a1,wire_length_um,189959

@@ -285,3 +285,14 @@ removed, moved and resized are 0 at both levels; 29 and 46 nets were
 rerouted. Setup at SS and hold at FF are +8.5 and +3.9 ps at the lane and
 +10.3 and +9.6 ps at the top, on the same paths as A0's. Neither run is a
 sign-off of A1.
+
+The ``make signoff`` run went on to the A1 lane's whole run with ``--record``
+(``signoff_lane_a1_002``, the same A1 lane layout byte for byte)::
+
+  SIGNOFF PASS irb_lane_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It was stopped at 06:25 UTC as the A1 top's whole run began, which would not
+have ended within the session, so the A1 own checks of that run did not run
+either; they ran in the working tree on the same layouts (spare count 8 and
+9 gates, XOR clean at both levels, both levels proved equal to the patched
+RTL).
