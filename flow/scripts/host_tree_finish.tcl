@@ -14,11 +14,12 @@ balance_clock_groups $groups
 # trunk is padded here, buffer by buffer at its port, until the two clocks'
 # registers see the same mean arrival, so that paths between them see no skew.
 
-# one pad moves the axi registers by about 33 ps, so a pad goes in only while
-# the lead is over half that: with a fixed 15 ps bound the last pad left
-# axi_clk 17.8 ps behind here and 31.7 ps behind at SS once routed (run 039)
+# a pad goes in while the axi registers are ahead, so that they end behind
+# by less than a pad, and each pad's cell is then chosen to bring them level:
+# with whole BUFx4 pads, the eighth pad left axi_clk 14.7 ps behind at the
+# tree and the routed wires 33.5 ps behind at SS (layout run 055).
+source [file join [file dirname [info script]] clock_pads.tcl]
 set pad_master BUFx4_ASAP7_75t_R
-set tolerance 15.0
 
 proc clock_mean { clock } {
   set total 0.0
@@ -34,25 +35,25 @@ proc clock_mean { clock } {
   }
   return [expr { $total / $count }]
 }
+proc axi_lead {} {
+  expr { [clock_mean core_clk] - [clock_mean axi_clk] }
+}
 
 set block [ord::get_db_block]
-set pads 0
-set pad_delay 0.0
+estimate_parasitics -placement
 for { set step 0 } { $step < 16 } { incr step } {
-  estimate_parasitics -placement
-  set lead [expr { [clock_mean core_clk] - [clock_mean axi_clk] }]
-  puts [format "axi trunk: %d pad buffers, axi_clk %.1f ps ahead of core_clk" $pads $lead]
-  if { $pads > 0 } {
-    set pad_delay [expr { $last_lead - $lead }]
-  }
-  if { $lead < max($tolerance, $pad_delay / 2) } {
+  set lead [axi_lead]
+  puts [format "axi trunk: %d pad buffers, axi_clk %.1f ps ahead of core_clk" $step $lead]
+  if { $lead <= 0 } {
     break
   }
-  set last_lead $lead
   set port_net [[$block findBTerm axi_clk] getNet]
   insert_buffer -buffer_cell $pad_master -net [$port_net getName] -buffer_name axi_pad -net_name axi_pad
-  incr pads
+  estimate_parasitics -placement
 }
+set pads [lmap inst [get_cells -quiet axi_pad*] { get_full_name $inst }]
+set lead [choose_clock_pad_cells axi_lead $pads]
+puts [format "axi trunk: %d pad buffers, axi_clk %.1f ps ahead of core_clk once their cells are chosen" [llength $pads] $lead]
 
 # the pads have moved setup and hold
 estimate_parasitics -placement
