@@ -44,6 +44,9 @@ write_spef $spef
 read_spef $spef
 set top_mean [mean_clock_arrival core_clk slow]
 set padded 0
+# the pads' nets and those of pads whose cell changes are routed when the
+# edits end, in an incremental session of their own
+global_route -start_incremental
 foreach lane [lsort [lmap cell [get_cells u_lane*] { get_full_name $cell }]] {
   set gap [expr { $top_mean - [pin_arrival $lane/core_clk slow] - $lane_insertion }]
   set pads [expr { int(floor($gap / $pad_delay)) }]
@@ -55,20 +58,42 @@ foreach lane [lsort [lmap cell [get_cells u_lane*] { get_full_name $cell }]] {
   }
 }
 
-# axi_clk: its trunk is padded after the tree by the estimate, and the routed
-# wires moved core_clk some 17 ps later against it (29.8 ps lead on layout run
-# 047 against 12.9 estimated), so one more pad goes in at the port where the
-# routed lead is over half a pad
-set axi_lead [expr { $top_mean - [mean_clock_arrival axi_clk slow] }]
-set axi_pads [expr { int(floor($axi_lead / $pad_delay + 0.5)) }]
-puts [format "axi_clk: registers %.1f ps ahead of the top's core_clk registers, %d pad buffers" $axi_lead [expr { max($axi_pads, 0) }]]
+# axi_clk: its trunk's pads are chosen at the tree on estimated wires, and
+# the routed wires moved the axi registers against the core's either way (17
+# ps ahead on layout run 047, 19 ps behind on run 055). on the extracted
+# wires a pad goes in at the port while the axi registers are ahead, and the
+# cell of each pad is chosen again, so that the routed lead ends near zero.
+source [file join [file dirname [info script]] .. flow scripts clock_pads.tcl]
+proc routed_axi_lead {} {
+  expr { [mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow] }
+}
 set axi_net [get_full_name [get_nets -of_objects [get_ports axi_clk]]]
-for { set pad 0 } { $pad < $axi_pads } { incr pad } {
+for { set pad 0 } { $pad < 4 } { incr pad } {
+  set axi_lead [routed_axi_lead]
+  puts [format "axi_clk: registers %.1f ps ahead of the top's core_clk registers, %d routed pad buffers" $axi_lead $pad]
+  if { $axi_lead <= 0 } {
+    break
+  }
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $axi_net -buffer_name axi_routed_pad -net_name axi_routed_pad
   incr padded
 }
+set axi_pads [lmap inst [get_cells -quiet {axi_pad* axi_routed_pad*}] { get_full_name $inst }]
+set cells_before [lmap pad $axi_pads { get_property [get_cells $pad] ref_name }]
+set axi_lead [choose_clock_pad_cells routed_axi_lead $axi_pads]
+if { [lmap pad $axi_pads { get_property [get_cells $pad] ref_name }] ne $cells_before } {
+  incr padded
+}
+puts [format "axi_clk: registers %.1f ps ahead once the pads' cells are chosen" $axi_lead]
 if { $padded } {
   detailed_placement
+}
+global_route -end_incremental
+if { $padded } {
+  detailed_route {*}$::all_args
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  puts [format "axi_clk: registers %.1f ps ahead once routed" [routed_axi_lead]]
 }
 
 # the layout flow times scan_en and test_mode free, so scan paths at the
