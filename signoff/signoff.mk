@@ -101,3 +101,13 @@ check-floorplan-case:
 	  grep -q "^FAIL $$item:" $(SIGN_BUILD)/floorplan_case.log || { echo "not failed: $$item"; missing=1; }; \
 	done; \
 	grep -E '^(PASS|FAIL|NOTE|floorplan) ' $(SIGN_BUILD)/floorplan_case.log || true; exit $$missing
+
+# the release bars on each configuration, whole runs one at a time after a recorded make signoff, since
+# a release compares its figures with the record
+.PHONY: release
+release:
+	status=0; \
+	for config in irb_lane irb_host irb_lane_a1 irb_host_a1; do \
+	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	exit $$status
