@@ -213,3 +213,71 @@ the routed wires added 19 ps. The repair after routing pads only an early
 trunk. This stays listed in ``signoff/pending``. The global route of run 055
 overflows at the channel mouth between lanes 2 and 3 (2 tracks) and on two
 M7 strap columns at the south edge of lane 3, and is listed too.
+
+AXI trunk cells chosen on the timer (run 056)
+---------------------------------------------
+
+A whole BUFx4 pad moves the AXI registers by about 33 ps, so the trunk's
+balance at the tree stage could only land within half a pad of the core
+registers, and the routed wires then moved it further. The tree stage now
+adds a pad at the ``axi_clk`` port while the AXI registers are ahead, and
+then chooses each pad's cell from BUFx4, BUFx4f, BUFx5, BUFx6f and BUFx8 in
+RVT and LVT, one swap at a time, none weaker than BUFx4
+(``flow/scripts/clock_pads.tcl``). The repair after routing measures the
+routed lead on extracted wires, pads the trunk while the AXI registers are
+ahead and chooses the cells again, either way, in an incremental route of its
+own before detailed routing.
+
+Run 056 was a scratch build of the top from the inputs of run 055 (the lane
+byte for byte the same). Lead is the core registers' mean arrival minus the
+AXI registers', at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, SS
+     - Run 055
+     - Run 056
+   * - Lead after the tree stage
+     - -14.7 ps (eight BUFx4 pads)
+     - -0.2 ps (one pad an LVT BUFx6f)
+   * - Lead on routed wires, before and after the repair
+     - not measured, since the repair padded only an early trunk
+     - -16.7 ps, then -0.1 ps after one cell change (-0.2 ps after
+       detailed routing)
+   * - Own clock tree check, AXI balance
+     - +33.5 ps (missed)
+     - -5.5 ps
+   * - Own clock tree check, lanes and skew
+     - +21.0 ps, 58.7 ps
+     - +22.9 ps, 62.3 ps
+   * - Sign-off setup at SS and hold at FF (slack and electrical only)
+     - +10.1 ps, +9.6 ps
+     - +10.5 ps, +3.2 ps
+   * - Flat timing
+     - +7.2 ps
+     - +7.2 ps
+
+Detailed routing ended with no violation. The AXI balance check now passes,
+and the next ``make signoff`` rebuilds the top this way.
+
+Global route of the top, sixth trial (run 057)
+----------------------------------------------
+
+Run 057 routed the tree-stage database of run 055 globally with 100
+congestion iterations in place of the default. It ended with the same 4
+tracks over on 3 edges, so the router stalls there rather than runs out of
+iterations. The congestion report names the cause of each edge:
+
+- the channel mouth between lanes 2 and 3 (213.8, 107.2 um) has 13 M7 tracks
+  and 15 nets that want them
+- at (249.7, 4.6) and (293.0, 4.6) um, two M7 gcells at the south edge of
+  lane 3 have no free track, since a strap fills each, and one net crosses
+  each, from a repair buffer in the 5 um south strip to a scan input of
+  lane 3's queue on its north edge
+
+The south strip holds about 230 repair buffers (setup, slew and hold) with the
+port buffers, reset synchronizers and AXI trunk pads. Keeping the repair out
+of the strip without moving the port buffers was not tried. The overflow
+stays listed after six trials, and detailed routing resolves it with no
+violation.

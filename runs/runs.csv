@@ -65,3 +65,5 @@ signoff_host_005,irb_host,sign-off,10.1,0,9.6,4,0,29371,,66.0,whole run on layou
 signoff_lane_a1_001,irb_lane_a1,sign-off,8.5,0,3.9,,,15374,,56.0,every check but DRC and record on the A1 lane (ECO on run 048): 28 pass, SIGNOFF PARTIAL; 0 cells added, removed, moved or resized; 29 nets rerouted
 signoff_host_a1_001,irb_host_a1,sign-off,10.3,0,9.6,,,29371,,66.0,every check but DRC and record on the A1 top (ECO on run 055): 28 pass, levels fails on the partial lane run; 46 nets rerouted
 signoff_lane_a1_002,irb_lane_a1,sign-off,8.5,0,3.9,1,0,15374,,56.0,whole run on the A1 lane in make signoff (ECO scripts of 0f6c84f on layout run 048): SIGNOFF PASS, 29 checks; figures recorded in signoff.csv
+056,irb_host,GDS,10.5,0,3.2,,0,,,,trial in a scratch build from run 055's inputs: AXI trunk pads' cells chosen on the timer at the tree stage and after routing; own clock tree check AXI -5.5 ps at SS; timing from a sign-off run of slack and electrical alone; see 048_closure.rst
+057,irb_host,GRT,,,,4,,,,,trial in a scratch build: run 055's tree-stage database with 100 congestion iterations; the same 4 tracks on 3 edges; not kept
