@@ -176,13 +176,17 @@ check-idle-ratio:
 	@$(RUN_CHECK) idle_ratio % $(IDLE_RATIO_LIMIT) $(CHECK_SECONDS) $(CHECKS_LOGS)/idle_ratio.log \
 	  $(CHECKS_MAKE) run-idle-ratio
 
+# the testbench and model come from BENCH_ROOT, a revision's source tree ending in a slash; A1's
+# workload traps the misses that A0's model floods, so its run needs the patched copy
+BENCH_ROOT ?=
+
 .PHONY: run-idle-ratio
 run-idle-ratio: $(CELL_MODELS)
 	$(need_simulator)
 	$(call views,irb_lane)
 	$(call views,irb_host)
 	env SIMULATE="$(SIMULATE)" CHECK_OUT=$(CHECKS_BUILD)/idle_ratio MODEL_FILES="$(CELL_MODELS) $(SRAM_MODELS)" \
-	  BENCH_FILES="rtl/common/irb_pkg.sv $(filter-out rtl/%,$(shell cat tb/irb_host_tb.f))" \
+	  BENCH_FILES="$(addprefix $(BENCH_ROOT),rtl/common/irb_pkg.sv $(filter-out rtl/%,$(shell cat $(BENCH_ROOT)tb/irb_host_tb.f)))" \
 	  CHECK_LANE_NETLIST=$(CHECKS_VIEWS)/irb_lane.v CHECK_HOST_NETLIST=$(CHECKS_VIEWS)/irb_host.v checks/power_windows.sh
 	env TIMER="$(PNR_EXE) -threads $(PNR_THREADS)" CHECK_OUT=$(CHECKS_BUILD)/idle_ratio CHECK_LIMIT=$(IDLE_RATIO_LIMIT) \
 	  CHECK_LANE_NETLIST=$(CHECKS_VIEWS)/irb_lane.v CHECK_HOST_NETLIST=$(CHECKS_VIEWS)/irb_host.v \

@@ -186,7 +186,7 @@ run-case-gds_xor:
 .PHONY: own-checks-a1
 own-checks-a1:
 	status=0; \
-	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) CHECKS_BUILD=$(ECO_CHECKS)/own own-checks || status=1; \
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) CHECKS_BUILD=$(ECO_CHECKS)/own BENCH_ROOT=$(A1_SRC)/ own-checks || status=1; \
 	$(MAKE) --no-print-directory check-spare-count check-gds-xor || status=1; \
 	$(MAKE) --no-print-directory equiv-a1-lane || status=1; \
 	$(MAKE) --no-print-directory equiv-a1-host || status=1; \
