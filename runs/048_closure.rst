@@ -245,12 +245,12 @@ AXI registers', at SS.
      - not measured, since the repair padded only an early trunk
      - -16.7 ps, then -0.1 ps after one cell change (-0.2 ps after
        detailed routing)
-   * - Own clock tree check, AXI balance
-     - +33.5 ps (missed)
-     - -5.5 ps
-   * - Own clock tree check, lanes and skew
-     - +21.0 ps, 58.7 ps
-     - +22.9 ps, 62.3 ps
+   * - Own clock tree check, AXI balance at SS and FF
+     - +33.5 ps (missed), +9.9 ps
+     - -0.0 ps, -5.5 ps
+   * - Own clock tree check, worst lane and skew at SS
+     - +21.0 ps, -63.6 ps
+     - +22.9 ps, -62.3 ps
    * - Sign-off setup at SS and hold at FF (slack and electrical only)
      - +10.1 ps, +9.6 ps
      - +10.5 ps, +3.2 ps
@@ -281,3 +281,46 @@ port buffers, reset synchronizers and AXI trunk pads. Keeping the repair out
 of the strip without moving the port buffers was not tried. The overflow
 stays listed after six trials, and detailed routing resolves it with no
 violation.
+
+The top of make signoff (run 058)
+---------------------------------
+
+Run 058 is the top that ``make signoff`` built in a fresh clone of commit
+736bdc7, with the AXI trunk of run 056. The lane is run 048 again, with the
+same recorded figures. The repair after routing logged::
+
+  axi_clk: registers -16.7 ps ahead of the top's core_clk registers, 0 routed pad buffers
+  clock pads: axi_pad24550 to BUFx6f_ASAP7_75t_L, lead -0.1 ps
+  axi_clk: registers -0.2 ps ahead once routed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Run 055
+     - Run 058
+   * - Own clock tree check: AXI balance at SS and FF
+     - +33.5 ps (missed), +9.9 ps
+     - -0.0 ps, -5.5 ps
+   * - Own clock tree check: lanes at SS, skew at SS (setup, hold)
+     - +16.1 to +21.0 ps, 58.7 and -63.6 ps
+     - +16.7 to +22.9 ps, 55.1 and -62.3 ps
+   * - Block insertion delay at SS
+     - 481.1 ps
+     - 483.4 ps
+   * - Setup at SS, hold at FF (sign-off)
+     - +10.1 ps, +9.6 ps
+     - +10.5 ps, +3.2 ps
+   * - Global route overflow
+     - 4 tracks on 3 edges
+     - 2 tracks on 2 edges
+   * - Cells placed
+     - 29,371
+     - 29,515
+
+The global route of run 058 leaves one track over at the channel mouth
+(213.8, 107.2 um, 14 nets on 13 tracks) and one on the M7 strap column at
+(249.7, 4.6 um), where ``net8989`` climbs from its repair buffer in the south
+strip to a scan input of lane 3's queue. The other strap column of run 055
+is clear. Detailed routing ends with no violation. The top's worst hold path
+at FF is now a scan input in lane 2's response multiplexer.

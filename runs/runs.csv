@@ -67,3 +67,8 @@ signoff_host_a1_001,irb_host_a1,sign-off,10.3,0,9.6,,,29371,,66.0,every check bu
 signoff_lane_a1_002,irb_lane_a1,sign-off,8.5,0,3.9,1,0,15374,,56.0,whole run on the A1 lane in make signoff (ECO scripts of 0f6c84f on layout run 048): SIGNOFF PASS, 29 checks; figures recorded in signoff.csv
 056,irb_host,GDS,10.5,0,3.2,,0,,,,trial in a scratch build from run 055's inputs: AXI trunk pads' cells chosen on the timer at the tree stage and after routing; own clock tree check AXI -5.5 ps at SS; timing from a sign-off run of slack and electrical alone; see 048_closure.rst
 057,irb_host,GRT,,,,4,,,,,trial in a scratch build: run 055's tree-stage database with 100 congestion iterations; the same 4 tracks on 3 edges; not kept
+058,irb_host,GDS,10.5,0,3.2,2,0,29515,3756.2,66.0,AXI trunk pads' cells chosen on the timer (run 056); built by make signoff from a clean checkout at 736bdc7; own clock tree check AXI -0.0 ps at SS and -5.5 ps at FF, skew 55.1 and -62.3 ps at SS; see 048_closure.rst
+signoff_lane_005,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run on layout run 048 in make signoff from a clean checkout (736bdc7): SIGNOFF PASS, 28 checks; figures recorded in signoff.csv
+signoff_host_006,irb_host,sign-off,10.5,0,3.2,2,0,29515,3756.2,66.0,whole run on layout run 058 in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 15; figures recorded in signoff.csv
+signoff_lane_a1_003,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run on the A1 lane (ECO on run 048) in the same make signoff: SIGNOFF PASS, 29 checks; 0 cells added, removed, moved or resized; 29 nets rerouted
+signoff_host_a1_002,irb_host_a1,sign-off,9.8,0,3.2,,0,29515,,66.0,whole run on the A1 top (ECO on run 058) in the same make signoff: SIGNOFF PASS, 30 checks; 40 nets rerouted; A1 own idle ratio check failed on the A0 bench and passed at 9.71% after 32d9a93

@@ -296,3 +296,90 @@ have ended within the session, so the A1 own checks of that run did not run
 either; they ran in the working tree on the same layouts (spare count 8 and
 9 gates, XOR clean at both levels, both levels proved equal to the patched
 RTL).
+
+make signoff at commit 736bdc7
+------------------------------
+
+``make signoff`` ran in a fresh clone of commit 736bdc7 with ``build/``
+empty, four cores for sign-off and eight threads for the layout, from 07:26
+to 11:30 UTC. It rebuilt both A0 levels to GDS (layout runs 048 and 058),
+made the whole runs of the A0 lane and top, the A0 own checks, the two ECOs,
+the whole runs of the A1 lane and top, all four with ``--record``, and the A1
+own checks. The lane's recorded figures equal those of the run at 9f76e24.
+
+::
+
+  SIGNOFF PASS irb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  CHECK clock_axi_balance PASS -5.5 ps (limit -30 to 30)
+  CHECK clock_skew PASS -62.3 ps (limit 94)
+  15 passed, 0 failed
+  SIGNOFF PASS irb_lane_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+  CHECK idle_ratio FAIL - % (limit 15): 0 result lines, exit 2: power windows: the workload run does not pass on the netlist
+  14 passed, 1 failed
+  CHECK spare_count_lane PASS 8 gates (limit 30)
+  CHECK spare_count_host PASS 8 gates (limit 30)
+  CHECK gds_xor_lane PASS 0 layers (limit 0)
+  CHECK gds_xor_host PASS 0 layers (limit 0)
+
+Both A1 netlists were proved equal to the patched RTL. The A1 idle ratio
+check had run the workload with the A0 testbench and model, which expect a
+flood where the A1 netlist traps a miss whose no-flood bit is set::
+
+  sent     TRAP_MISS ipv6=0 dmac=02d23a6d8095 smac=05cdc649af53 ttl=67 csum=c00b l2vni=e3d4e0 egress=00000000
+  expected FLOOD ipv6=0 dmac=02d23a6d8095 smac=05cdc649af53 ttl=66 csum=c10b l2vni=e3d4e0 egress=0e630000
+
+Commit 32d9a93 gives the check the patched copy. The check alone was then
+run again in the same clone on the same A1 layouts and passed at 9.71%
+(standard cells 43.5 mW under load, 4.23 mW idle). ``make signoff`` was not
+run again, so its own log still shows the failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane A0 ``signoff_lane_005``
+     - Top A0 ``signoff_host_006``
+     - Lane A1 ``signoff_lane_a1_003``
+     - Top A1 ``signoff_host_a1_002``
+   * - Setup WNS, func, SS
+     - +9.4 ps (``hdr_data[160]``)
+     - +10.5 ps (``hdr3_data[164]`` into lane 3)
+     - +8.5 ps (``hdr_data[160]``)
+     - +9.8 ps (``hdr3_data[164]``)
+   * - Hold WNS, FF
+     - +4.8 ps (``hdr_data[54]``)
+     - +3.2 ps (lane 2's response multiplexer, a scan input)
+     - +3.9 ps (``hdr_data[54]``)
+     - +3.2 ps (the same path)
+   * - Static drop, VDD and VSS
+     - 0.60%, 0.45%
+     - 0.84%, 0.76%
+     - 0.60%, 0.45%
+     - 0.84%, 0.76%
+   * - Cells placed
+     - 15,374
+     - 29,515
+     - 15,374
+     - 29,515
+   * - Cells added, removed, moved, resized
+     -
+     -
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets rerouted by the ECO
+     -
+     -
+     - 29
+     - 40
+   * - Headers per cycle, latency
+     - 3.279, 12 cycles
+     - 3.279, 12 cycles
+     - 3.279, 12 cycles
+     - 3.279, 12 cycles
+   * - Idle ratio (own check)
+     - 9.72%
+     -
+     - 9.71%
+     -
