@@ -72,3 +72,4 @@ signoff_lane_005,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run on 
 signoff_host_006,irb_host,sign-off,10.5,0,3.2,2,0,29515,3756.2,66.0,whole run on layout run 058 in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 15; figures recorded in signoff.csv
 signoff_lane_a1_003,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run on the A1 lane (ECO on run 048) in the same make signoff: SIGNOFF PASS, 29 checks; 0 cells added, removed, moved or resized; 29 nets rerouted
 signoff_host_a1_002,irb_host_a1,sign-off,9.8,0,3.2,,0,29515,,66.0,whole run on the A1 top (ECO on run 058) in the same make signoff: SIGNOFF PASS, 30 checks; 40 nets rerouted; A1 own idle ratio check failed on the A0 bench and passed at 9.71% after 32d9a93
+release_lane_001,irb_lane,release,9.4,0,4.8,1,0,15374,2623.4,56.0,signoff run --release on layout run 048 after the make signoff at 736bdc7, at 32d9a93: SIGNOFF PASS, 29 checks, record included; 18 of 20 control mutants without the lane bench

@@ -383,3 +383,17 @@ run again, so its own log still shows the failure.
      -
      - 9.71%
      -
+
+Release run of the A0 lane
+--------------------------
+
+After ``make signoff``, ``signoff run signoff/irb_lane.toml --release -j 4``
+ran in the same clone at commit 32d9a93 and ended in 21 minutes with::
+
+  SIGNOFF PASS irb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared 20 figures with those recorded and passed. Under
+``--release`` the lane's own bench does not count, and two control mutants
+of the no-flood bit in ``irb_lane_way_compare.sv`` line 51 survive, 18 of 20
+caught, against 70%. The release runs of the A0 top and of both A1 levels
+were not made, since they would not have ended within the session.
