@@ -119,9 +119,12 @@ been run is marked so.
        channel against about 480 usable vertical tracks.
      - medium
      - Channels of 12 um and a strip of about 10 um in the band kept free of
-       cells. The die grows to about 423 x 325 um.
+       cells. The die grows to about 423 x 325 um. From layout run 064 the
+       channels are 14 um, since the mouth between lanes 2 and 3 also carries
+       some 170 wires from the south edge, and the lanes' M7 straps lie on
+       the tracks of the top's.
      - The top's global route with no overflow, and its congestion map
-       committed. Passed: no overflow with a 123 um band (layout run 031), map in ``doc/images/irb_host_congestion.png``. Open: with the denser supply straps of layout runs 041 and 047 two tracks are over on two M7 gcell edges, which detailed routing resolves with no violation.
+       committed. Passed: no overflow with a 123 um band (layout run 031). With the denser supply straps of layout runs 041 to 058 one or two tracks were over at the channel mouth and on an M7 strap column at lane 3's south edge. Layout run 064 (14 um channels, lane straps on the top's tracks) ends with no overflow at the top; map in ``doc/images/irb_host_congestion.png``.
    * - Idle power was budgeted by threshold voltage. Leakage is under 1% of
        full load, but the ungated top registers, the padded top trunk and the
        trunks above the lane clock gates could take the idle ratio past 15%.

@@ -446,7 +446,7 @@ across the middle holds the top. Lanes 0 and 1 are placed north of the band
 in R0, and lanes 2 and 3 south of it in MX, so every lane has its headers on
 its west edge, its descriptors on its east edge and its MAC and configuration
 pins facing the band. The two lanes of a row are separated by a plain channel
-of 12 um. A strip of top rows runs along the die edge for port buffers.
+of 14 um. A strip of top rows runs along the die edge for port buffers.
 
 .. image:: images/floorplan.svg
    :width: 90%
@@ -532,6 +532,17 @@ M7, 770 in all, so the turning wires take half of them. A 10 um channel would
 offer about 640, of which only about 480 remain after straps and vias, so the
 channels take the full 12 um.
 
+The routed top showed that the mouth between lanes 2 and 3 carries more than
+the turning wires. The global route takes some 170 AXI, scan, clock and reset
+wires from the south edge up that channel rather than over the lanes on M7,
+because the AXI slave and the clock roots sit at the mouth, and about 25 band
+nets cross its row as well: some 560 wires at the lanes' band edge, where a
+12 um channel's 21 gcell columns give about 630 vertical tracks after the
+router's reserve. The mouth then ended one or two tracks over capacity in
+every layout from run 049 to run 058. Channels of 14 um add about 100 tracks,
+and the top's global route ends with no overflow (layout run 064, see
+*runs*). The strips beside the lanes lose 1 um each.
+
 Die
 ~~~
 
@@ -543,12 +554,13 @@ and descriptor port buffers. The die is about 423 x 325 um (137,500 um²), and
 its 32 SRAMs cover about 50,400 um² of it.
 
 The routed top is 440.208 x 338.580 um (149,046 um², 1.30:1), with the
-123 um band, lanes of 175.284 x 102.6 um and channels of 11.964 um between
-them (layout runs 037 and 047). The macro placer puts a lane on a 48 nm grid,
-so the east lanes are stepped west to keep each channel within 12 um. The
-lanes are narrower than planned, so the strips beside them on the west and
-east edges are about 39 um wide rather than 10 um, and they hold port
-buffers only. This outline is the one that the limits take at RTL freeze.
+123 um band, lanes of 175.284 x 102.6 um and, from layout run 064, channels
+of 13.974 um between them (11.964 um in layout runs 037 to 058). The macro
+placer puts a lane on a 48 nm grid, so the east lanes are stepped west to
+keep each channel within 14 um. The lanes are narrower than planned, so the
+strips beside them on the west and east edges are about 38 um wide rather
+than 10 um, and they hold port buffers only. This outline is the one that
+the limits take at RTL freeze.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -630,7 +642,11 @@ SRAMs. Its supply pins are its M6 straps. The top adds M5 and M6 straps in
 the band, M7 straps over the whole die that land on the lane pins, and an M8
 and M9 mesh whose M9 straps are the block's supply pins. Over the lanes the M7
 straps stand at 5.4 um and the M8 and M9 straps everywhere at 10.8 um, so
-that each lane's 45 mA reaches its pins within the top's share. At the top,
+that each lane's 45 mA reaches its pins within the top's share. The lanes'
+M7 straps lie on the tracks of the top's own M7 straps, so that every top
+strap in the edge strips and the band goes on over the lane; a strap that
+stopped at a lane's edge left the gcell there with no M7 track for a wire
+climbing over the lane (layout runs 047 to 058). At the top,
 sign-off counts each lane with the power of its own run, which puts it on the
 lane's centre line.
 
