@@ -1,4 +1,4 @@
-Layout runs 048 to 054: closure of A0 for the metal-only respin
+Layout runs 048 to 064: closure of A0 for the metal-only respin
 ================================================================
 
 Revision A1 may add, move or resize no cell, so its rerouted nets must close
@@ -324,3 +324,97 @@ The global route of run 058 leaves one track over at the channel mouth
 strip to a scan input of lane 3's queue. The other strap column of run 055
 is clear. Detailed routing ends with no violation. The top's worst hold path
 at FF is now a scan input in lane 2's response multiplexer.
+
+Global route of the top, seventh trial (runs 059 to 064)
+--------------------------------------------------------
+
+Runs 059 to 064 were scratch builds of the top from the inputs of run 058
+(the lane byte for byte the same), judged at global route. They started from
+the wires that cross the channel mouth between lanes 2 and 3, counted from
+run 058's route guides over the 21 gcell columns of the channel at the
+lanes' band edge (y = 107.73 um):
+
+- 557 nets cross that row inside the channel: 198 header wires of lane 3,
+  179 descriptor wires of lane 2, about 95 AXI wires, about 70 scan wires
+  (among them the scan inputs and outputs of lanes 0 and 1, which reach the
+  band through this channel), the clock and reset nets, and about 25 band
+  nets
+- each interior column carries 12 or 13 wires on M3, 8 to 10 on M5 and 7 or
+  8 on M7, which is all that it offers after the router's reserve; the
+  corner column, half over lane 2, offers 13 in all, and that is where the
+  overflow lands
+- the plan counted only the 384 turning wires (*Specification*, section
+  *Channels*); the AXI slave sits at the mouth and both clocks enter at the
+  channel's foot, so the router brings the wires from the south edge up the
+  channel rather than over the lanes on M7
+- the other edge, at (249.7, 4.6) um, lies in the gcell row that straddles
+  lane 3's south edge. The top's M7 straps in the edge strip stood 0.72 um
+  east of the lane's (lane 2's: 0.98 um), so a column free over the lane was
+  closed in that row by a top strap that stops at the lane's edge, and
+  ``net8989`` climbs there
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from run 058
+     - Global route overflow
+   * - 059
+     - nets from the south strip to the band kept to M6 and M7 (194 nets)
+     - 1 track: the strap column at (249.7, 4.6) um; the mouth clear
+   * - 060
+     - run 059, and the lanes' M7 straps on the tracks of the top's
+     - 2 tracks at the channel mouth; the strap column clear
+   * - 061
+     - run 060, and the 384 turning wires kept to M2 to M5
+     - 4 tracks: 2 at the mouth and 1 on each of two M6 edges beside
+       bank 4
+   * - 062
+     - run 061, and no M7 in the channel at global route
+     - 102 tracks on 98 edges in the channel: M3 and M5 alone can't hold
+       the turning wires
+   * - 063
+     - run 060, and the AXI pins spread under lane 2 from 159 to 207 um
+       (they had packed at 205 to 211 um)
+     - 4 tracks: 1 at the mouth and 3 on M6 edges beside bank 5; the AXI
+       wires still took the channel
+   * - 064
+     - channels of 14 um, and the lanes' M7 straps on the tracks of the
+       top's; no layer rule for any net
+     - none
+
+Run 064 was taken to GDS and checked in its scratch build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Run 058
+     - Run 064
+   * - Global route overflow
+     - 2 tracks on 2 edges
+     - none
+   * - Detailed route
+     - no violation
+     - no violation
+   * - Sign-off setup at SS, hold at FF (slack, electrical and clocks alone)
+     - +10.5 ps, +3.2 ps
+     - +10.5 ps, +8.8 ps
+   * - Own clock tree check: lanes, AXI balance, skew at SS
+     - +22.9 ps, -5.5 ps (FF), -62.3 ps
+     - +11.0 ps, -10.5 ps, -52.8 ps
+   * - Block insertion delay at SS
+     - 483.4 ps
+     - 456.4 ps
+   * - Flat timing, idle ratio, spare area
+     - +7.2 ps, 9.72%, 2.71%
+     - +7.2 ps, 9.58%, 2.65%
+
+The lanes move 1 um towards the die's west and east edges, whose strips
+beside them are now about 38 um wide. The floorplan check's channel target
+went from 11 to 12 um to 13 to 14 um; it fails on run 058's layout
+(channels of 11.96 um). The lane's own global route, one track over on one
+M6 edge at (103.2, 17.1) um, is unchanged: that gcell row straddles the
+lower edge of the way-2 adjacency SRAM, which stands flush with the core's
+north edge and blocks M1 to M4 over a third of the row, and it appeared with
+the lane's setup repair margin (run 054). It stays listed.

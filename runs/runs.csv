@@ -73,3 +73,13 @@ signoff_host_006,irb_host,sign-off,10.5,0,3.2,2,0,29515,3756.2,66.0,whole run on
 signoff_lane_a1_003,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run on the A1 lane (ECO on run 048) in the same make signoff: SIGNOFF PASS, 29 checks; 0 cells added, removed, moved or resized; 29 nets rerouted
 signoff_host_a1_002,irb_host_a1,sign-off,9.8,0,3.2,,0,29515,,66.0,whole run on the A1 top (ECO on run 058) in the same make signoff: SIGNOFF PASS, 30 checks; 40 nets rerouted; A1 own idle ratio check failed on the A0 bench and passed at 9.71% after 32d9a93
 release_lane_001,irb_lane,release,9.4,0,4.8,1,0,15374,2623.4,56.0,signoff run --release on layout run 048 after the make signoff at 736bdc7, at 32d9a93: SIGNOFF PASS, 29 checks, record included; 18 of 20 control mutants without the lane bench
+059,irb_host,GRT,,,,1,,,,,trial in a scratch build from run 058's inputs: nets from the south strip to the band kept to M6 and M7; the channel mouth clear; the M7 strap column at lane 3's south edge still 1 track over; not kept; see 048_closure.rst
+060,irb_host,GRT,,,,2,,,,,trial in a scratch build: run 059 and the lanes' M7 straps on the tracks of the top's; the strap column clear; 2 tracks over at the channel mouth; not kept
+061,irb_host,GRT,,,,4,,,,,trial in a scratch build: run 060 and the turning wires kept to M2 to M5; 4 tracks over; not kept
+062,irb_host,GRT,,,,102,,,,,trial in a scratch build: run 061 and no M7 in the channel at global route; 102 tracks over in the channel; not kept
+063,irb_host,GRT,,,,4,,,,,trial in a scratch build: run 060 and the AXI pins spread under lane 2; 4 tracks over; not kept
+064,irb_host,GDS,10.5,0,8.8,0,0,,,,trial in a scratch build from run 058's inputs: channels of 14 um and the lanes' M7 straps on the tracks of the top's; no global route overflow; own checks 15 of 15 (skew 52.8 ps at SS); timing from a sign-off run of slack, electrical and clocks alone; kept (1c56183); see 048_closure.rst
+signoff_lane_006,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run on layout run 048 in make signoff from a clean checkout (66a6072): SIGNOFF PASS, 28 checks
+signoff_host_007,irb_host,sign-off,10.5,0,3.2,2,0,29515,3756.2,66.0,whole run on layout run 058 in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 15
+signoff_lane_a1_004,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run on the A1 lane (ECO on run 048) in the same make signoff: SIGNOFF PASS, 29 checks
+signoff_host_a1_003,irb_host_a1,sign-off,9.8,0,3.2,,0,29515,,66.0,whole run on the A1 top (ECO on run 058) in the same make signoff: SIGNOFF PASS, 30 checks; A1 own checks 15 of 15 (idle ratio 9.71%) with spare count, XOR and equivalence passing

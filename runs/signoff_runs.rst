@@ -397,3 +397,33 @@ The record check compared 20 figures with those recorded and passed. Under
 of the no-flood bit in ``irb_lane_way_compare.sv`` line 51 survive, 18 of 20
 caught, against 70%. The release runs of the A0 top and of both A1 levels
 were not made, since they would not have ended within the session.
+
+make signoff at commit 66a6072
+------------------------------
+
+``make signoff`` ran in a fresh clone of commit 66a6072 with ``build/``
+empty, ten cores for sign-off and eight threads for the layout, from 15:01
+to 16:08 UTC. It rebuilt the layouts of runs 048 and 058 (the same figures as
+at 736bdc7), made the four whole runs with ``--record`` (``signoff_lane_006``,
+``signoff_host_007``, ``signoff_lane_a1_004``, ``signoff_host_a1_003``) and
+every own check of both revisions, and ended with exit 0::
+
+  SIGNOFF PASS irb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  15 passed, 0 failed
+  SIGNOFF PASS irb_lane_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+  CHECK idle_ratio PASS 9.71 % (limit 15)
+  15 passed, 0 failed
+  CHECK spare_count_lane PASS 8 gates (limit 30)
+  CHECK spare_count_host PASS 8 gates (limit 30)
+  CHECK gds_xor_lane PASS 0 layers (limit 0)
+  CHECK gds_xor_host PASS 0 layers (limit 0)
+
+Both A1 netlists were proved equal to the patched RTL. The A1 idle ratio,
+which had failed at 736bdc7, passed in the same run as the rest. The whole
+runs took 5, 19, 5 and 21 minutes. Setup and hold are those of the run at
+736bdc7: +9.4 and +4.8 ps (lane), +10.5 and +3.2 ps (top), +8.5 and +3.9 ps
+(A1 lane), +9.8 and +3.2 ps (A1 top). The top's global route still ended
+with 2 tracks over, and layout run 064 replaced run 058 afterwards, so this
+run's layouts are not the ones released.
