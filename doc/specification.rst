@@ -535,7 +535,8 @@ channels take the full 12 um.
 The routed top showed that the mouth between lanes 2 and 3 carries more than
 the turning wires. The global route takes some 170 AXI, scan, clock and reset
 wires from the south edge up that channel rather than over the lanes on M7,
-because the AXI slave and the clock roots sit at the mouth, and about 25 band
+because the AXI slave sits at the mouth and both clocks enter at the
+channel's foot, and about 25 band
 nets cross its row as well: some 560 wires at the lanes' band edge, where a
 12 um channel's 21 gcell columns give about 630 vertical tracks after the
 router's reserve. The mouth then ended one or two tracks over capacity in
@@ -838,9 +839,11 @@ technology LEF, and V0 exists only inside the cells, so the rewiring draws
 nothing below M1.
 
 A0 carries spare gates and spare scan flops, at least 2% of cell area in the
-lane and in the top. They stand in groups beside the bank compare logic in
-every pair channel, beside the lane's adjacency compare and beside the lane's
-status registers. The spare flops are on clock leaves and on scan chains.
+lane and in the top. They stand in groups beside each bank's compare and
+response registers in the pair channels (one group for each bank from layout
+run 067; one for each pair before), beside the lane's adjacency compare and
+beside the lane's status registers. The spare flops are on clock leaves and
+on scan chains.
 
 .. list-table::
    :header-rows: 1
@@ -874,11 +877,16 @@ which keeps its name ``response_action``:
 The flood and trap codes (2 and 3) differ only in bit 0, and the data of
 bit 1 is the miss. The data of bit 0 therefore becomes its A0 data OR the
 miss AND ``key_flags``, one AO22 at each of the eight banks. That gate and
-the wire to its pair's spare group are added to path 2 of section *Critical
+the wire to its bank's spare group are added to path 2 of section *Critical
 paths* on bit 0. In layout run 047 the least setup slack at that input is
 82.2 ps at SS (bank 5, which has a spare AO22 within 19 um of all that it
 joins), and every bank has a spare AO22 within 61 um of the registers and
-gates that it joins.
+gates that it joins. The gate and its detour cost 45 to 90 ps of the path on
+the routed layouts of runs 058 and 065, and bank 5's path kept only 16 to
+46 ps in run 065, where A1 then missed setup by 31 ps. From layout run 067
+the layout flow keeps 80 ps in hand at the eight inputs, by a bound of
+863 ps that holds in its own sessions alone; sign-off times the path to the
+period as before.
 The lane decodes ``mrsp_action`` 3 into ``TRAP_MISS`` in A0 already, so the
 change touches only the top.
 

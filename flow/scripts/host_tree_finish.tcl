@@ -56,6 +56,7 @@ set lead [choose_clock_pad_cells axi_lead $pads]
 puts [format "axi trunk: %d pad buffers, axi_clk %.1f ps ahead of core_clk once their cells are chosen" [llength $pads] $lead]
 
 # the pads have moved setup and hold
+source [file join [file dirname [info script]] a1_tap_margin.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
