@@ -418,3 +418,56 @@ M6 edge at (103.2, 17.1) um, is unchanged: that gcell row straddles the
 lower edge of the way-2 adjacency SRAM, which stands flush with the core's
 north edge and blocks M1 to M4 over a third of the row, and it appeared with
 the lane's setup repair margin (run 054). It stays listed.
+
+Margin for change a on the new top (runs 065 to 067)
+-----------------------------------------------------
+
+Run 065 is the top that ``make signoff`` built at commit 1c56183, the same
+as run 064. Its A1 top missed setup by 31.1 ps at bank 5 (*signoff runs*).
+The ECO script reports each bank's A0 slack into ``response_action[0]`` and
+the estimate of its best spare build, on the routed layout, worst of SS and
+FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank 5, setup
+     - Run 058
+     - Run 065
+     - Run 066
+     - Run 067
+   * - A0 slack into ``response_action[0]``
+     - 103.9 ps
+     - 45.7 ps
+     - 16.3 ps
+     - 93.3 ps
+   * - Best spare build, on estimates
+     - +14.7 ps
+     - -57.2 ps
+     - -29.5 ps
+     - +44.0 ps
+   * - Its spare AO22 from what it joins
+     - 56.4 um
+     - 81.3 um
+     - from the bank's own group
+     - from the bank's own group
+
+The gate and its detour cost 45 to 90 ps at the eight banks. Run 066 (scratch)
+put a spare group beside each bank, at the mean of that bank's compare and
+response registers, with half the area and four flops each; the spare was
+nearer, but the A0 path of that placement kept only 16.3 ps. Run 067 added,
+in the layout flow's sessions alone, a bound of 863 ps (80 ps in hand) on
+the eight ``response_action[0]`` inputs from the tree stage on
+(``flow/scripts/a1_tap_margin.tcl``). Sign-off and the hand-off views read
+``constraints/irb_host_func.sdc``, which has no such bound. In its scratch
+build:
+
+- global route: no overflow; detailed route: no violation
+- A0 sign-off of slack, electrical and clocks alone: setup +10.2 ps at SS,
+  hold +12.0 ps at FF
+- A1 top, slack and electrical alone: setup +10.2 ps, hold +12.0 ps; every
+  bank's build +44.0 ps or more on the ECO's estimate; 8 spare gates
+- own checks 15 of 15 at both revisions: lanes within 7.5 ps and AXI
+  -7.6 ps of the top's registers, skew 42.9 ps, block insertion 450.6 ps,
+  idle ratio 9.58%, spare area 2.78%; A1 spare count, XOR and equivalence
+  pass

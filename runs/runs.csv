@@ -83,3 +83,10 @@ signoff_lane_006,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run on 
 signoff_host_007,irb_host,sign-off,10.5,0,3.2,2,0,29515,3756.2,66.0,whole run on layout run 058 in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 15
 signoff_lane_a1_004,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run on the A1 lane (ECO on run 048) in the same make signoff: SIGNOFF PASS, 29 checks
 signoff_host_a1_003,irb_host_a1,sign-off,9.8,0,3.2,,0,29515,,66.0,whole run on the A1 top (ECO on run 058) in the same make signoff: SIGNOFF PASS, 30 checks; A1 own checks 15 of 15 (idle ratio 9.71%) with spare count, XOR and equivalence passing
+065,irb_host,GDS,10.5,0,8.8,0,0,30350,3835.0,66.0,14 um channels and lane straps on the top's M7 tracks (run 064); built by make signoff from a clean checkout at 1c56183; the A1 top built on it missed setup by 31.1 ps at bank 5; see 048_closure.rst
+066,irb_host,GDS,,,,0,0,,,,trial in a scratch build: a spare group beside each bank; bank 5's A0 path into response_action[0] kept 16.3 ps and its A1 build -29.5 ps on the ECO's estimate; not kept alone
+067,irb_host,GDS,10.2,0,12.0,0,0,,,,trial in a scratch build: run 066 and an 80 ps bound on the eight response_action[0] inputs in the layout flow; A1 top +10.2 ps setup; own checks 15 of 15 at both revisions; kept (2f37a4b); timing from sign-off runs of slack and electrical alone; see 048_closure.rst
+signoff_lane_007,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run on layout run 048 in make signoff from a clean checkout (1c56183): SIGNOFF PASS, 28 checks
+signoff_host_008,irb_host,sign-off,10.5,0,8.8,0,0,30350,3835.0,66.0,whole run on layout run 065 in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 15
+signoff_lane_a1_005,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run on the A1 lane (ECO on run 048) in the same make signoff: SIGNOFF PASS, 29 checks
+signoff_host_a1_004,irb_host_a1,sign-off,-31.1,-31.1,8.8,,0,30350,,66.0,whole run on the A1 top (ECO on run 065) in the same make signoff: SIGNOFF FAIL on slack (change a at bank 5); A1 own flat timing -55.0 ps failed

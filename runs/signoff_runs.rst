@@ -427,3 +427,33 @@ runs took 5, 19, 5 and 21 minutes. Setup and hold are those of the run at
 (A1 lane), +9.8 and +3.2 ps (A1 top). The top's global route still ended
 with 2 tracks over, and layout run 064 replaced run 058 afterwards, so this
 run's layouts are not the ones released.
+
+make signoff at commit 1c56183
+------------------------------
+
+``make signoff`` ran in a fresh clone of commit 1c56183 (14 um channels and
+the lanes' M7 straps on the top's tracks) with ``build/`` empty, ten cores
+for sign-off, from 16:08 to 17:18 UTC. It rebuilt the lane (run 048 again)
+and the top (run 065, the same global route as scratch run 064, with no
+overflow) and ended with exit 2::
+
+  SIGNOFF PASS irb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  15 passed, 0 failed
+  SIGNOFF PASS irb_lane_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL irb_host_a1 (not signed off): 29 passed; failed: slack; not applicable: antenna, rebuilt, faults, record
+    fail setup/func/SS: -0.031119 ns (at least 0), gen_bank[5].u_bank.u_request_mux.key[8]$_DFF_P_/QN to gen_bank[5].u_bank.u_compare.response_action[0]$_DFF_P_/D
+  CHECK flat_timing FAIL -55.0 ps (limit 0)
+  14 passed, 1 failed
+  CHECK spare_count_host PASS 9 gates (limit 30)
+
+The A0 top (``signoff_host_008``) passed with setup +10.5 ps and hold
++8.8 ps, and its own checks with skew 45.0 and -52.8 ps at SS. The A1 top
+(``signoff_host_a1_004``) missed setup by 31.1 ps on change a at bank 5: in
+run 065 that bank's response register stands 60 um north of its key
+registers, the A0 path into it kept 45.7 ps, and the nearest spare AO22 of
+the pair's group, at the mean of both banks' registers, lay 81 um from what
+it joins (-57.2 ps on the ECO's estimate). The A1 own flat timing check
+failed on the same path. Commit 2f37a4b gives each bank its own spare group
+and keeps 80 ps in hand at the eight inputs in the layout flow (runs 066 and
+067 in ``048_closure.rst``).
