@@ -471,3 +471,10 @@ build:
   -7.6 ps of the top's registers, skew 42.9 ps, block insertion 450.6 ps,
   idle ratio 9.58%, spare area 2.78%; A1 spare count, XOR and equivalence
   pass
+
+The layout picture and congestion map in ``doc/images`` were drawn from the
+scratch build of run 067, whose DEF is byte for byte that of run 068
+(``make picture-host congestion-host``). The map counts each gcell's wires
+over its tracks on all layers, without the router's reserve, and shows the
+fullest gcell, in the band between bank pairs, at 114% and 324 gcells over
+100%; the global route itself ends with no edge over its capacity.

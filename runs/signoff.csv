@@ -5,38 +5,38 @@ irb_host,bench_idle_start_ns,18056.6
 irb_host,bench_latency_cycles,12
 irb_host,bench_load_end_ns,18037.7
 irb_host,bench_load_start_ns,12379.7
-irb_host,cell_area_um2,3756.25
+irb_host,cell_area_um2,3664.83
 irb_host,core_area_um2,149046
 irb_host,die_area_um2,149046
 irb_host,excepted_endpoints,10
 irb_host,exceptions,7
-irb_host,hold_slack_ns,0.003199
+irb_host,hold_slack_ns,0.01201
 irb_host,max_delays_ns,2.829
 irb_host,period_ns,0.943
-irb_host,power_mw,181.069
-irb_host,setup_slack_ns,0.010471
+irb_host,power_mw,180.724
+irb_host,setup_slack_ns,0.010181
 irb_host,synth_cells,11549
 irb_host,timed_endpoints,25048
-irb_host,wire_length_um,844728
+irb_host,wire_length_um,840527
 irb_host_a1,bench_headers_per_cycle,3.279
 irb_host_a1,bench_idle_end_ns,19942.6
 irb_host_a1,bench_idle_start_ns,18056.6
 irb_host_a1,bench_latency_cycles,12
 irb_host_a1,bench_load_end_ns,18037.7
 irb_host_a1,bench_load_start_ns,12379.7
-irb_host_a1,cell_area_um2,3756.25
+irb_host_a1,cell_area_um2,3664.83
 irb_host_a1,core_area_um2,149046
 irb_host_a1,die_area_um2,149046
 irb_host_a1,excepted_endpoints,10
 irb_host_a1,exceptions,7
-irb_host_a1,hold_slack_ns,0.003199
+irb_host_a1,hold_slack_ns,0.01201
 irb_host_a1,max_delays_ns,2.829
 irb_host_a1,period_ns,0.943
-irb_host_a1,power_mw,181.097
-irb_host_a1,setup_slack_ns,0.009843
+irb_host_a1,power_mw,180.75
+irb_host_a1,setup_slack_ns,0.01021
 irb_host_a1,synth_cells,11388
 irb_host_a1,timed_endpoints,25048
-irb_host_a1,wire_length_um,845189
+irb_host_a1,wire_length_um,841016
 irb_lane,bench_headers_per_cycle,3.279
 irb_lane,bench_idle_end_ns,19942.6
 irb_lane,bench_idle_start_ns,18056.6
