@@ -5,7 +5,7 @@ The block ``irb_host`` is delivered to the chip top as a hardened macro of
 440.208 x 338.580 um in ASAP7, placed once for each of the chip's four ingress
 pipelines. It contains four instances of the hardened lane ``irb_lane``, each
 175.338 x 102.6 um, and 32 SRAMs. Both outlines are those of the routed DEF of
-layout runs 051 (top) and 048 (lane), and revision A1 keeps them. The
+layout runs 068 (top) and 048 (lane), and revision A1 keeps them. The
 behaviour at the ports and registers is given in *Interface*, and the design
 in *Specification*.
 
@@ -79,8 +79,8 @@ environment or name a file outside its folder, and a new timer session at the
 slow corner and another at the fast corner must read it without error, with
 the kit's Liberty, the folder's netlist and, at the top, the folder's lane
 Liberty, every object query of the file finding something. All eight files
-passed in the build of both folders from layout runs 048 and 051 and their A1
-layouts.
+passed in the build of both folders from layout runs 048 and 067 (whose DEF
+is byte for byte that of run 068) and their A1 layouts.
 
 Ports by edge
 -------------
@@ -127,7 +127,7 @@ Ports by edge
      - 50 ps input and output delay, held at 0 (``scan_en``,
        ``test_mode``)
 
-The pins lie at these places in layout run 051, measured from the lower left
+The pins lie at these places in layout run 068, measured from the lower left
 corner of the outline (DEF of the top). Header and descriptor pins are on M4,
 with some handshake pins on M6, and the south pins on M5 and M7.
 
@@ -150,7 +150,7 @@ with some handshake pins on M6, and the south pins on M5 and M7.
    * - ``axi_clk``, ``axi_rst_n``, ``core_rst_n``, ``test_mode``
      - south edge, x = 215.1 to 215.3 um
    * - ``scan_en``, ``core_clk``
-     - south edge, x = 220.1 and 220.5 um
+     - south edge, x = 220.1 and 220.9 um
    * - ``scan_in``, ``scan_out``
      - south edge, x = 229.0 to 235.3 um and 255.4 to 261.6 um
 
@@ -244,7 +244,7 @@ none crossing a lane boundary.
 Shift is entered with ``scan_en`` and ``test_mode`` at 1, which opens every
 clock gate and bypasses the reset synchronizers. Both are 0 in functional
 operation. In the chain tables traced from the routed netlists of layout runs
-048 and 051 each lane chain holds 405 to 413 flops and each top chain 365 to
+048 and 068 each lane chain holds 405 to 413 flops and each top chain 365 to
 387. The kit's scan flop has only an inverted output, so a chain's polarity
 follows the number of its flops and inverters: every top chain inverts, and
 of the lane's chains the even-numbered ones invert and the odd-numbered ones
@@ -290,16 +290,16 @@ the block's, so the chip budget must leave the whole 2.5% to the block.
    * - Top, M9 pins to its cells and to the lane pins
      - 1.5%
      - 10.5 mV
-     - 0.84% on ``VDD``, 0.76% on ``VSS`` (layout run 047)
+     - 0.82% on ``VDD``, 0.81% on ``VSS`` (layout run 068)
    * - Lane, M6 pins to its cells
      - 1.0%
      - 7.0 mV
-     - 0.70% (layout run 037)
+     - 0.60% on ``VDD``, 0.45% on ``VSS`` (layout run 048)
 
 Each rail carries the block's whole current, into ``VDD`` and out of
 ``VSS``. On the ``workload`` run at the typical corner the block takes
-181.4 mW (sign-off of layout run 047), about 259 mA per rail at 0.7 V, of
-which each lane takes 31.8 mW (sign-off of layout run 037), about 45 mA. The
+180.7 mW (sign-off of layout run 068), about 258 mA per rail at 0.7 V, of
+which each lane takes 31.8 mW (sign-off of layout run 048), about 45 mA. The
 SRAMs enter these figures with the power that the specification plans for
 them, so the figures are estimates. The figures of the layouts in the
 hand-off folders come with their sign-off runs (see the README).
@@ -355,7 +355,7 @@ in the chip top without a change to the floorplan. Two behaviours differ, and
      - 0 to 2
      - 0 to 3
 
-The files of the two folders, built from layout runs 048 and 051 and their A1
+The files of the two folders, built from layout runs 048 and 067 and their A1
 layouts, compare as follows.
 
 .. list-table::
@@ -383,9 +383,7 @@ layouts, compare as follows.
        lacks because the pin is tied. The other arcs of both levels move with
        the new extraction, most of them by under 1 ps.
    * - SDC
-     - The lane's files are the same. The top's differ only in the register
-       whose clock pin the ``core_clk`` port delays name, a neighbour in the
-       same request queue entry, and every number is the same.
+     - The same, byte for byte, at both levels.
 
 For A1 the chip top must take every view but the LEF again and check again:
 

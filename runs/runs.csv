@@ -90,3 +90,14 @@ signoff_lane_007,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run on 
 signoff_host_008,irb_host,sign-off,10.5,0,8.8,0,0,30350,3835.0,66.0,whole run on layout run 065 in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 15
 signoff_lane_a1_005,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run on the A1 lane (ECO on run 048) in the same make signoff: SIGNOFF PASS, 29 checks
 signoff_host_a1_004,irb_host_a1,sign-off,-31.1,-31.1,8.8,,0,30350,,66.0,whole run on the A1 top (ECO on run 065) in the same make signoff: SIGNOFF FAIL on slack (change a at bank 5); A1 own flat timing -55.0 ps failed
+068,irb_host,GDS,10.2,0,12.0,0,0,28346,3664.8,66.0,a spare group beside each bank and 80 ps in hand at change a's inputs (run 067, the same DEF); built by make signoff from a clean checkout at 2f37a4b; own clock tree check skew 42.9 ps at SS; see 048_closure.rst
+signoff_lane_008,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run on layout run 048 in make signoff from a clean checkout (2f37a4b): SIGNOFF PASS, 28 checks
+signoff_host_009,irb_host,sign-off,10.2,0,12.0,0,0,28346,3664.8,66.0,whole run on layout run 068 in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 15
+signoff_lane_a1_006,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run on the A1 lane (ECO on run 048) in the same make signoff: SIGNOFF PASS, 29 checks
+signoff_host_a1_005,irb_host_a1,sign-off,10.2,0,12.0,,0,28346,,66.0,whole run on the A1 top (ECO on run 068) in the same make signoff: SIGNOFF PASS, 30 checks; A1 own checks 15 of 15, spare count 8 and 8, XOR 0 layers, both netlists equivalent
+release_lane_002,irb_lane,release,9.4,0,4.8,1,0,15374,2623.4,56.0,signoff run --release after the make signoff at 2f37a4b: SIGNOFF PASS, 29 checks, record included
+release_host_001,irb_host,release,10.2,0,12.0,0,0,28346,3664.8,66.0,signoff run --release after the make signoff at 2f37a4b, first try: SIGNOFF FAIL on levels and record (the lane's GDS written again after its release run); not counted
+release_lane_a1_001,irb_lane_a1,release,8.5,0,3.9,,0,15374,,56.0,signoff run --release at 2f37a4b on the rebuilt build: SIGNOFF PASS, 30 checks, record included
+release_host_a1_001,irb_host_a1,release,10.2,0,12.0,,0,28346,,66.0,signoff run --release at 2f37a4b: SIGNOFF PASS, 31 checks, record included
+release_lane_003,irb_lane,release,9.4,0,4.8,1,0,15374,2623.4,56.0,signoff run --release at 2f37a4b again on the rebuilt lane: SIGNOFF PASS, 29 checks, record included
+release_host_002,irb_host,release,10.2,0,12.0,0,0,28346,3664.8,66.0,signoff run --release at 2f37a4b: SIGNOFF PASS, 30 checks, record 21 of 21; release 1.0

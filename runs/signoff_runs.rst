@@ -457,3 +457,114 @@ it joins (-57.2 ps on the ECO's estimate). The A1 own flat timing check
 failed on the same path. Commit 2f37a4b gives each bank its own spare group
 and keeps 80 ps in hand at the eight inputs in the layout flow (runs 066 and
 067 in ``048_closure.rst``).
+
+make signoff at commit 2f37a4b
+------------------------------
+
+``make signoff`` ran in a fresh clone of commit 2f37a4b with ``build/``
+empty, ten cores for sign-off and eight threads for the layout, from 17:41 to
+18:43 UTC, and ended with exit 0. It rebuilt the lane (run 048) and the top
+(run 068, whose DEF is byte for byte that of scratch run 067), made the four
+whole runs with ``--record`` (``signoff_lane_008``, ``signoff_host_009``,
+``signoff_lane_a1_006``, ``signoff_host_a1_005``) and every own check of both
+revisions::
+
+  SIGNOFF PASS irb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  15 passed, 0 failed
+  SIGNOFF PASS irb_lane_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+  15 passed, 0 failed
+  CHECK spare_count_lane PASS 8 gates (limit 30)
+  CHECK spare_count_host PASS 8 gates (limit 30)
+  CHECK gds_xor_lane PASS 0 layers (limit 0)
+  CHECK gds_xor_host PASS 0 layers (limit 0)
+
+Both A1 netlists were proved equal to the patched RTL. The top's global
+route ends with no overflow; the lane's keeps its one track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane A0
+     - Top A0
+     - Lane A1
+     - Top A1
+   * - Setup WNS, func, SS
+     - +9.4 ps
+     - +10.2 ps
+     - +8.5 ps
+     - +10.2 ps
+   * - Hold WNS, FF
+     - +4.8 ps
+     - +12.0 ps
+     - +3.9 ps
+     - +12.0 ps
+   * - Cells placed
+     - 15,374
+     - 28,346
+     - 15,374
+     - 28,346
+   * - Nets rerouted by the ECO, spare gates used
+     -
+     -
+     - 29, 8 and one flop
+     - 40, 8
+   * - Headers per cycle, latency
+     - 3.279, 12 cycles
+     - 3.279, 12 cycles
+     - 3.279, 12 cycles
+     - 3.279, 12 cycles
+   * - Idle ratio (own check)
+     - 9.58%
+     -
+     - 9.58%
+     -
+
+Own clock tree check at SS (FF): lanes -6.5 to +2.6 ps (-0.9 to +7.5 ps)
+from the top's registers, AXI -0.5 ps (-7.6 ps), skew 42.9 and -41.7 ps
+(29.3 and -25.3 ps), insertion 251.6 ps in lane 3 and 450.6 ps for the block.
+Flat timing +7.2 ps, spare area 2.79% and 2.78%.
+
+Release runs at commit 2f37a4b
+------------------------------
+
+``signoff run --release -j 10`` ran on each configuration in the same clone
+after ``make signoff``. The lane's ended at 18:48 UTC::
+
+  SIGNOFF PASS irb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared 20 figures with those just recorded and passed.
+The top's release run had begun when ``make handoff PNR_THREADS=4`` was
+started beside it. The stage digests count the layout's thread count and
+every variable given on make's command line, ``SIGNOFF_CORES`` included, so
+that call rebuilt every stage of both levels under the running release,
+and a picture target started then stopped in the middle of the top's
+detailed route. The top's release run was stopped and not counted. The
+layouts were then rebuilt in the same clone with the variables of
+``make signoff`` (19:14 to 19:20 UTC); the top's DEF came out byte for byte
+that of scratch run 067, and the release runs of the top and both A1 levels
+ran on it, each comparing its figures with those that ``make signoff``
+recorded.
+
+The top's first release run (19:20 to 19:40 UTC) then failed its levels
+check, since the lane's GDS had been written again after the lane's release
+run, and with it its record check (53.6 mW with no lane counted, against
+180.72 mW recorded)::
+
+  FAIL  levels       fail irb_lane: no run of its own has judged this GDS
+  SIGNOFF FAIL irb_host (not signed off): 28 passed; failed: levels, record
+
+The lane's release was therefore made again on the rebuilt lane, and the
+top's after it. The runs on the build of 19:20 UTC::
+
+  SIGNOFF PASS irb_lane_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS irb_host_a1: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS irb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS irb_host: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each record check compared its figures with those of ``make signoff`` and
+passed (the top 21 of 21). The top's static drop in its release run is
+0.82% on VDD and 0.81% on VSS with each lane at its own run's power, and the
+block draws 180.7 mW. Commit 2f37a4b is release 1.0.
