@@ -13,10 +13,7 @@ USAGE = "usage: stage_inputs.py STAMP VARS STAGE [FILE ...]"
 # takes all others, those that the list does not know among them, but for the
 # GDS files, which only the final stage reads, and the configuration file,
 # whose settings count one by one
-def other_stages_variables(stage, names):
-    listing = os.path.join(os.environ["FLOW_HOME"], "scripts", "variables.yaml")
-    with open(listing) as handle:
-        known = yaml.safe_load(handle)
+def other_stages_variables(stage, names, known):
     others = {"DESIGN_CONFIG"}
     for name in names:
         stages = (known.get(name) or {}).get("stages") or []
@@ -25,6 +22,18 @@ def other_stages_variables(stage, names):
         if stages and "All stages" not in stages and stage not in stages:
             others.add(name)
     return others
+
+
+# make's command line reaches the flow through MAKEFLAGS, and the project's
+# own variables on it are left out: the thread counts give the same layout at
+# any count, and a setting that the configuration reads counts in the
+# variables that it sets
+def command_line_variables(known):
+    words = re.split(r"(?<!\\) ", os.environ.get("MAKEFLAGS", ""))
+    if "--" not in words:
+        return set()
+    names = {re.match(r"\w*", word).group() for word in words[words.index("--") + 1:]}
+    return names - set(known)
 
 
 def read_variables(path):
@@ -57,16 +66,21 @@ def main():
     stamp, variables_path, stage = sys.argv[1:4]
     extra = sys.argv[4:]
 
+    listing = os.path.join(os.environ["FLOW_HOME"], "scripts", "variables.yaml")
+    with open(listing) as handle:
+        known = yaml.safe_load(handle)
     values = read_variables(variables_path)
-    others = other_stages_variables(stage, values)
+    others = other_stages_variables(stage, values, known) | command_line_variables(known)
     # the level's own results, GDS among them, are outputs of some stage
     outputs = os.path.realpath(values["WORK_HOME"]) + os.sep
     entries = {}
     files = []
     for name in sorted(values):
-        # a value that names the level's own results lists outputs, some of
-        # them by wildcard, and says nothing of a stage's inputs
-        if name in others or values["WORK_HOME"] in values[name]:
+        # a value that names the level's own results says nothing of a
+        # stage's inputs, nor do the flow's lists of the results folder
+        # (RESULTS_DEF, RESULTS_V and the like), which hold bare file names
+        # and grow as the stages write
+        if name in others or name.startswith("RESULTS_") or values["WORK_HOME"] in values[name]:
             continue
         entries[name] = hashlib.sha256(values[name].encode()).hexdigest()
         files.extend(token for token in values[name].split()
