@@ -20,29 +20,16 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
-    "top": "irb_host_tb",
+    "top": "irb_lane_tb",
     "files": [
-      "rtl/common/irb_sync.sv",
-      "rtl/common/irb_sram_256x256.sv",
-      "rtl/top/irb_reset.sv",
-      "rtl/top/irb_axi_slave.sv",
-      "rtl/top/irb_host_config.sv",
-      "rtl/top/irb_request_queue.sv",
-      "rtl/top/irb_bank_arbiter.sv",
-      "rtl/top/irb_request_mux.sv",
-      "rtl/top/irb_bank_compare.sv",
-      "rtl/top/irb_mac_bank.sv",
-      "rtl/top/irb_response_mux.sv",
-      "rtl/top/irb_host.sv",
       "model/irb_model_pkg.sv",
       "tb/irb_bench_pkg.sv",
-      "tb/irb_host_tb.sv"
+      "tb/irb_lane_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload", "+test=latency", "+test=reset_core", "+test=reset_axi", "+test=axi_regs", "+test=table_writes", "+test=backpressure", "+test=adjacency_load", "+test=actions", "+test=bank_conflict"]
+    "plusargs": ["+test=requests", "+test=workload", "+test=latency", "+test=reset_core", "+test=backpressure", "+test=table_writes", "+test=status", "+test=adjacency_load", "+test=actions", "+test=credits"]
   },
   "spec": "doc/specification.rst",
   "model": "model/irb_model_pkg.sv",

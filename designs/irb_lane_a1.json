@@ -20,29 +20,16 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
-    "top": "irb_host_tb",
+    "top": "irb_lane_tb",
     "files": [
-      "build/a1/src/rtl/common/irb_sync.sv",
-      "build/a1/src/rtl/common/irb_sram_256x256.sv",
-      "build/a1/src/rtl/top/irb_reset.sv",
-      "build/a1/src/rtl/top/irb_axi_slave.sv",
-      "build/a1/src/rtl/top/irb_host_config.sv",
-      "build/a1/src/rtl/top/irb_request_queue.sv",
-      "build/a1/src/rtl/top/irb_bank_arbiter.sv",
-      "build/a1/src/rtl/top/irb_request_mux.sv",
-      "build/a1/src/rtl/top/irb_bank_compare.sv",
-      "build/a1/src/rtl/top/irb_mac_bank.sv",
-      "build/a1/src/rtl/top/irb_response_mux.sv",
-      "build/a1/src/rtl/top/irb_host.sv",
       "build/a1/src/model/irb_model_pkg.sv",
       "build/a1/src/tb/irb_bench_pkg.sv",
-      "build/a1/src/tb/irb_host_tb.sv"
+      "build/a1/src/tb/irb_lane_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload", "+test=latency", "+test=reset_core", "+test=reset_axi", "+test=axi_regs", "+test=table_writes", "+test=backpressure", "+test=adjacency_load", "+test=actions", "+test=bank_conflict", "+test=trap_miss", "+test=multi_hit"]
+    "plusargs": ["+test=requests", "+test=workload", "+test=latency", "+test=reset_core", "+test=backpressure", "+test=table_writes", "+test=status", "+test=adjacency_load", "+test=actions", "+test=credits", "+test=multi_hit"]
   },
   "spec": "doc/specification.rst",
   "model": "build/a1/src/model/irb_model_pkg.sv",

@@ -124,18 +124,6 @@ model = ["$src/rtl/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["$src/rtl/models/fakeram_256x128.sv"]
 
-# the bank SRAM stands in the top, whose bench tests the lane
-[[macro]]
-name = "fakeram7_256x256"
-model = ["$src/rtl/models/fakeram7_256x256.sv"]
-
-# the lane alone, for its request port and the exact edges of the multi-hit flag, which the
-# block's ports cannot show
-[[extra_bench]]
-top = "irb_lane_tb"
-files = ["$src/model/irb_model_pkg.sv", "$src/tb/irb_bench_pkg.sv", "$src/tb/irb_lane_tb.sv"]
-plusargs = ["+test=requests", "+test=multi_hit"]
-
 [[allow]]
 what = "unread_input"
 names = ["hdr_data[0]", "hdr_data[1]", "hdr_data[2]", "hdr_data[3]", "hdr_data[4]", "hdr_data[5]", "hdr_data[6]", "hdr_data[7]", "hdr_data[8]", "hdr_data[9]", "hdr_data[10]", "hdr_data[11]", "hdr_data[12]", "hdr_data[13]", "hdr_data[14]", "hdr_data[15]", "hdr_data[16]", "hdr_data[17]", "hdr_data[18]", "hdr_data[19]", "hdr_data[20]", "hdr_data[21]", "hdr_data[22]", "hdr_data[23]", "hdr_data[24]", "hdr_data[25]", "hdr_data[26]", "hdr_data[27]", "hdr_data[28]", "hdr_data[29]", "hdr_data[30]", "hdr_data[31]", "hdr_data[32]", "hdr_data[33]", "hdr_data[34]", "hdr_data[35]", "hdr_data[36]", "hdr_data[37]", "hdr_data[38]"]

@@ -352,16 +352,21 @@ diff -ru a/tb/irb_host_tb.sv b/tb/irb_host_tb.sv
 diff -ru a/tb/irb_lane_tb.sv b/tb/irb_lane_tb.sv
 --- a/tb/irb_lane_tb.sv
 +++ b/tb/irb_lane_tb.sv
-@@ -404,11 +404,94 @@
-     drain();
+@@ -297,6 +297,7 @@
+         item.header = hdr_data;
+         item.accepted = cycle;
+         expected.push_back(item);
++        model.header_accepted(0, hdr_data, cycle);
+         accepted_count++;
+       end
+       if (mreq_valid === 1'b1) begin
+@@ -1359,11 +1360,88 @@
+     if (stalls == 0) fail("the lane never ran out of credits");
    endtask
  
 +  task automatic status_write(logic [3:0] bits);
-+    @(negedge core_clk);
-+    cfg_status_we = 1'b1;
-+    cfg_status_wdata = bits;
-+    @(negedge core_clk);
-+    cfg_status_we = 1'b0;
++    void'(sw.post_write(REG_STATUS, {28'b0, bits}));
++    apply_writes();
 +  endtask
 +
 +  task automatic expect_flag(bit value, string label);
@@ -391,10 +396,8 @@ diff -ru a/tb/irb_lane_tb.sv b/tb/irb_lane_tb.sv
 +    drain();
 +    expect_flag(1, "two hits");
 +    status_write(4'b0111);
-+    wait_cycles(3);
 +    expect_flag(1, "write of 0");
 +    status_write(4'b1000);
-+    wait_cycles(3);
 +    expect_flag(0, "write of 1");
 +    wait_cycles(50);
 +    expect_flag(0, "idle with two hits in the hit register");
@@ -411,7 +414,7 @@ diff -ru a/tb/irb_lane_tb.sv b/tb/irb_lane_tb.sv
 +        for (int i = 0; i < 20; i++) begin
 +          status_write(4'b1000);
 +          strobes++;
-+          wait_cycles(3 + rng.below(9));
++          wait_cycles(rng.below(6));
 +        end
 +      end
 +      while (script.size() > 0 || hdr_valid === 1'b1) begin
@@ -434,7 +437,6 @@ diff -ru a/tb/irb_lane_tb.sv b/tb/irb_lane_tb.sv
 +    end
 +    expect_flag(1, "after the stream");
 +    status_write(4'b1000);
-+    wait_cycles(3);
 +    expect_flag(0, "write of 1 after the stream");
 +    $display("multi_hit: %0d clears under a stream of %0d multi-hit headers", strobes, last - first + 1);
 +  endtask
@@ -448,10 +450,10 @@ diff -ru a/tb/irb_lane_tb.sv b/tb/irb_lane_tb.sv
      rng = new(seed);
      sw = new(rng);
      failed = 0;
-@@ -451,6 +534,7 @@
- 
-     case (test_name)
-       "requests": run_requests();
+@@ -1429,6 +1507,7 @@
+       "adjacency_load": run_adjacency_load();
+       "actions": run_actions();
+       "credits": run_credits();
 +      "multi_hit": run_multi_hit();
        default: fail($sformatf("no run named %s", test_name));
      endcase
