@@ -137,6 +137,12 @@ picture-lane: $(LANE_RESULTS)/6_final.odb
 picture-host: $(HOST_RESULTS)/6_final.odb
 	$(call picture,irb_host,$<,doc/images/irb_host_routed.png,M7)
 
+# nets that cross each channel mouth in the top's global route, by kind
+.PHONY: mouth-host
+mouth-host: $(HOST_RESULTS)/5_1_grt.odb
+	env DEF_DB=$< DEF_FILE=$(HOST_RESULTS)/5_1_grt.def $(PNR_EXE) -exit flow/scripts/write_def.tcl > $(HOST_RESULTS)/5_1_grt.def.log 2>&1
+	$(PYTHON) flow/scripts/channel_mouth.py $(HOST_RESULTS)/route.guide $(HOST_RESULTS)/5_1_grt.def $(LANE_RESULTS)/irb_lane.lef
+
 # demand over tracks in every gcell of the top's global route
 congestion-host: $(HOST_RESULTS)/5_1_grt.odb
 	$(call route_segments,$<,$(HOST_RESULTS)/5_1_grt.segments,$(HOST_RESULTS)/5_1_grt.grid)

@@ -393,8 +393,8 @@ if {$level eq "irb_host"} {
         if {$order} {
             set north [expr {[lindex $lane1 0] - [lindex $lane0 2]}]
             set south [expr {[lindex $lane3 0] - [lindex $lane2 2]}]
-            verdict [expr {$north >= 13.0 && $north <= 14.0 && $south >= 13.0 && $south <= 14.0}] lanes/channels \
-                [format "channels of %.2f and %.2f um between the lanes of each row (target 13 to 14)" $north $south]
+            verdict [expr {$north > 0.0 && $north <= 12.0 && $south > 0.0 && $south <= 12.0}] lanes/channels \
+                [format "channels of %.2f and %.2f um between the lanes of each row (target at most 12)" $north $south]
             set edge [expr {min([lindex $lane0 0] - $die_x0, [lindex $lane2 0] - $die_x0, $die_x1 - [lindex $lane1 2], \
                 $die_x1 - [lindex $lane3 2], $die_y1 - [lindex $lane0 3], $die_y1 - [lindex $lane1 3], \
                 [lindex $lane2 1] - $die_y0, [lindex $lane3 1] - $die_y0)}]

@@ -178,8 +178,9 @@ descriptors of lanes 0 and 2 cross the band and run up the channels, about
 260 um from the die edge. Responses travel from the bank response registers
 through the response multiplexer beside the lane's pins, up to 300 um. The
 request queue and its credit register stand beside the lane's pins. The
-configuration registers and the reset pipeline sit beside the AXI slave at
-the south centre of the band, up to 300 um from the farthest lane pins. In
+configuration registers, the AXI slave and the reset pipeline sit in the band
+over lane 2, in the gap between the two western bank pairs, up to about
+300 um from the farthest lane pins (those of lane 1). In
 ``shift`` the scan pins on the south edge are up to about 415 um from the pins
 of lanes 0 and 1. Each budget covers the worst of the four lanes, since one
 layout serves all of them.
@@ -342,6 +343,34 @@ Exceptions
        ``set_false_path -hold`` from ``axi_rst_n``
      - top, ``func``, the hold exception sign-off only
      - The same for the synchronizer on ``axi_clk``.
+
+The layout flow of the top adds two bounds of its own from the clock tree
+stage on, so that revision A1, which can resize no cell, finds its new paths
+with time in hand. They only tighten paths, and sign-off and the hand-off
+views read the committed files, which have neither
+(``flow/scripts/a1_tap_margin.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Bound
+     - Where
+     - Reason
+   * - ``set_max_delay 863`` to the D pins of the eight
+       ``response_action[0]`` registers
+     - top, layout flow only
+     - Change a puts a spare AO22 in front of each register. The gate and
+       its detour cost 45 to 90 ps, and A1 missed setup by 31 ps at bank 5
+       in layout run 065, so 80 ps are kept in hand.
+   * - ``set_max_delay 400 -ignore_clock_latency`` from each lane's
+       ``cfg_status[3]`` pin to ``u_axi_slave.s_axi_rdata[3]``
+     - top, layout flow only
+     - The A0 lane view gives bit 3 no arc, so without the bound its wire to
+       the AXI slave over lane 2 is never timed in A0. In layout run 069
+       the A1 read of lane 1's bit missed setup by 54 ps. With the bound the
+       wire and the read multiplexer leave A1 about 65 ps when the flag
+       leaves the lane 562 ps after its clock pin.
 
 There is no multicycle path and no false path between registers. In
 ``shift`` the tester drives both resets in step with the shift clock, and

@@ -446,7 +446,8 @@ across the middle holds the top. Lanes 0 and 1 are placed north of the band
 in R0, and lanes 2 and 3 south of it in MX, so every lane has its headers on
 its west edge, its descriptors on its east edge and its MAC and configuration
 pins facing the band. The two lanes of a row are separated by a plain channel
-of 14 um. A strip of top rows runs along the die edge for port buffers.
+of at most 12 um. A strip of top rows runs along the die edge for port
+buffers.
 
 .. image:: images/floorplan.svg
    :width: 90%
@@ -482,8 +483,9 @@ Band height and the centre cut
 The band holds the eight 84 um tall banks in one row of four mirrored pairs.
 Each pair channel holds its banks' compare logic, arbitration copies and
 request multiplexers. The request queues and response multiplexers sit at the
-band's north and south edges beside each lane's pins, and the AXI slave at the
-south centre.
+band's north and south edges beside each lane's pins. The configuration
+registers and the AXI slave share the gap between the two western bank
+pairs, over lane 2, with the AXI ports on the south edge below them.
 
 The band's height is set by the horizontal wires that cross it. A cut
 through the band's centre is crossed by about 1,440 horizontal nets.
@@ -532,17 +534,49 @@ M7, 770 in all, so the turning wires take half of them. A 10 um channel would
 offer about 640, of which only about 480 remain after straps and vias, so the
 channels take the full 12 um.
 
-The routed top showed that the mouth between lanes 2 and 3 carries more than
-the turning wires. The global route takes some 170 AXI, scan, clock and reset
-wires from the south edge up that channel rather than over the lanes on M7,
-because the AXI slave sits at the mouth and both clocks enter at the
-channel's foot, and about 25 band
-nets cross its row as well: some 560 wires at the lanes' band edge, where a
-12 um channel's 21 gcell columns give about 630 vertical tracks after the
-router's reserve. The mouth then ended one or two tracks over capacity in
-every layout from run 049 to run 058. Channels of 14 um add about 100 tracks,
-and the top's global route ends with no overflow (layout run 064, see
-*runs*). The strips beside the lanes lose 1 um each.
+The routed top showed that the mouth between lanes 2 and 3 can carry more
+than the turning wires. With the AXI slave in the band directly above that
+channel and the AXI and scan ports beside its foot, the global route took the
+AXI and scan wires from the south edge up the channel rather than over the
+lanes on M7. At the lanes' band edge the mouth was then crossed by 607 nets
+(385 turning, 121 AXI, 93 scan and 8 others, layout run 068), and a
+channel of 12 um ended one or two tracks over capacity in every layout from
+run 049 to run 058. Layout runs 064 to 068 widened the channels to 14 um,
+beyond the specification's limit.
+
+The south edge is therefore laid out so that only the turning wires, the two
+clocks, the two resets and the test controls use the channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - South port group
+     - Span, fraction of the die width
+     - Destination
+   * - AXI4-Lite
+     - 0.18 to 0.27
+     - AXI slave over lane 2
+   * - Scan of lanes 0 and 2, top chains 40 to 44
+     - 0.28 to 0.32
+     - the scan pins of lanes 0 and 2, and the top's western chains
+   * - Clocks, resets, ``scan_en``, ``test_mode``
+     - 0.488 to 0.512
+     - the band's centre, up the channel
+   * - Scan of lanes 1 and 3, top chains 45 to 49
+     - 0.70 to 0.74
+     - the scan pins of lanes 1 and 3, and the top's eastern chains
+
+Each group stands below its destination, so its wires climb straight over
+lane 2 or lane 3 on M7, and a route through the channel would be a detour
+along the 5 um south strip. The south strip is blocked for cells but within
+5 um of each group, where the port buffers go. In layout run 069, with
+channels of 11.958 um, 412 nets cross the south mouth (394 turning, 8 scan,
+6 AXI and 4 clock, reset and test nets) and 389 cross the north mouth, and
+the top's global route ends with no overflow. The counts take every net whose
+global route guide on M3, M5 or M7 crosses the lanes' band edge inside the
+channel, each buffered segment counted apart, and are made by ``make
+mouth-host``.
 
 Die
 ~~~
@@ -555,13 +589,12 @@ and descriptor port buffers. The die is about 423 x 325 um (137,500 um²), and
 its 32 SRAMs cover about 50,400 um² of it.
 
 The routed top is 440.208 x 338.580 um (149,046 um², 1.30:1), with the
-123 um band, lanes of 175.284 x 102.6 um and, from layout run 064, channels
-of 13.974 um between them (11.964 um in layout runs 037 to 058). The macro
-placer puts a lane on a 48 nm grid, so the east lanes are stepped west to
-keep each channel within 14 um. The lanes are narrower than planned, so the
-strips beside them on the west and east edges are about 38 um wide rather
-than 10 um, and they hold port buffers only. This outline is the one that
-the limits take at RTL freeze.
+123 um band, lanes of 175.338 x 102.6 um and, from layout run 069, channels
+of 11.958 um between them. The macro placer puts a lane on a 48 nm grid, so
+the east lanes are stepped west to keep each channel within 12 um. The lanes
+are narrower than planned, so the strips beside them on the west and east
+edges are about 39 um wide rather than 10 um, and they hold port buffers only.
+This outline is the one that the limits take at RTL freeze.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -588,7 +621,7 @@ balance is measured on the extracted wires, and an early lane's clock pin
 gets pad buffers, as many as fit whole into the gap. The SRAM clock pins hang on the register tree
 rather than on a tree of their own, because the paths into and out of the
 banks are among the critical ones. ``axi_clk`` also enters at the south edge
-and feeds the AXI slave at the south centre. Its tree is balanced to the core
+and feeds the AXI slave in the band over lane 2. Its tree is balanced to the core
 tree at the slave, because the paths between the domains are timed as
 ordinary single-cycle paths.
 

@@ -1,5 +1,5 @@
 # the channels between the lanes of a row carry only wires: the headers and
-# descriptors that turn there and the clock, reset and AXI wires that leave the
+# descriptors that turn there, and the clock and reset wires that leave the
 # south edge. the taps have cut the rows round the lanes, so each channel's row
 # pieces go here, with their taps.
 
@@ -48,28 +48,42 @@ foreach {west east} $lanes {
 puts "channels: $removed_rows row pieces and $removed_taps taps removed"
 
 # the strips between the lanes and the south and north edges hold the port
-# buffers of the south pins, which stand between 36% and 64% of the width.
-# elsewhere a cell there reaches the band only on M7 over a lane, between its
-# straps: repair buffers of scan paths placed 66 um from their pin left two M7
-# edges over capacity at the edge of lane 3 after layout run 047, and soft
-# blockages did not keep them out. the strips beyond the pins' span are
-# blocked, and the taps under the blockages go with the rows' other cells.
-# blocking the strips up to the channel mouth instead sent the port nets that
-# climb over the lanes through the channel, whose mouth then overflowed.
+# buffers of the south pins. elsewhere a cell there reaches the band only on M7
+# over a lane, between its straps: repair buffers of scan paths placed 66 um
+# from their pin left two M7 edges over capacity at the edge of lane 3 after
+# layout run 047, and soft blockages did not keep them out. the strips are
+# blocked but for a window round each south port group, and the taps under the
+# blockages go with the rows' other cells.
+source [file join [file dirname [info script]] host_south_pins.tcl]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr { [$die xMax] - [$die xMin] }]
 set span_margin [expr { round(5.0 * $dbu) }]
-set pins_left [expr { round(0.36 * $width) - $span_margin }]
-set pins_right [expr { round(0.64 * $width) + $span_margin }]
 set south_top [tcl::mathfunc::min {*}[lmap lane $lanes { [$lane getBBox] yMin }]]
 set north_bottom [tcl::mathfunc::max {*}[lmap lane $lanes { [$lane getBBox] yMax }]]
 set lanes_left [tcl::mathfunc::min {*}[lmap lane $lanes { [$lane getBBox] xMin }]]
 set lanes_right [tcl::mathfunc::max {*}[lmap lane $lanes { [$lane getBBox] xMax }]]
-foreach box [list \
-  [list $lanes_left [$die yMin] $pins_left $south_top] \
-  [list $pins_right [$die yMin] $lanes_right $south_top] \
-  [list $lanes_left $north_bottom $lanes_right [$die yMax]]] {
+
+set windows {}
+foreach name [dict keys $south_pin_groups] {
+  lassign [dict get $south_pin_groups $name] from to
+  lappend windows [list [expr { round($from * $width) - $span_margin }] [expr { round($to * $width) + $span_margin }]]
+}
+set blocked {}
+set left $lanes_left
+foreach window [lsort -integer -index 0 $windows] {
+  lassign $window from to
+  if { $from > $left } {
+    lappend blocked [list $left [$die yMin] $from $south_top]
+  }
+  set left [expr { max($left, $to) }]
+}
+if { $left < $lanes_right } {
+  lappend blocked [list $left [$die yMin] $lanes_right $south_top]
+}
+lappend blocked [list $lanes_left $north_bottom $lanes_right [$die yMax]]
+
+foreach box $blocked {
   odb::dbBlockage_create $block {*}$box
   lassign $box left bottom right top
   foreach inst [$block getInsts] {
@@ -81,5 +95,6 @@ foreach box [list \
     }
   }
 }
-puts [format "channels: edge strips blocked but for %.1f to %.1f um under the south pins, %d taps removed in all" \
-  [expr { double($pins_left) / $dbu }] [expr { double($pins_right) / $dbu }] $removed_taps]
+puts [format "channels: south strip open at %s um, %d taps removed in all" \
+  [join [lmap window [lsort -integer -index 0 $windows] { format "%.1f to %.1f" {*}[lmap value $window { expr { double($value) / $dbu } }] }] ", "] \
+  $removed_taps]

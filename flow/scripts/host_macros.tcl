@@ -3,13 +3,12 @@
 # pins. the eight banks stand in one row across the band as four mirrored
 # pairs, each pair centred in its quarter of the die. above the banks a strip
 # is kept free of cells for the headers and descriptors that cross the band.
-# the channel between the lanes of a row is 14 um: its mouth carries the 384
-# turning header and descriptor wires and some 170 AXI, scan, clock and reset
-# wires from the south edge, about 560 of the 630 vertical tracks that a
-# 12 um mouth offers, which left it over capacity at global route.
+# the channel between the lanes of a row is at most 12 um. its mouth carries
+# the 384 header and descriptor wires that turn there, so the AXI and scan
+# ports are placed where their wires climb over a lane instead.
 
 set edge_strip 5.0
-set channel 14.0
+set channel 12.0
 set pin_channel 14.0
 set crossing_strip 10.0
 

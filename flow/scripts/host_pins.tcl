@@ -1,7 +1,6 @@
 # each lane's header and descriptor ports lie at the height of its own pins at
 # the band end; those of the far lane run through the band beside them. AXI,
-# clocks, resets and scan enter on the south edge, the core clock in the
-# channel between lanes 2 and 3.
+# clocks, resets and scan enter on the south edge.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -57,14 +56,61 @@ constrain_lane_ports $block desc3 right [expr { $band_bottom - $reach }] $band_b
 constrain_lane_ports $block desc2 right $band_bottom [expr { $band_bottom + $reach }]
 
 # south edge
+source [file join [file dirname [info script]] host_south_pins.tcl]
+proc south { groups name width } {
+  lassign [dict get $groups $name] from to
+  return [span bottom [expr { $from * $width }] [expr { $to * $width }]]
+}
+
+proc scan_bits { lanes top_bits } {
+  set names {}
+  foreach direction {scan_in scan_out} {
+    foreach lane $lanes {
+      for { set bit [expr { 10 * $lane }] } { $bit < 10 * $lane + 10 } { incr bit } {
+        lappend names "$direction\[$bit\]"
+      }
+    }
+    foreach bit $top_bits {
+      lappend names "$direction\[$bit\]"
+    }
+  }
+  return $names
+}
+
+# the mean x of the flops at both ends of one of the top's chains, stitched by now
+proc chain_ends_x { block bit } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set total 0.0
+  set count 0
+  foreach name [list "scan_in\[$bit\]" "scan_out\[$bit\]"] {
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      set total [expr { $total + double([lindex [[$iterm getInst] getLocation] 0]) / $dbu }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 932 "chain $bit has no flop at its ends"
+  }
+  return [expr { $total / $count }]
+}
+
 set middle [expr { $width / 2 }]
 set_io_pin_constraint -pin_names [ports_like $block core_clk] -region [span bottom [expr { $middle - 1 }] [expr { $middle + 1 }]]
 set_io_pin_constraint -pin_names [concat [ports_like $block axi_clk] [ports_like $block *_rst_n] \
-  [ports_like $block scan_en] [ports_like $block test_mode]] \
-  -region [span bottom [expr { $middle - 5 }] [expr { $middle + 5 }]]
-set_io_pin_constraint -pin_names [ports_like $block s_axi_*] \
-  -region [span bottom [expr { 0.36 * $width }] [expr { 0.48 * $width }]]
-set_io_pin_constraint -pin_names [ports_like $block scan_in*] \
-  -region [span bottom [expr { 0.52 * $width }] [expr { 0.58 * $width }]] -group -order
-set_io_pin_constraint -pin_names [ports_like $block scan_out*] \
-  -region [span bottom [expr { 0.58 * $width }] [expr { 0.64 * $width }]] -group -order
+  [ports_like $block scan_en] [ports_like $block test_mode]] -region [south $south_pin_groups control $width]
+set_io_pin_constraint -pin_names [ports_like $block s_axi_*] -region [south $south_pin_groups axi $width]
+
+# each of the top's chains goes to the group on the side of its end flops,
+# with lanes 0 and 2 under lane 2 and lanes 1 and 3 under lane 3
+set west_chains {}
+set east_chains {}
+for { set bit 40 } { $bit < 50 } { incr bit } {
+  if { [chain_ends_x $block $bit] < $middle } {
+    lappend west_chains $bit
+  } else {
+    lappend east_chains $bit
+  }
+}
+puts "scan ports: top chains $west_chains west, $east_chains east"
+set_io_pin_constraint -pin_names [scan_bits {0 2} $west_chains] -region [south $south_pin_groups scan_west $width] -group -order
+set_io_pin_constraint -pin_names [scan_bits {1 3} $east_chains] -region [south $south_pin_groups scan_east $width] -group -order

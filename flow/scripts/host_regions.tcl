@@ -85,13 +85,15 @@ foreach {west east} $banks {
   incr pair
 }
 
-# the configuration and the AXI slave: the gap between the two inner pairs, at
-# the banks' height, so that the table write data leaves for all banks and
-# lanes from the band's middle rather than along its crowded south edge
-set inner [expr { [llength $banks] / 4 }]
-set centre_from [lindex $pair_edges [expr { 2 * $inner - 1 }]]
-set centre_to [lindex $pair_edges [expr { 2 * $inner }]]
-fence $block configuration [list $centre_from $bank_bottom $centre_to $bank_top] {u_config. u_axi_slave.}
+# the configuration and the AXI slave: the gap between the two western pairs,
+# at the banks' height, so that the table write data leaves for all banks and
+# lanes from the band rather than along its crowded south edge. the gap lies
+# over lane 2 with the AXI ports under it, and the AXI wires climb over the
+# lane; in the gap between the inner pairs they took the channel between
+# lanes 2 and 3, right below, and filled its mouth.
+set config_from [lindex $pair_edges 1]
+set config_to [lindex $pair_edges 2]
+fence $block configuration [list $config_from $bank_bottom $config_to $bank_top] {u_config. u_axi_slave.}
 
 # lanes: the band edge rows under the half of each lane nearer the die centre,
 # out to the middle of the channel, since every queue feeds all eight banks

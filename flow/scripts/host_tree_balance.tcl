@@ -9,6 +9,11 @@
 # leaf buffer or lane pin, one a round, until it lies within three quarters of
 # a pad of the aim, the group at the ninth decile: a later group cannot be
 # brought earlier by a pad, and one late outlier would otherwise delay all.
+# lanes count towards the aim but get no pad here: with the configuration
+# fence over lane 2 its gate set a late aim, a whole pad went on each lane
+# pin, and the routed lanes ended 20 to 31 ps behind the top's registers
+# (layout runs 069 and 070), which the routed repair cannot undo. the routed
+# repair pads an early lane on extracted wires instead.
 
 # insertion delay of the lane at the slow corner, written with its views
 set source [open $::env(LANE_CLOCK_INSERTION)]
@@ -115,7 +120,7 @@ proc balance_clock_groups { groups } {
     }
     set added 0
     dict for {key mean} $means {
-      if { $target - $mean <= 0.75 * $pad_delay } {
+      if { $target - $mean <= 0.75 * $pad_delay || [lindex [dict get $groups $key] 1] eq "lane" } {
         continue
       }
       lassign [[lindex [dict get $groups $key] 0] getAvgXY] found x y
