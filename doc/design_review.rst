@@ -119,12 +119,13 @@ been run is marked so.
        channel against about 480 usable vertical tracks.
      - medium
      - Channels of 12 um and a strip of about 10 um in the band kept free of
-       cells. The die grows to about 423 x 325 um. From layout run 064 the
-       channels are 14 um, since the mouth between lanes 2 and 3 also carries
-       some 170 wires from the south edge, and the lanes' M7 straps lie on
-       the tracks of the top's.
+       cells. The die grows to about 423 x 325 um. Layout runs 064 to 068
+       widened the channels to 14 um, beyond the outline's limit, because the
+       mouth between lanes 2 and 3 also carried some 200 AXI and scan wires
+       from the south edge. From layout run 069 the channels are 12 um again
+       and those wires climb over the lanes (see *Channels of 12 um* below).
      - The top's global route with no overflow, and its congestion map
-       committed. Passed: no overflow with a 123 um band (layout run 031). With the denser supply straps of layout runs 041 to 058 one or two tracks were over at the channel mouth and on an M7 strap column at lane 3's south edge. Layout run 064 (14 um channels, lane straps on the top's tracks) ends with no overflow at the top; map in ``doc/images/irb_host_congestion.png``.
+       committed. Passed: no overflow with a 123 um band (layout run 031). With the denser supply straps of layout runs 041 to 058 one or two tracks were over at the channel mouth and on an M7 strap column at lane 3's south edge. Layout runs 069 to 071 (channels of 11.958 um, AXI and scan ports off the channel's foot) end with no overflow at the top; map in ``doc/images/irb_host_congestion.png``.
    * - Idle power was budgeted by threshold voltage. Leakage is under 1% of
        full load, but the ungated top registers, the padded top trunk and the
        trunks above the lane clock gates could take the idle ratio past 15%.
@@ -282,3 +283,73 @@ for a set and a clear in one cycle, a write of 0, a stalled header, an IPv6
 pair, a table write, a core reset and a read, and those of the trap for a
 hit with the flag set, a miss with it clear and the contents of a
 ``TRAP_MISS`` descriptor, follow from the A0 RTL and the A1 logic as given.
+
+Channels of 12 um
+-----------------
+
+The floorplan of layout run 069 was reviewed against the requirements in the
+same way: channels of 11.958 um between the lanes of a row, the configuration
+registers and the AXI slave moved from the gap between the inner bank pairs
+to the gap between the western pairs over lane 2, and the AXI and scan ports
+in groups on the south edge below their destinations. The cases were worked
+on the global route and routed layout of run 069, on its sign-off runs of
+slack, electrical and clocks alone, on a timing run of its A1 top, and on
+layout release 1.0 (run 068) for comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - The AXI slave's read data registers move some 110 um west, so the
+       status read from lanes 1 and 3 runs up to about 280 um. In A0 bits 0
+       to 2 keep 26.9 ps of setup at SS (223.5 ps in release 1.0). Bit 3 has
+       no arc in the A0 lane view, so A0 never times its wire, and the A1 top
+       missed setup by 54 ps on lane 1's bit 3 (sign-off, run 069).
+     - high
+     - The top's layout flow bounds each lane's ``cfg_status[3]`` wire and
+       the read multiplexer at 400 ps from the clock tree stage on
+       (*Constraints*, section *Exceptions*).
+     - A1 top sign-off, setup at SS on ``s_axi_rdata``. Passed in
+       ``signoff_host_a1_006`` on layout run 072: bit 3 +236.5 ps, and the
+       A1 top +14.9 ps in all.
+   * - The gate of the configuration payload, now in the west gap, ends
+       late at the tree stage and sets a late aim for the balance pads, so a
+       whole pad goes on each lane pin. The routed lanes end 21.1 to 30.8 ps
+       behind the top's registers at SS, and the own clock tree check fails
+       (run 069, limit 30 ps).
+     - high
+     - Lanes count towards the aim but get no pad at the tree stage. The
+       routed repair pads an early lane on extracted wires, as before.
+     - Own clock tree check at SS and FF. Passed in layout run 072: lanes
+       -6.0 ps at worst, skew 43.1 ps.
+   * - Chain 49 runs on ``axi_clk`` with its flops in the west gap, but its
+       ports stood in the east group, so both of its wires crossed the
+       channel mouth, about 200 um each.
+     - low
+     - Each of the top's chains has its ports in the group on the side of
+       its end flops (chains 40 to 44 and 49 west in runs 071 and 072). Chains whose
+       end flops lie in the lane rows beside the channel still cross it.
+     - ``make mouth-host``. In run 071 eight nets of chains 43, 44, 46 and
+       47 and the scan enable cross the south mouth, against 93 scan nets in
+       release 1.0.
+   * - *Constraints* placed the configuration registers and the reset
+       pipeline at the band's south centre, and did not list the layout
+       flow's bound for change a.
+     - low
+     - Both corrected.
+     - Reading of *Constraints*.
+
+Checked and found sound: the south mouth's 407 nets (run 071) against about
+637 vertical tracks of M3, M5 and M7 after the router's reserve and one M7
+strap pair, the north mouth's 391 nets, the band's horizontal cuts at 100 to
+280 um (within 16% of release 1.0 at every cut), the M7 columns over lane 2
+(30 nets at most against about 57 tracks), the pin counts of every south
+group against its span, the AXI ports' setup and hold, the table writes to
+lanes 1 and 3 and to banks 4 to 7 from the west gap, ``rst_n`` to lane 1,
+the shift paths, and the outline rules: headers west, descriptors east, AXI
+south, lanes on M2 to M6, the top on M2 to M7, and no chain across a lane
+boundary.

@@ -5,7 +5,7 @@ The block ``irb_host`` is delivered to the chip top as a hardened macro of
 440.208 x 338.580 um in ASAP7, placed once for each of the chip's four ingress
 pipelines. It contains four instances of the hardened lane ``irb_lane``, each
 175.338 x 102.6 um, and 32 SRAMs. Both outlines are those of the routed DEF of
-layout runs 068 (top) and 048 (lane), and revision A1 keeps them. The
+layout runs 072 (top) and 048 (lane), and revision A1 keeps them. The
 behaviour at the ports and registers is given in *Interface*, and the design
 in *Specification*.
 
@@ -79,8 +79,8 @@ environment or name a file outside its folder, and a new timer session at the
 slow corner and another at the fast corner must read it without error, with
 the kit's Liberty, the folder's netlist and, at the top, the folder's lane
 Liberty, every object query of the file finding something. All eight files
-passed in the build of both folders from layout runs 048 and 067 (whose DEF
-is byte for byte that of run 068) and their A1 layouts.
+passed in the build of both folders from layout runs 048 and 072 and their
+A1 layouts.
 
 Ports by edge
 -------------
@@ -127,7 +127,7 @@ Ports by edge
      - 50 ps input and output delay, held at 0 (``scan_en``,
        ``test_mode``)
 
-The pins lie at these places in layout run 068, measured from the lower left
+The pins lie at these places in layout run 072, measured from the lower left
 corner of the outline (DEF of the top). Header and descriptor pins are on M4,
 with some handshake pins on M6, and the south pins on M5 and M7.
 
@@ -146,13 +146,20 @@ with some handshake pins on M6, and the south pins on M5 and M7.
    * - ``desc2_*``, ``desc3_*``
      - east edge, y = 107.7 to 124.9 um and 83.7 to 106.8 um
    * - AXI4-Lite
-     - south edge, x = 205.2 to 211.2 um
-   * - ``axi_clk``, ``axi_rst_n``, ``core_rst_n``, ``test_mode``
-     - south edge, x = 215.1 to 215.3 um
-   * - ``scan_en``, ``core_clk``
-     - south edge, x = 220.1 and 220.9 um
-   * - ``scan_in``, ``scan_out``
-     - south edge, x = 229.0 to 235.3 um and 255.4 to 261.6 um
+     - south edge, x = 102.4 to 111.6 um
+   * - ``scan_in``, ``scan_out`` of lanes 0 and 2 (bits 0 to 9 and 20 to
+       29) and of the top's chains 40 to 44 and 49
+     - south edge, x = 123.3 to 129.8 um
+   * - ``axi_clk``, ``axi_rst_n``, ``core_rst_n``, ``scan_en``,
+       ``test_mode``, ``core_clk``
+     - south edge, x = 214.9 to 215.1 um and 219.2 um
+   * - ``scan_in``, ``scan_out`` of lanes 1 and 3 (bits 10 to 19 and 30 to
+       39) and of the top's chains 45 to 48
+     - south edge, x = 308.3 to 312.8 um
+
+Which of the top's chains end on the west or the east group follows from
+where their flops are placed, so it can change with the layout, and the
+chip top should take the groups from the LEF abstract of the release.
 
 In ``shift`` every port has 3.0 ns of input and output delay against the
 10 ns clocks. Sign-off of the block assumes every input, clocks included,
@@ -245,7 +252,8 @@ Shift is entered with ``scan_en`` and ``test_mode`` at 1, which opens every
 clock gate and bypasses the reset synchronizers. Both are 0 in functional
 operation. In the chain tables traced from the routed netlists of layout runs
 048 and 068 each lane chain holds 405 to 413 flops and each top chain 365 to
-387. The kit's scan flop has only an inverted output, so a chain's polarity
+387, and in layout run 072 no top chain holds more than 387 (floorplan
+check). The kit's scan flop has only an inverted output, so a chain's polarity
 follows the number of its flops and inverters: every top chain inverts, and
 of the lane's chains the even-numbered ones invert and the odd-numbered ones
 do not. Revision A1 takes the flag of change b from a spare flop that stays on
@@ -290,16 +298,17 @@ the block's, so the chip budget must leave the whole 2.5% to the block.
    * - Top, M9 pins to its cells and to the lane pins
      - 1.5%
      - 10.5 mV
-     - 0.82% on ``VDD``, 0.81% on ``VSS`` (layout run 068)
+     - 1.02% on ``VDD``, 1.05% on ``VSS`` (layout run 072)
    * - Lane, M6 pins to its cells
      - 1.0%
      - 7.0 mV
-     - 0.60% on ``VDD``, 0.45% on ``VSS`` (layout run 048)
+     - 0.87% on ``VDD``, 0.55% on ``VSS`` (layout run 048)
 
 Each rail carries the block's whole current, into ``VDD`` and out of
 ``VSS``. On the ``workload`` run at the typical corner the block takes
-180.7 mW (sign-off of layout run 068), about 258 mA per rail at 0.7 V, of
-which each lane takes 31.8 mW (sign-off of layout run 048), about 45 mA. The
+187.5 mW (sign-off of layout run 072), about 268 mA per rail at 0.7 V, of
+which each lane takes 33.5 mW on the lane's own workload of one header per
+cycle (sign-off of layout run 048), about 48 mA. The
 SRAMs enter these figures with the power that the specification plans for
 them, so the figures are estimates. The figures of the layouts in the
 hand-off folders come with their sign-off runs (see the README).
@@ -355,7 +364,7 @@ in the chip top without a change to the floorplan. Two behaviours differ, and
      - 0 to 2
      - 0 to 3
 
-The files of the two folders, built from layout runs 048 and 067 and their A1
+The files of the two folders, built from layout runs 048 and 072 and their A1
 layouts, compare as follows.
 
 .. list-table::
@@ -383,7 +392,10 @@ layouts, compare as follows.
        lacks because the pin is tied. The other arcs of both levels move with
        the new extraction, most of them by under 1 ps.
    * - SDC
-     - The same, byte for byte, at both levels.
+     - The lane's the same, byte for byte. The top's differ only in the
+       register whose clock pin the port delays take as their reference,
+       which is chosen on each revision's routed layout (layout run 072 and
+       its A1 build).
 
 For A1 the chip top must take every view but the LEF again and check again:
 

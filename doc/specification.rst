@@ -473,9 +473,9 @@ placed. Every unit is at full size, so the planned size is corrected here
 rather than the design. The lane's core is sized from its synthesized cells,
 each flop counted at its scan flop's size, and its taps, at 53%: 172.6 x 100.4
 um at placement. The 100 um height holds the 84 um adjacency macros with
-rows beside them. The routed lane's die is 175.284 x 102.6 um, with 54.2%
+rows beside them. The routed lane's die was 175.284 x 102.6 um in layout run 037, with 54.2%
 utilization at global placement and 56.4% after the clock tree, repair and
-spare cells (layout run 037).
+spare cells, and is 175.338 x 102.6 um from layout run 048.
 
 Band height and the centre cut
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,23 +557,26 @@ clocks, the two resets and the test controls use the channel.
    * - AXI4-Lite
      - 0.18 to 0.27
      - AXI slave over lane 2
-   * - Scan of lanes 0 and 2, top chains 40 to 44
+   * - Scan of lanes 0 and 2, and the top's western chains
      - 0.28 to 0.32
      - the scan pins of lanes 0 and 2, and the top's western chains
    * - Clocks, resets, ``scan_en``, ``test_mode``
      - 0.488 to 0.512
      - the band's centre, up the channel
-   * - Scan of lanes 1 and 3, top chains 45 to 49
+   * - Scan of lanes 1 and 3, and the top's eastern chains
      - 0.70 to 0.74
      - the scan pins of lanes 1 and 3, and the top's eastern chains
 
 Each group stands below its destination, so its wires climb straight over
 lane 2 or lane 3 on M7, and a route through the channel would be a detour
 along the 5 um south strip. The south strip is blocked for cells but within
-5 um of each group, where the port buffers go. In layout run 069, with
-channels of 11.958 um, 412 nets cross the south mouth (394 turning, 8 scan,
-6 AXI and 4 clock, reset and test nets) and 389 cross the north mouth, and
-the top's global route ends with no overflow. The counts take every net whose
+5 um of each group, where the port buffers go. Each of the top's chains has
+its ports in the group on the side of its end flops. In layout run 071, with
+channels of 11.958 um, 407 nets cross the south mouth and 391 the north mouth,
+and the top's global route ends with no overflow. Of the 407, 393 are
+turning wires. The others are pieces of the top's chains 43, 44, 46 and 47,
+whose end flops lie in the lane rows beside the channel, the scan enable, and
+the clock, reset, test and AXI nets. The counts take every net whose
 global route guide on M3, M5 or M7 crosses the lanes' band edge inside the
 channel, each buffered segment counted apart, and are made by ``make
 mouth-host``.
@@ -616,9 +619,10 @@ and is rooted at the band's centre. The top's tree drives the four lane clock
 pins, the banks and the top registers. It is balanced to the lanes' internal
 insertion delay, taken from their timing views, so that lane and top
 registers see the same arrival. The views bound a lane's insertion delay
-rather than give the mean arrival of its registers, so after routing the
-balance is measured on the extracted wires, and an early lane's clock pin
-gets pad buffers, as many as fit whole into the gap. The SRAM clock pins hang on the register tree
+rather than give the mean arrival of its registers, so the lanes get no
+pad at the tree stage. After routing the balance is measured on the
+extracted wires, and an early lane's clock pin gets pad buffers, as many as
+fit whole into the gap. The SRAM clock pins hang on the register tree
 rather than on a tree of their own, because the paths into and out of the
 banks are among the critical ones. ``axi_clk`` also enters at the south edge
 and feeds the AXI slave in the band over lane 2. Its tree is balanced to the core
@@ -1066,12 +1070,12 @@ Figures from the runs
      - 9,775 synthesized, 15,374 placed
    * - Cells, ``irb_host`` own
      - about 15,000
-     - synthesis and layout, layout run 055
-     - 11,549 synthesized, 29,371 placed
+     - synthesis and layout, layout run 072
+     - 11,549 synthesized, 29,886 placed
    * - Idle ratio
      - at most 15%
-     - idle-ratio script, layout runs 048 and 055
-     - 9.73%
+     - idle-ratio script, layout runs 048 and 072
+     - 9.77%
 
 RTL freeze
 ----------

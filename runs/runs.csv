@@ -101,3 +101,11 @@ release_lane_a1_001,irb_lane_a1,release,8.5,0,3.9,,0,15374,,56.0,signoff run --r
 release_host_a1_001,irb_host_a1,release,10.2,0,12.0,,0,28346,,66.0,signoff run --release at 2f37a4b: SIGNOFF PASS, 31 checks, record included
 release_lane_003,irb_lane,release,9.4,0,4.8,1,0,15374,2623.4,56.0,signoff run --release at 2f37a4b again on the rebuilt lane: SIGNOFF PASS, 29 checks, record included
 release_host_002,irb_host,release,10.2,0,12.0,0,0,28346,3664.8,66.0,signoff run --release at 2f37a4b: SIGNOFF PASS, 30 checks, record 21 of 21; release 1.0
+069,irb_host,GDS,13.5,0,10.9,0,0,,,,channels of 11.958 um; configuration and AXI slave fence over lane 2 with the AXI ports under it; scan ports beside the lanes' scan pins; south mouth 412 nets (607 in run 068); A1 top -53.9 ps on lane 1's cfg_status[3]; own clock_balance 30.8 ps missed; timing from sign-off runs of slack electrical and clocks alone; see 069_channels.rst
+070,irb_host,GDS,9.5,0,10.5,0,0,,,,run 069 and a 400 ps bound in the layout flow on each lane's cfg_status[3] wire; A1 top +10.2 ps; own clock_balance 29.3 ps; timing from sign-off runs of slack and electrical alone
+071,irb_host,GDS,14.7,0,9.0,0,0,,,,run 070 with no balance pads on the lane pins at the tree stage and the top's chains in the port group on the side of their end flops; south mouth 407 nets; A1 top +14.9 ps; own checks 15 of 15 (lanes -6.0 ps; skew 43.1 ps); kept (176cd85)
+072,irb_host,GDS,14.7,0,9.0,0,0,29886,3793.6,66.0,the inputs of run 071 built by make signoff in a fresh clone at 176cd85; DEF and global route byte for byte those of run 071; south mouth 407 nets; see 069_channels.rst
+signoff_lane_009,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run on layout run 048 in make signoff from a clean checkout (176cd85) with the lane's own bench as its main bench: SIGNOFF PASS, 28 checks; power 33.5 mW and drop 0.87% from the lane bench's workload
+signoff_host_010,irb_host,sign-off,14.7,0,9.0,0,0,29886,3793.6,66.0,whole run on layout run 072 in the same make signoff: SIGNOFF PASS, 29 checks; drop 1.02% and 1.05%; own checks 15 of 15
+signoff_lane_a1_007,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run on the A1 lane (ECO on run 048) in the same make signoff: SIGNOFF PASS, 29 checks
+signoff_host_a1_006,irb_host_a1,sign-off,14.9,0,9.0,,0,29886,,66.0,whole run on the A1 top (ECO on run 072) in the same make signoff: SIGNOFF PASS, 30 checks; A1 own checks 15 of 15, spare count 8 and 8, XOR 0 layers, both netlists equivalent

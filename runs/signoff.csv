@@ -5,44 +5,44 @@ irb_host,bench_idle_start_ns,18056.6
 irb_host,bench_latency_cycles,12
 irb_host,bench_load_end_ns,18037.7
 irb_host,bench_load_start_ns,12379.7
-irb_host,cell_area_um2,3664.83
+irb_host,cell_area_um2,3793.57
 irb_host,core_area_um2,149046
 irb_host,die_area_um2,149046
 irb_host,excepted_endpoints,10
 irb_host,exceptions,7
-irb_host,hold_slack_ns,0.01201
+irb_host,hold_slack_ns,0.008988
 irb_host,max_delays_ns,2.829
 irb_host,period_ns,0.943
-irb_host,power_mw,180.724
-irb_host,setup_slack_ns,0.010181
+irb_host,power_mw,187.546
+irb_host,setup_slack_ns,0.014724
 irb_host,synth_cells,11549
 irb_host,timed_endpoints,25048
-irb_host,wire_length_um,840527
+irb_host,wire_length_um,826581
 irb_host_a1,bench_headers_per_cycle,3.279
 irb_host_a1,bench_idle_end_ns,19942.6
 irb_host_a1,bench_idle_start_ns,18056.6
 irb_host_a1,bench_latency_cycles,12
 irb_host_a1,bench_load_end_ns,18037.7
 irb_host_a1,bench_load_start_ns,12379.7
-irb_host_a1,cell_area_um2,3664.83
+irb_host_a1,cell_area_um2,3793.57
 irb_host_a1,core_area_um2,149046
 irb_host_a1,die_area_um2,149046
 irb_host_a1,excepted_endpoints,10
 irb_host_a1,exceptions,7
-irb_host_a1,hold_slack_ns,0.01201
+irb_host_a1,hold_slack_ns,0.008988
 irb_host_a1,max_delays_ns,2.829
 irb_host_a1,period_ns,0.943
-irb_host_a1,power_mw,180.75
-irb_host_a1,setup_slack_ns,0.01021
+irb_host_a1,power_mw,187.576
+irb_host_a1,setup_slack_ns,0.014874
 irb_host_a1,synth_cells,11388
 irb_host_a1,timed_endpoints,25048
-irb_host_a1,wire_length_um,841016
-irb_lane,bench_headers_per_cycle,3.279
-irb_lane,bench_idle_end_ns,19942.6
-irb_lane,bench_idle_start_ns,18056.6
+irb_host_a1,wire_length_um,827092
+irb_lane,bench_headers_per_cycle,1
+irb_lane,bench_idle_end_ns,9444.15
+irb_lane,bench_idle_start_ns,7558.15
 irb_lane,bench_latency_cycles,12
-irb_lane,bench_load_end_ns,18037.7
-irb_lane,bench_load_start_ns,12379.7
+irb_lane,bench_load_end_ns,7542.11
+irb_lane,bench_load_start_ns,1884.11
 irb_lane,cell_area_um2,2623.36
 irb_lane,core_area_um2,17394
 irb_lane,die_area_um2,17989.7
@@ -50,17 +50,17 @@ irb_lane,excepted_endpoints,0
 irb_lane,exceptions,4
 irb_lane,hold_slack_ns,0.004788
 irb_lane,period_ns,0.943
-irb_lane,power_mw,31.7777
+irb_lane,power_mw,33.472
 irb_lane,setup_slack_ns,0.009351
 irb_lane,synth_cells,9775
 irb_lane,timed_endpoints,18300
 irb_lane,wire_length_um,189637
-irb_lane_a1,bench_headers_per_cycle,3.279
-irb_lane_a1,bench_idle_end_ns,19942.6
-irb_lane_a1,bench_idle_start_ns,18056.6
+irb_lane_a1,bench_headers_per_cycle,1
+irb_lane_a1,bench_idle_end_ns,9444.15
+irb_lane_a1,bench_idle_start_ns,7558.15
 irb_lane_a1,bench_latency_cycles,12
-irb_lane_a1,bench_load_end_ns,18037.7
-irb_lane_a1,bench_load_start_ns,12379.7
+irb_lane_a1,bench_load_end_ns,7542.11
+irb_lane_a1,bench_load_start_ns,1884.11
 irb_lane_a1,cell_area_um2,2623.36
 irb_lane_a1,core_area_um2,17394
 irb_lane_a1,die_area_um2,17989.7
@@ -68,7 +68,7 @@ irb_lane_a1,excepted_endpoints,0
 irb_lane_a1,exceptions,4
 irb_lane_a1,hold_slack_ns,0.003901
 irb_lane_a1,period_ns,0.943
-irb_lane_a1,power_mw,31.7823
+irb_lane_a1,power_mw,33.4769
 irb_lane_a1,setup_slack_ns,0.008465
 irb_lane_a1,synth_cells,9785
 irb_lane_a1,timed_endpoints,18304

@@ -568,3 +568,90 @@ Each record check compared its figures with those of ``make signoff`` and
 passed (the top 21 of 21). The top's static drop in its release run is
 0.82% on VDD and 0.81% on VSS with each lane at its own run's power, and the
 block draws 180.7 mW. Commit 2f37a4b is release 1.0.
+
+make signoff at commit 176cd85
+------------------------------
+
+``make signoff SIGNOFF_CORES=10 PNR_THREADS=8 SYNTH_THREADS=8`` ran in a
+fresh clone of commit 176cd85 with ``build/`` empty, from 02:46 to 03:51 UTC,
+and ended with exit 0. It rebuilt the lane as layout run 048 (DEF, LEF and
+Liberty byte for byte as before) and the top as layout run 072, whose DEF
+and global route are byte for byte those of run 071 (channels of 11.958 um,
+``runs/069_channels.rst``). The lane's main bench is now its own, so its
+power and drop come from that bench's workload of one header per cycle::
+
+  SIGNOFF PASS irb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS irb_lane_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane A0
+     - Top A0
+     - Lane A1
+     - Top A1
+   * - Setup WNS, func, SS
+     - +9.4 ps
+     - +14.7 ps
+     - +8.5 ps
+     - +14.9 ps
+   * - Hold WNS, FF
+     - +4.8 ps
+     - +9.0 ps
+     - +3.9 ps
+     - +9.0 ps
+   * - Static drop, VDD and VSS
+     - 0.87%, 0.55%
+     - 1.02%, 1.05%
+     - 0.87%, 0.55%
+     - 1.02%, 1.05%
+   * - Power under load (TT)
+     - 33.5 mW
+     - 187.5 mW
+     - 33.5 mW
+     - 187.6 mW
+   * - Mutants, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - Nets rerouted by the ECO, spare gates used
+     -
+     -
+     - 29, 8 and one flop
+     - 40, 8
+   * - Headers per cycle, latency
+     - 1.000 (one lane), 12 cycles
+     - 3.279, 12 cycles
+     - 1.000 (one lane), 12 cycles
+     - 3.279, 12 cycles
+
+The own checks passed 15 of 15 at both revisions: lanes -6.0 to +0.1 ps
+(-3.8 to -0.2 ps at FF) from the top's registers, AXI +0.8 ps (-3.7 ps),
+skew 42.9 and -43.1 ps at SS, insertion 249.9 ps in lane 2 and 458.1 ps for
+the block, flat timing +7.2 ps, idle ratio 9.77%, spare area 2.79% and
+2.68%. The A1 spare count read 8 gates at the top (change a) and 8 gates and
+one flop in the lane (change b), the XOR through V0 0 layers at both levels,
+and both A1 netlists were proved equivalent to the patched RTL. The ECO
+script's estimates for change a were at least +42.6 ps of setup and +46.2 ps
+of hold over the eight banks, and the A1 top's read of ``cfg_status[3]``
+kept +236.5 ps at SS.
+
+The lane's drop rose from 0.60% to 0.87% and the top's from 0.82% to 1.05%,
+because the lane bench drives every lane at one header per cycle, where the
+top's workload gives each lane about 0.82.
+
+``make handoff PNR_THREADS=8 SYNTH_THREADS=8 SIGNOFF_CORES=10`` then ran in
+the same build, from 03:54 to 03:55 UTC. It rebuilt no layout stage: the
+only stamp written was that of the top's views, which ``make signoff`` does
+not build, and it wrote the views of both tops and both hand-off folders,
+whose eight SDC files passed their check::
+
+  CHECK sdc_alone_A0_irb_host_func PASS 0 faults (limit 0) (1 s)
+  CHECK sdc_alone_A1_irb_host_func PASS 0 faults (limit 0) (1 s)
+
+The routed GDS files of both revisions kept the times that ``make signoff``
+gave them.
