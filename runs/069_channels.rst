@@ -149,7 +149,8 @@ picture and congestion map in ``doc/images`` were drawn from the build of
 run 071 (``make picture-host congestion-host``). The map counts each gcell's
 wires over its tracks on all layers, without the router's reserve, and shows
 the fullest gcell at 114% and 183 gcells over 100% (324 in release 1.0).
-The global route itself ends with no edge over its capacity. The AXI and scan wires show as columns over lanes 2 and 3.
+The global route itself ends with no edge over its capacity. The AXI and
+scan wires show as columns over lanes 2 and 3.
 
 Checks
 ------

@@ -4,6 +4,7 @@ BUILD ?= $(ROOT)/build/verif
 PERIOD_NS ?= 0.943
 SEED ?= 1
 RUNS := workload latency reset_core reset_axi axi_regs table_writes backpressure adjacency_load actions bank_conflict
+LANE_RUNS := requests workload latency reset_core backpressure table_writes status adjacency_load actions credits
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SOURCES := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/tb/irb_host_tb.f))
 LANE_SOURCES := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/tb/irb_lane_tb.f))
@@ -36,13 +37,12 @@ $(RUNS): bench
 	    grep -v "^- " $(BUILD)/$@.log | tail -n 1 | grep -qx "BENCH PASS"; status=$$?; grep -E "^(FIGURE|BENCH)" $(BUILD)/$@.log; exit $$status
 
 runs: bench lane-bench
-	@cd $(ROOT); failed=0; for run in $(RUNS) lane_requests; do \
+	@cd $(ROOT); failed=0; for run in $(RUNS) $(addprefix lane_,$(LANE_RUNS)); do \
 	    start=$$(date +%s.%N); \
-	    if [ $$run = lane_requests ]; then \
-	      $(BUILD)/lane_obj/irb_lane_tb +test=requests +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BUILD)/$$run.log 2>&1; \
-	    else \
-	      $(BUILD)/obj/irb_host_tb +test=$$run +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BUILD)/$$run.log 2>&1; \
-	    fi; \
+	    case $$run in \
+	      lane_*) $(BUILD)/lane_obj/irb_lane_tb +test=$${run#lane_} +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BUILD)/$$run.log 2>&1;; \
+	      *) $(BUILD)/obj/irb_host_tb +test=$$run +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BUILD)/$$run.log 2>&1;; \
+	    esac; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    if grep -v "^- " $(BUILD)/$$run.log | tail -n 1 | grep -qx "BENCH PASS"; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	    printf '%-15s %s %6.2f s  %s\n' $$run $$verdict $$seconds "$$(grep -E '^(FIGURE|BENCH FAIL)' $(BUILD)/$$run.log | tr '\n' ' ')"; \
