@@ -109,3 +109,7 @@ signoff_lane_009,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run on 
 signoff_host_010,irb_host,sign-off,14.7,0,9.0,0,0,29886,3793.6,66.0,whole run on layout run 072 in the same make signoff: SIGNOFF PASS, 29 checks; drop 1.02% and 1.05%; own checks 15 of 15
 signoff_lane_a1_007,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run on the A1 lane (ECO on run 048) in the same make signoff: SIGNOFF PASS, 29 checks
 signoff_host_a1_006,irb_host_a1,sign-off,14.9,0,9.0,,0,29886,,66.0,whole run on the A1 top (ECO on run 072) in the same make signoff: SIGNOFF PASS, 30 checks; A1 own checks 15 of 15, spare count 8 and 8, XOR 0 layers, both netlists equivalent
+release_lane_004,irb_lane,release,9.4,0,4.8,1,0,15374,2623.4,56.0,signoff run --release after the make signoff at 176cd85: SIGNOFF PASS, 29 checks, record 20 of 20; mutants 20 of 20 in control logic with the lane's own bench
+release_host_003,irb_host,release,14.7,0,9.0,0,0,29886,3793.6,66.0,signoff run --release at 176cd85: SIGNOFF PASS, 30 checks, record 21 of 21; release 1.1
+release_lane_a1_002,irb_lane_a1,release,8.5,0,3.9,,0,15374,,56.0,signoff run --release at 176cd85: SIGNOFF PASS, 30 checks, record 20 of 20
+release_host_a1_002,irb_host_a1,release,14.9,0,9.0,,0,29886,,66.0,signoff run --release at 176cd85: SIGNOFF PASS, 31 checks, record 21 of 21

@@ -655,3 +655,22 @@ whose eight SDC files passed their check::
 
 The routed GDS files of both revisions kept the times that ``make signoff``
 gave them.
+
+Release runs at commit 176cd85
+------------------------------
+
+``make release SIGNOFF_CORES=10`` ran ``signoff run --release`` on each
+configuration in the same clone after ``make signoff`` and ``make handoff``,
+from 03:55 to 04:44 UTC, and ended with exit 0::
+
+  SIGNOFF PASS irb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS irb_host: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS irb_lane_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS irb_host_a1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each record check compared its figures with those of ``make signoff`` and
+passed (20 of 20 at the lanes, 21 of 21 at the tops). With the lane's own
+bench as its main bench, the lane's release run counts 30 of 30 mutants and
+20 of 20 in control logic, where release 1.0 counted 18 of 20. Commit
+176cd85 is release 1.1. It replaces release 1.0, whose channels of
+13.974 um broke the outline's limit of 12 um.
