@@ -14,7 +14,7 @@ SIGNOFF_HELPERS ?= /opt/signoff
 orfs = if [ $(call results,$(1))/1_2_yosys.v -nt $(call results,$(1))/1_synth.odb ]; then \
     rm -f $(call results,$(1))/1_synth.odb; fi; \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/$(call level_config,$(1)) \
   WORK_HOME=$(PROJECT_ROOT)/$(FLOW_BUILD)/$(1) \
   PROJECT_ROOT=$(PROJECT_ROOT) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
@@ -27,7 +27,7 @@ logs = $(PROJECT_ROOT)/$(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
 
 # one variable of a level's flow configuration
 orfs_var = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk PROJECT_ROOT=$(PROJECT_ROOT) print-$(2) | sed -n 's/^$(2): //p')
+  DESIGN_CONFIG=$(PROJECT_ROOT)/$(call level_config,$(1)) PROJECT_ROOT=$(PROJECT_ROOT) print-$(2) | sed -n 's/^$(2): //p')
 
 # synthesize one level with the libraries and barred cells of its flow
 # configuration: $(call synthesize,LEVEL,SOURCES,SDC,BLACKBOXES)
@@ -57,7 +57,7 @@ endef
 define check_placed
 env CHECK_LIBS="$(call orfs_var,$(1),LIB_FILES)" \
   CHECK_DB=$(2) \
-  CHECK_SDC=$(PROJECT_ROOT)/constraints/$(1)_func.sdc \
+  CHECK_SDC=$(PROJECT_ROOT)/$(call level_sdc,$(1),func) \
   CHECK_STAGE=$(3) \
   CHECK_REPORT=$(call reports,$(1))/check_$(notdir $(basename $(2))).rpt \
   CHECK_SCRIPT=$(PROJECT_ROOT)/flow/scripts/check_placed.tcl \
@@ -119,7 +119,7 @@ endef
 # one timing view of a routed level, and its abstract with the first: $(call block_view,LEVEL,CORNER,LIBS,LEF)
 define block_view
 env VIEW_DB=$(call results,$(1))/6_final.odb VIEW_SPEF=$(call results,$(1))/6_final.spef \
-  VIEW_SDC=$(PROJECT_ROOT)/constraints/$(1)_func.sdc VIEW_NAME=$(1) VIEW_CORNER=$(2) \
+  VIEW_SDC=$(PROJECT_ROOT)/$(call level_sdc,$(1),func) VIEW_NAME=$(1) VIEW_CORNER=$(2) \
   VIEW_LIBS="$(3)" VIEW_LEF=$(4) VIEW_DIR=$(call results,$(1)) \
   $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_ROOT)/flow/scripts/block_views.tcl \
   2>&1 | tee $(call logs,$(1))/view_$(2).log
