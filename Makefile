@@ -7,6 +7,12 @@ HANDOFF := build/handoff
 PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
+# A speed grade builds the same sources with flow settings and constraints of its own, named by
+# GRADE (_1200 for the 1.2 GHz grade), in a build folder of its own; release 1.1 has none.
+GRADE ?=
+level_config = flow/$(1)$(GRADE)/config.mk
+level_sdc = constraints/$(1)$(GRADE)_$(2).sdc
+
 .PHONY: all
 all: handoff
 
@@ -38,7 +44,7 @@ objects = $(PROJECT_ROOT)/$(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base
 define digests
 $(FLOW_BUILD)/$(1)/vars.sh: FORCE
 	$$(MAKE) --no-print-directory -s -f $$(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	  DESIGN_CONFIG=$$(PROJECT_ROOT)/$$(call level_config,$(1)) \
 	  WORK_HOME=$$(PROJECT_ROOT)/$$(FLOW_BUILD)/$(1) \
 	  PROJECT_ROOT=$$(PROJECT_ROOT) vars > /dev/null
 	cp $$(call objects,$(1))/vars.sh $$@
@@ -63,11 +69,11 @@ $(call stamp,irb_host,final): | $(LANE_RESULTS)/6_final.gds
 .PHONY: synth-lane synth-host
 synth-lane: $(LANE_NETLIST)
 $(LANE_NETLIST): $(call stamp,irb_lane,synth)
-	$(call synthesize,irb_lane,$(LANE_RTL),constraints/irb_lane_func.sdc,)
+	$(call synthesize,irb_lane,$(LANE_RTL),$(call level_sdc,irb_lane,func),)
 
 synth-host: $(HOST_NETLIST)
 $(HOST_NETLIST): $(call stamp,irb_host,synth)
-	$(call synthesize,irb_host,$(HOST_RTL),constraints/irb_host_func.sdc,irb_lane)
+	$(call synthesize,irb_host,$(HOST_RTL),$(call level_sdc,irb_host,func),irb_lane)
 
 # layout stages of one level, from the floorplan to the GDS
 define layout_stages
@@ -108,13 +114,13 @@ gds-host: $(HOST_RESULTS)/6_final.gds
 # views of each routed level: an abstract and a timing view at each corner
 .PHONY: views-lane views-host lane-views
 views-lane lane-views: $(LANE_VIEWS)
-$(LANE_VIEWS) &: $(LANE_RESULTS)/6_final.odb $(call stamp,irb_lane,generate_abstract) constraints/irb_lane_func.sdc
+$(LANE_VIEWS) &: $(LANE_RESULTS)/6_final.odb $(call stamp,irb_lane,generate_abstract) $(call level_sdc,irb_lane,func)
 	$(call block_view,irb_lane,slow,$(call orfs_var,irb_lane,SLOW_LIB_FILES),1)
 	$(call block_view,irb_lane,typical,$(call orfs_var,irb_lane,TYPICAL_LIB_FILES),0)
 	$(call block_view,irb_lane,fast,$(call orfs_var,irb_lane,FAST_LIB_FILES),0)
 
 views-host: $(HOST_VIEWS)
-$(HOST_VIEWS) &: $(HOST_RESULTS)/6_final.odb $(call stamp,irb_host,generate_abstract) constraints/irb_host_func.sdc
+$(HOST_VIEWS) &: $(HOST_RESULTS)/6_final.odb $(call stamp,irb_host,generate_abstract) $(call level_sdc,irb_host,func)
 	$(call block_view,irb_host,slow,$(call orfs_var,irb_host,SLOW_LIB_FILES),1)
 	$(call block_view,irb_host,typical,$(call orfs_var,irb_host,TYPICAL_LIB_FILES),0)
 	$(call block_view,irb_host,fast,$(call orfs_var,irb_host,FAST_LIB_FILES),0)
@@ -196,9 +202,21 @@ endef
 # netlist and, at the top, the folder's lane Liberty in place of the build's:
 # $(call handoff_sdc,LEVEL,RESULTS,SLOW LIBS,FAST LIBS,MODE,REVISION)
 handoff_sdc = env HANDOFF_SLOW_LIBS="$(3)" HANDOFF_FAST_LIBS="$(4)" HANDOFF_MODE=$(5) \
-    HANDOFF_DB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef HANDOFF_CONSTRAINTS=constraints/$(1)_$(5).sdc \
+    HANDOFF_DB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef HANDOFF_CONSTRAINTS=$(call level_sdc,$(1),$(5)) \
     HANDOFF_OUT=$(HANDOFF)/$(6)/$(1)_$(5).sdc $(PNR_EXE) -threads $(PNR_THREADS) -exit flow/scripts/handoff_sdc.tcl \
     > $(HANDOFF)/logs/$(6)/$(1)_$(5).log 2>&1 && \
   $(RUN_CHECK) sdc_alone_$(6)_$(1)_$(5) faults 0 $(CHECK_SECONDS) $(HANDOFF)/logs/$(6)/sdc_alone_$(1)_$(5).log \
     $(call sdc_alone,sdc_alone_$(6)_$(1)_$(5),$(HANDOFF)/$(6)/$(1)_$(5).sdc,$(1),$(HANDOFF)/$(6)/$(1).v,$(call handoff_libs,$(3),slow,$(1),$(6)),$(call handoff_libs,$(4),fast,$(1),$(6)),$(HANDOFF)/logs/$(6))
 handoff_libs = $(filter-out %/irb_lane_$(2).lib,$(1)) $(if $(filter irb_host,$(3)),$(HANDOFF)/$(4)/irb_lane_$(2).lib)
+
+# speed grade at 1.2 GHz: the rules above with the grade's flow settings and constraints, in a build
+# folder of its own
+G1200_BUILD := build/g1200
+grade_1200 = $(MAKE) --no-print-directory GRADE=_1200 FLOW_BUILD=$(G1200_BUILD)/flow \
+  CHECKS_BUILD=$(G1200_BUILD)/checks SIGN_BUILD=$(G1200_BUILD)/sign HANDOFF=$(G1200_BUILD)/handoff
+G1200_TARGETS := synth-lane synth-host place-lane place-host grt-lane grt-host route-lane route-host \
+  gds-lane gds-host views-lane views-host ci-flow picture-lane picture-host congestion-host mouth-host \
+  check-floorplan check-floorplan-host early-lane early-host signoff-lane signoff-host own-checks
+.PHONY: $(addsuffix -1200,$(G1200_TARGETS))
+$(addsuffix -1200,$(G1200_TARGETS)): %-1200:
+	$(grade_1200) $*

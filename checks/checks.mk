@@ -109,7 +109,7 @@ run-flat-timing:
 	env CHECK_LANE_NETLIST=$(CHECKS_VIEWS)/irb_lane.v CHECK_HOST_NETLIST=$(CHECKS_VIEWS)/irb_host.v \
 	  CHECK_LANE_SPEF=$(LANE_SPEF) CHECK_HOST_SPEF=$(HOST_SPEF) \
 	  CHECK_SLOW_LIBS="$(call corner_libs,WC)" CHECK_FAST_LIBS="$(call corner_libs,BC)" \
-	  CHECK_FUNC_SDC=constraints/irb_host_func.sdc CHECK_SHIFT_SDC=constraints/irb_host_shift.sdc \
+	  CHECK_FUNC_SDC=$(call level_sdc,irb_host,func) CHECK_SHIFT_SDC=$(call level_sdc,irb_host,shift) \
 	  CHECK_OUT=$(CHECKS_BUILD)/flat_timing TIMER="$(PNR_EXE) -threads $(PNR_THREADS)" checks/flat_timing.sh
 
 # insertion delay, balance between the levels and skew between flops of the flat block's clock trees
@@ -141,7 +141,7 @@ run-clock-tree:
 	$(call views,irb_lane)
 	$(call views,irb_host)
 	$(call clock_tree,$(PNR_THREADS)) CHECK_LANE_NETLIST=$(CHECKS_VIEWS)/irb_lane.v CHECK_HOST_NETLIST=$(CHECKS_VIEWS)/irb_host.v \
-	  CHECK_LANE_SPEF=$(LANE_SPEF) CHECK_HOST_SPEF=$(HOST_SPEF) CHECK_SDC=constraints/irb_host_func.sdc \
+	  CHECK_LANE_SPEF=$(LANE_SPEF) CHECK_HOST_SPEF=$(HOST_SPEF) CHECK_SDC=$(call level_sdc,irb_host,func) \
 	  CHECK_OUT=$(CLOCK_TREE_OUT) checks/clock_tree.sh $(CLOCK_TREE_RESULT)
 
 # share of SLVT cells and of spare cell area, each level on its own
@@ -191,7 +191,7 @@ run-idle-ratio: $(CELL_MODELS)
 	env TIMER="$(PNR_EXE) -threads $(PNR_THREADS)" CHECK_OUT=$(CHECKS_BUILD)/idle_ratio CHECK_LIMIT=$(IDLE_RATIO_LIMIT) \
 	  CHECK_LANE_NETLIST=$(CHECKS_VIEWS)/irb_lane.v CHECK_HOST_NETLIST=$(CHECKS_VIEWS)/irb_host.v \
 	  CHECK_LANE_SPEF=$(LANE_SPEF) CHECK_HOST_SPEF=$(HOST_SPEF) CHECK_TYPICAL_LIBS="$(call corner_libs,TC)" \
-	  CHECK_SDC=constraints/irb_host_func.sdc \
+	  CHECK_SDC=$(call level_sdc,irb_host,func) \
 	  CHECK_LOAD_VCD=$(CHECKS_BUILD)/idle_ratio/load.vcd CHECK_IDLE_VCD=$(CHECKS_BUILD)/idle_ratio/idle.vcd checks/idle_ratio.sh
 
 # each check on a bad input kept in tests/cases, where it must fail with the result line of the

@@ -25,9 +25,10 @@ puts [format "a1 taps: %d response_action\[0\] inputs bounded at %.1f ps" [lleng
 # pin to the AXI read data register. with the AXI slave over lane 2, the A1
 # read of lane 1's bit missed setup by 54 ps (layout run 069), where bit 2
 # of the same lane met it by 65 ps. the wire and the read multiplexer are held
-# to 400 ps, which leaves A1 about 65 ps when the flag leaves the lane 562 ps
-# after the lane's clock pin, as it did there.
-set a1_flag_path 400.0
+# to the period less 543 ps (400 ps at 943 ps), which leaves A1 about 65 ps
+# when the flag leaves the lane 562 ps after the lane's clock pin, as it did
+# there, at either speed grade.
+set a1_flag_path [expr { $a1_core_period - 543.0 }]
 set a1_flag_pins {}
 foreach pin [get_pins u_lane*/cfg_status*] {
   if { [string match {*cfg_status\[3\]} [get_full_name $pin]] } {
