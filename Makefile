@@ -169,6 +169,14 @@ handoff-a0: $(LANE_RESULTS)/6_final.gds $(HOST_RESULTS)/6_final.gds $(LANE_VIEWS
 handoff-a1: $(ECO_LANE)/6_final.gds $(ECO_HOST)/6_final.gds $(ECO_LANE_VIEWS) $(ECO_HOST_VIEWS)
 	$(call handoff,A1,$(ECO_LANE),$(ECO_HOST),$(call eco_var,irb_host,SLOW_LIB_FILES),$(call eco_var,irb_host,FAST_LIB_FILES))
 
+# the grade's views of both levels, in build/handoff/1200
+.PHONY: handoff-grade handoff-1200
+handoff-grade: $(LANE_RESULTS)/6_final.gds $(HOST_RESULTS)/6_final.gds $(LANE_VIEWS) $(HOST_VIEWS)
+	$(call handoff,1200,$(LANE_RESULTS),$(HOST_RESULTS),$(call orfs_var,irb_host,SLOW_LIB_FILES),$(call orfs_var,irb_host,FAST_LIB_FILES))
+
+handoff: handoff-1200
+handoff-1200: handoff-grade-1200
+
 # The committed SDC sources sign-off's helper and reads its mode from the
 # environment, so each level and mode is written again from the routed
 # database with its numbers resolved, and must then pass the check that it
@@ -213,10 +221,10 @@ handoff_libs = $(filter-out %/irb_lane_$(2).lib,$(1)) $(if $(filter irb_host,$(3
 # folder of its own
 G1200_BUILD := build/g1200
 grade_1200 = $(MAKE) --no-print-directory GRADE=_1200 FLOW_BUILD=$(G1200_BUILD)/flow \
-  CHECKS_BUILD=$(G1200_BUILD)/checks SIGN_BUILD=$(G1200_BUILD)/sign HANDOFF=$(G1200_BUILD)/handoff
+  CHECKS_BUILD=$(G1200_BUILD)/checks SIGN_BUILD=$(G1200_BUILD)/sign
 G1200_TARGETS := synth-lane synth-host place-lane place-host grt-lane grt-host route-lane route-host \
   gds-lane gds-host views-lane views-host ci-flow picture-lane picture-host congestion-host mouth-host \
-  check-floorplan check-floorplan-host early-lane early-host signoff-lane signoff-host own-checks
+  check-floorplan check-floorplan-host early-lane early-host signoff-lane signoff-host own-checks handoff-grade
 .PHONY: $(addsuffix -1200,$(G1200_TARGETS))
 $(addsuffix -1200,$(G1200_TARGETS)): %-1200:
 	$(grade_1200) $*

@@ -12,7 +12,8 @@ HOST_SPEF ?= $(call results,irb_host)/$(CHECKS_STAGE).spef
 RUN_CHECK := checks/run_check.sh
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# limits of the specification
+# limits of the specification; the 1.2 GHz grade keeps them but for the skew, 10% of its period
+CORE_PERIOD_NS := $(if $(GRADE),0.833,0.943)
 SLVT_SHARE_LIMIT := 35
 SPARE_AREA_LIMIT := 2
 IDLE_RATIO_LIMIT := 15
@@ -120,7 +121,7 @@ CLOCK_TREE_RESULTS := clock_insertion_lane clock_insertion_block clock_balance c
 LANE_INSERTION_LIMIT := 300
 BLOCK_INSERTION_LIMIT := 550
 CLOCK_BALANCE_LIMIT := 30
-CLOCK_SKEW_LIMIT := 94
+CLOCK_SKEW_LIMIT := $(if $(GRADE),83,94)
 limit_clock_insertion_lane = $(LANE_INSERTION_LIMIT)
 limit_clock_insertion_block = $(BLOCK_INSERTION_LIMIT)
 limit_clock_balance = -$(CLOCK_BALANCE_LIMIT) to $(CLOCK_BALANCE_LIMIT)
@@ -185,7 +186,8 @@ run-idle-ratio: $(CELL_MODELS)
 	$(need_simulator)
 	$(call views,irb_lane)
 	$(call views,irb_host)
-	env SIMULATE="$(SIMULATE)" CHECK_OUT=$(CHECKS_BUILD)/idle_ratio MODEL_FILES="$(CELL_MODELS) $(SRAM_MODELS)" \
+	env SIMULATE="$(SIMULATE)" CHECK_OUT=$(CHECKS_BUILD)/idle_ratio CHECK_PERIOD_NS=$(CORE_PERIOD_NS) \
+	  MODEL_FILES="$(CELL_MODELS) $(SRAM_MODELS)" \
 	  BENCH_FILES="$(addprefix $(BENCH_ROOT),rtl/common/irb_pkg.sv $(filter-out rtl/%,$(shell cat $(BENCH_ROOT)tb/irb_host_tb.f)))" \
 	  CHECK_LANE_NETLIST=$(CHECKS_VIEWS)/irb_lane.v CHECK_HOST_NETLIST=$(CHECKS_VIEWS)/irb_host.v checks/power_windows.sh
 	env TIMER="$(PNR_EXE) -threads $(PNR_THREADS)" CHECK_OUT=$(CHECKS_BUILD)/idle_ratio CHECK_LIMIT=$(IDLE_RATIO_LIMIT) \

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # power_windows.sh: make check-idle-ratio passes the simulator, the testbench, models and netlists in
-# SIMULATE, BENCH_FILES, MODEL_FILES, CHECK_LANE_NETLIST and CHECK_HOST_NETLIST, and the folder in CHECK_OUT,
+# SIMULATE, BENCH_FILES, MODEL_FILES, CHECK_LANE_NETLIST and CHECK_HOST_NETLIST, the core clock's period in
+# CHECK_PERIOD_NS and the folder in CHECK_OUT,
 # where the activity of the workload run's load and idle windows is written as load.vcd and idle.vcd
 set -u -o pipefail
 
-for name in SIMULATE CHECK_OUT BENCH_FILES MODEL_FILES CHECK_LANE_NETLIST CHECK_HOST_NETLIST; do
+for name in SIMULATE CHECK_OUT CHECK_PERIOD_NS BENCH_FILES MODEL_FILES CHECK_LANE_NETLIST CHECK_HOST_NETLIST; do
     if [ -z "${!name:-}" ]; then
         echo "power windows: $name is not set"
         exit 1
@@ -21,7 +22,7 @@ sources="$MODEL_FILES $CHECK_LANE_NETLIST $CHECK_HOST_NETLIST $BENCH_FILES"
 
 # the workload run on the netlist gives its windows
 status=0
-$SIMULATE -top irb_host_tb +nospecify $sources +test=workload +seed=1 +period_ns=0.943 > "$CHECK_OUT/workload.log" 2>&1 || status=$?
+$SIMULATE -top irb_host_tb +nospecify $sources +test=workload +seed=1 +period_ns=$CHECK_PERIOD_NS > "$CHECK_OUT/workload.log" 2>&1 || status=$?
 if [ "$status" -ne 0 ] || ! grep -qx 'BENCH PASS' "$CHECK_OUT/workload.log" || grep -q 'BENCH FAIL' "$CHECK_OUT/workload.log"; then
     grep -E 'BENCH FAIL|error' "$CHECK_OUT/workload.log" | head -n 3
     echo "power windows: the workload run does not pass on the netlist ($CHECK_OUT/workload.log)"
@@ -41,7 +42,7 @@ echo "windows: load ${figure[load_start_ns]} to ${figure[load_end_ns]} ns, idle 
 # the same run again for each window, writing its activity
 for window in load idle; do
     $SIMULATE -top irb_host_tb -top power_window +nospecify $sources checks/power_window.sv \
-        +test=workload +seed=1 +period_ns=0.943 \
+        +test=workload +seed=1 +period_ns=$CHECK_PERIOD_NS \
         +window_from_ns=${figure[${window}_start_ns]} +window_to_ns=${figure[${window}_end_ns]} \
         +window_vcd=$CHECK_OUT/$window.vcd > "$CHECK_OUT/$window.sim.log" 2>&1 &
 done

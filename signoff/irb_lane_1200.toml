@@ -106,6 +106,20 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
+name = "hdr_valid"
+modes = ["shift"]
+input_ns = [0.060, 3.440]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "hdr_data*"
+modes = ["shift"]
+input_ns = [0.060, 3.440]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.440]

@@ -17,9 +17,10 @@ HOST_SYNTH = $(call results,irb_host)/1_2_yosys.v
 
 .PHONY: signoff
 
-# every level of both revisions rebuilt to GDS, A1 by its scripts on the A0 layouts, whole runs one at
-# a time (the lane before the top, since the top's levels check reads its report), and the project's
-# own checks after each revision; every step runs, and the target fails if any failed
+# every level of both revisions and of the 1.2 GHz grade rebuilt to GDS, A1 by its scripts on the A0
+# layouts, whole runs one at a time (the lane before the top, since the top's levels check reads its
+# report), and the project's own checks after each revision and the grade; every step runs, and the
+# target fails if any failed
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory gds-lane gds-host views-lane || status=1; \
@@ -31,14 +32,18 @@ signoff:
 	$(MAKE) --no-print-directory signoff-a1-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-a1-host || status=1; \
 	$(MAKE) --no-print-directory own-checks-a1 || status=1; \
+	$(MAKE) --no-print-directory gds-lane-1200 views-lane-1200 gds-host-1200 || status=1; \
+	$(MAKE) --no-print-directory signoff-lane-1200 || status=1; \
+	$(MAKE) --no-print-directory signoff-host-1200 || status=1; \
+	$(MAKE) --no-print-directory own-checks-1200 || status=1; \
 	exit $$status
 
 # whole runs, one at a time on the machine; the lane first, since the top's levels check reads its report
 signoff-lane:
-	$(SIGNOFF) run signoff/irb_lane.toml --record -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_lane$(GRADE).toml --record -j $(SIGNOFF_CORES)
 
 signoff-host:
-	$(SIGNOFF) run signoff/irb_host.toml --record -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_host$(GRADE).toml --record -j $(SIGNOFF_CORES)
 
 signoff-a1-lane:
 	$(SIGNOFF) run signoff/irb_lane_a1.toml --record -j $(SIGNOFF_CORES)
@@ -48,10 +53,10 @@ signoff-a1-host:
 
 # constraints before routing: the lane on its placed DEF, the top on its synthesized netlist
 early-lane: $(LANE_PLACED_DEF)
-	$(SIGNOFF) run signoff/irb_lane.toml --early $(LANE_PLACED_DEF) --out $(SIGNOFF_BUILD)/irb_lane.early -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_lane$(GRADE).toml --early $(LANE_PLACED_DEF) --out $(SIGNOFF_BUILD)/irb_lane$(GRADE).early -j $(SIGNOFF_CORES)
 
 early-host: $(HOST_SYNTH)
-	$(SIGNOFF) run signoff/irb_host.toml --early $(HOST_SYNTH) --out $(SIGNOFF_BUILD)/irb_host.early -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_host$(GRADE).toml --early $(HOST_SYNTH) --out $(SIGNOFF_BUILD)/irb_host$(GRADE).early -j $(SIGNOFF_CORES)
 
 # the testbench on the RTL and its mutants, for both levels
 bench: bench-lane bench-host
@@ -107,7 +112,18 @@ check-floorplan-case:
 .PHONY: release
 release:
 	status=0; \
-	for config in irb_lane irb_host irb_lane_a1 irb_host_a1; do \
+	for config in irb_lane irb_host irb_lane_a1 irb_host_a1 irb_lane_1200 irb_host_1200; do \
 	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	exit $$status
+
+# the 1.2 GHz grade's lock, design and testbench at both levels, within CI's time, and the whole bench
+# with coverage and mutants; the benches are release 1.1's, run at the grade's period
+.PHONY: ci-1200 bench-1200
+ci-1200:
+	$(SIGNOFF) run signoff/irb_lane_1200.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/irb_lane_1200.ci -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_host_1200.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/irb_host_1200.ci -j $(SIGNOFF_CORES)
+
+bench-1200:
+	$(SIGNOFF) run signoff/irb_lane_1200.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/irb_lane_1200.bench -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_host_1200.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/irb_host_1200.bench -j $(SIGNOFF_CORES)

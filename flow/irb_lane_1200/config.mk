@@ -8,3 +8,6 @@ include $(PROJECT_ROOT)/tools/grade_1200.mk
 
 # detailed route: one round of repair on the extracted wires
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/lane_routed_repair.tcl
+
+# clock tree: the repair after the tree runs on estimates from the extraction rules
+export POST_CTS_TCL = $(PROJECT_ROOT)/tools/lane_tree_finish.tcl
