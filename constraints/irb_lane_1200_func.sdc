@@ -35,12 +35,13 @@ set_input_delay {*}$core -min 60 [get_ports {hdr_valid hdr_data[*]}]
 # release 1.1, about 225 ps once those buffers are SLVT) and 35 ps in hand.
 set_input_delay {*}$core -max 640 [get_ports {hdr_data[*]}]
 # hdr_valid acts in its own cycle on the input slots' clock gate enables and on the slots' ready logic;
-# the top's part of its path is 60 ps shorter than that of the data
+# the top's part of its path is shorter than that of the data, and 70 ps move to the lane as in release 1.1
 set_input_delay {*}$core -max 570 [get_ports hdr_valid]
 set_output_delay {*}$core -min 0 [get_ports hdr_ready]
 set_output_delay {*}$core -max 640 [get_ports hdr_ready]
 
 # descriptors
+# the top's shortest path to this pin was 25 ps at the fast corner in release 1.1
 set_input_delay {*}$core -min 15 [get_ports desc_ready]
 # desc_ready selects in its own cycle between loading and holding about 190 head registers; the top's
 # part is 420 ps outside and 223 ps of buffers in release 1.1, about 185 ps in SLVT
