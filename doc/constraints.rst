@@ -384,3 +384,225 @@ reset pin (sign-off run signoff_host_001 missed it by 22.9 ps at FF on
 ``signoff/irb_host.toml``, as synchronizers in ``func`` and as bypassed in
 ``shift``. The lane's ``rst_n`` comes from a register of the top's reset
 pipeline and is timed like any other input.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The 1.2 GHz grade is constrained by files of its own, read by synthesis, the
+layout flow and sign-off of the grade in the same way as those of release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - File
+     - Level
+     - Mode
+   * - ``constraints/irb_lane_1200_func.sdc``
+     - ``irb_lane``
+     - ``func``, and the layout flow of the lane
+   * - ``constraints/irb_lane_1200_shift.sdc``
+     - ``irb_lane``
+     - ``shift``
+   * - ``constraints/irb_host_1200_func.sdc``
+     - ``irb_host``
+     - ``func``, and the layout flow of the top
+   * - ``constraints/irb_host_1200_shift.sdc``
+     - ``irb_host``
+     - ``shift``
+
+The top's ``func`` file differs from that of release 1.1 only in the periods
+of ``core_clk`` and ``axi_clk`` (833 and 1666 ps) and in the bounds on the
+two resets, which follow them (``set_max_delay 833`` from ``core_rst_n`` and
+``set_max_delay 1666`` from ``axi_rst_n``). The top's ``shift`` file is that
+of release 1.1. The uncertainties, derates, drivers, loads and the top's port
+budgets are unchanged.
+
+Lane port budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's budgets for the header and descriptor ports are derived again from
+the top's part of each crossing, taken from the routed top of release 1.1 and
+estimated for the same crossing with SLVT buffers. The top's share of section
+*Lane port budgets*, from the floorplan with a 50 ps margin, would leave the
+lane 113 ps on its header inputs and 73 ps on its descriptor outputs at
+833 ps.
+
+For the headers of lanes 1 and 3 the top's part is the 380 ps outside, then
+the port buffer and the crossing, which took 303 ps at SS in release 1.1 and
+take about 225 ps with SLVT buffers, and about 35 ps is kept in hand, which
+gives 640 ps. ``hdr_valid`` acts in its own cycle on the input slots' clock
+gate enables and on the slots' ready logic, and keeps 70 ps more of the period
+in the lane than the data, as in release 1.1. ``desc_ready`` selects in its
+own cycle between loading and holding about 190 head registers. Its top part
+is the 420 ps outside and the buffers up to the lane's pin, 223 ps in release
+1.1 and about 185 ps in SLVT. The crossing of the descriptors of lanes 0 and 2
+took 301 ps of RVT buffers after the lane's pin in release 1.1 and takes about
+200 ps in SLVT. Every other lane port keeps its release 1.1 budget in
+picoseconds. What is left after 833 ps less the 30 ps uncertainty belongs to
+the lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 34 8 10 14
+
+   * - Ports
+     - Dir
+     - Top share (ps)
+     - Min (ps)
+     - Max (ps)
+     - Left in the lane (ps)
+   * - ``hdr_data``
+     - in
+     - 380 port, about 225 port buffer and crossing in SLVT, about 35 in hand
+     - 60
+     - 640
+     - 163
+   * - ``hdr_valid``
+     - in
+     - as above, less 70
+     - 60
+     - 570
+     - 233
+   * - ``hdr_ready``
+     - out
+     - as for ``hdr_data``
+     - 0
+     - 640
+     - 163
+   * - ``desc_valid``, ``desc_data``
+     - out
+     - 420 port, about 200 crossing in SLVT
+     - 0
+     - 650
+     - 153
+   * - ``desc_ready``
+     - in
+     - 420 port, about 185 buffers in SLVT
+     - 15
+     - 610
+     - 193
+   * - ``mreq_valid``, ``mreq_bank``, ``mreq_index``, ``mreq_key``,
+       ``mreq_flags``
+     - out
+     - as in release 1.1
+     - 0
+     - 260
+     - 543
+   * - ``mreq_credit``
+     - in
+     - as in release 1.1
+     - 0
+     - 180
+     - 623
+   * - ``mrsp_valid``, ``mrsp_action``, ``mrsp_egress``, ``mrsp_flags``
+     - in
+     - as in release 1.1
+     - 0
+     - 460
+     - 343
+   * - ``cfg_wr_*``, ``cfg_glean_trap``, ``cfg_status_we``,
+       ``cfg_status_wdata``
+     - in
+     - as in release 1.1
+     - 0
+     - 420
+     - 383
+   * - ``cfg_status``
+     - out
+     - as in release 1.1
+     - 0
+     - 430
+     - 373
+   * - ``rst_n``
+     - in
+     - as in release 1.1
+     - 0
+     - 420
+     - 383
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - both
+     - nominal, as at the top
+     - 0
+     - 50
+     - 753
+   * - every port in ``shift``
+     - both
+     - as in release 1.1
+     - 60 on ``hdr_valid`` and ``hdr_data``, else 0
+     - 3440
+     - 6530
+
+The same budgets stand as the lane's limits in
+``signoff/irb_lane_1200.toml``.
+
+Minimum input delays
+~~~~~~~~~~~~~~~~~~~~
+
+With a minimum input delay of 0 the lane's header inputs are repaired for
+hold at FF with buffers that take the time their setup needs at 833 ps, and
+faster cells only make the hold worse. ``hdr_valid`` and ``hdr_data``
+therefore carry a minimum input delay of 60 ps in both modes.
+``desc_ready`` carries a minimum input delay of 15 ps in ``func`` and 0 in
+``shift``.
+
+The lane's input slots are clocked behind their clock gates, up to 36 ps
+after the mean arrival at FF. Clocking them earlier would take that time from
+the setup of ``hdr_valid`` at the gate enables. The lane therefore keeps its
+clocks, and the top provides the delay. The top's shortest path to the header pins of
+lanes 0 and 2 was 20 ps at FF in release 1.1, while lanes 1 and 3 cross the
+band in about 100 ps at FF. The top puts the hold delay on the short
+crossings of lanes 0 and 2, where setup slack is spare, and it does so by the
+same wires and buffers in ``shift``. The lane's timing view carries the
+resulting hold requirement at its pins, so the top's repair and sign-off hold
+it, and the flat timing check covers the two levels together.
+
+Bounds of the layout flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's two bounds for revision A1 (section *Exceptions*) follow the period
+of ``core_clk``, so that a metal-only respin of the grade keeps the same time
+in hand as one of release 1.1. As before they hold in the layout flow's own
+sessions alone, from the clock tree stage on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Bound
+     - At 943 ps and 833 ps
+     - Reason
+   * - ``set_max_delay`` to the D pins of the eight ``response_action[0]``
+       registers, the period less 80 ps
+     - 863 ps and 753 ps
+     - The gate and detour of change a, as in release 1.1.
+   * - ``set_max_delay -ignore_clock_latency`` from each lane's
+       ``cfg_status[3]`` pin to ``u_axi_slave.s_axi_rdata[3]``, the period
+       less 543 ps
+     - 400 ps and 290 ps
+     - A fixed 400 ps would leave A1 about 65 ps at 943 ps and miss by about
+       45 ps at 833 ps on the same layout. The bound leaves about 65 ps at
+       either period when the flag leaves the lane 562 ps after its clock
+       pin.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+The grade's layout flow also differs from that of release 1.1 in settings
+that are not constraints, given in ``flow/irb_lane_1200/config.mk`` and
+``flow/irb_host_1200/config.mk`` and the scripts that they name:
+
+- The clock tree of each level is built balanced, with no useful skew, to
+  keep the registers on port paths near the mean arrival from which the port
+  budgets count.
+- The repair after each level's clock tree works on estimates from the
+  extraction rules, so that they foretell the extracted wires.
+- In the top, the eight handshake nets that cross the band and a channel
+  (``hdr1_valid``, ``hdr1_ready``, ``hdr3_valid``, ``hdr3_ready``,
+  ``desc0_valid``, ``desc0_ready``, ``desc2_valid``, ``desc2_ready``) route
+  on M6 and M7.
+- SLVT cells are allowed beside RVT and LVT.
+- The top's repair after the clock tree aims 40 ps above setup.
+- The routed lane gets one round of repair on its extracted wires, after its
+  constraints are read again on them.

@@ -353,3 +353,88 @@ lanes 1 and 3 and to banks 4 to 7 from the west gap, ``rst_n`` to lane 1,
 the shift paths, and the outline rules: headers west, descriptors east, AXI
 south, lanes on M2 to M6, the top on M2 to M7, and no chain across a lane
 boundary.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The plan of the 1.2 GHz grade was reviewed against the requirements in the
+same way, on its budgets at 833 ps, with the reports of the release 1.1
+layouts moved by the 110 ps between the periods. Nothing was run for the
+review. The fixes below are those of the grade as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - The top's share of a header or descriptor crossing is fixed in
+       picoseconds (380 or 420 ps outside, about 50 ps of port buffer, about
+       208 ps for the 260 um crossing, 50 ps of margin), so the lane keeps
+       113 ps on ``hdr_data`` and 73 ps on ``desc_data``. Lane slacks at
+       833 ps would be about -101 ps (``hdr_data``), -98 ps (``hdr_valid``),
+       -84 ps (``desc_ready``) and -54 ps (``desc_data``), and the descriptor
+       path needs about 848 ps as built.
+     - high
+     - The lane's port budgets are derived again from the top's part of each
+       crossing (640 ps on the headers, 570 ps on ``hdr_valid``, 610 ps on
+       ``desc_ready``, 650 ps on the descriptors, *Constraints*, section
+       *Speed grade at 1.2 GHz*). SLVT is allowed and used by the repair, the
+       eight handshake nets of the crossings route on M6 and M7, and a
+       balanced tree keeps the port registers near the mean arrival. No
+       register moves across the lane boundary, because the locked lane
+       testbench checks the lane's ports cycle by cycle.
+     - Grade sign-off of both levels, slack at SS and FF on the port paths
+       and the clocks check, and the lane testbench on the grade. Own flat
+       timing and clock tree checks. Run record ``runs/073_grade_1200.rst``.
+   * - ``hdr_data[54]`` meets hold at FF by 4.8 ps through two RVT hold
+       buffers and would miss setup by about 58 ps at 833 ps.
+       ``hdr_data[160]`` is four hold buffers (153 ps at SS) and nothing
+       else. Faster cells only make hold worse.
+     - high
+     - The top holds ``hdr_valid`` and ``hdr_data`` 60 ps after the mean
+       arrival in both modes, on the short crossings of lanes 0 and 2, where
+       setup slack is spare. The input registers' clock is not moved
+       earlier, because the input slots are clocked behind their gates, up
+       to 36 ps after the mean arrival at FF, and an earlier gate would take
+       that time from the enable setup of ``hdr_valid``.
+     - Grade sign-off of both levels, hold at FF and setup at SS on the
+       lane's inputs and the top's header paths. Own flat timing check in
+       both modes.
+   * - The layout flow bounds lane ``cfg_status[3]`` to the AXI read data at
+       400 ps, which left A1 about 65 ps at 943 ps. At 833 ps the same
+       layout misses by about 45 ps, and a metal-only respin cannot resize.
+     - medium
+     - The bound is the period less 543 ps (290 ps at 833 ps, 400 ps at
+       943 ps). The bound of change a already follows the period.
+     - The tap-margin line of the grade's top layout flow, 290 ps at
+       833 ps. No A1 of the grade is built, so the new path itself is not
+       timed.
+   * - The levers were ranked on RVT figures, but the failing paths are
+       already LVT. SLVT gains about 37% over RVT but only about 17% over
+       LVT (AND3x1 at SS, 38.0 to 31.4 ps). On ``hdr3_valid`` (-95 ps) SLVT
+       on the top's four LVT buffers and the lane's LVT cone saves about
+       64 ps, and the clock lever is capped by the 5% port-skew window
+       (41.7 ps, 17.9 ps already used).
+     - medium
+     - The repair chooses SLVT by slack on the cells of failing paths, in
+       both levels. The first placement run record gives the worst slack of
+       each path class.
+     - Run record ``runs/073_grade_1200.rst``, worst slack per path class.
+       Grade sign-off of both levels, slack at SS and FF and the clocks
+       check. Own clock tree and SLVT share checks.
+   * - At 13.2% more switching power the lane's 0.87% becomes about 0.99%
+       and the top's 1.05% about 1.19%. With a 1.2% and 1.3% split the top
+       keeps 0.11%.
+     - medium
+     - The grade's locked split is 1.15% in the lane and 1.35% in the top,
+       2.5% together.
+     - Grade sign-off of both levels, the ir check.
+
+Checked and found sound for the grade: the stall path (+212 ps at 833 ps),
+bank read to response (+56 ps) and adjacency read to hit (+19 ps), the AXI
+paths at 1666 ps, the lane's other inputs, the skew of 42.9 ps against
+83 ps, the lane balance within 6 ps, the SLVT share against the idle ratio,
+and the spare cells, since a change of threshold flavour keeps the footprint.

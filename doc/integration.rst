@@ -409,3 +409,72 @@ For A1 the chip top must take every view but the LEF again and check again:
 
 The sign-off of A1, its XOR against A0 and its equivalence with the patched
 RTL are recorded with their runs (see the README).
+
+Speed grade at 1.2 GHz
+----------------------
+
+The block is also delivered as a speed grade at 1.2 GHz, beside release 1.1.
+The grade has the same function and the same cycle behaviour at every port,
+and is built from the same RTL as revision A0. Its ports, pin places, outline,
+LEF abstract and supply straps are those of release 1.1, because its layouts
+are made by the same floorplan scripts. The grade therefore takes the place of
+release 1.1 in the chip top without a change to the floorplan. The port budgets of
+section *Ports by edge* and the drivers and loads that sign-off assumes are
+unchanged.
+
+``axi_clk`` is divided by two from ``core_clk`` outside the block with its
+rising edges aligned, as in release 1.1. Paths between the two clocks are
+timed as single-cycle paths of 833 ps, with the uncertainties of section
+*Clocks*. In ``shift`` both clocks run at 10 ns. The grade differs from
+release 1.1 as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1
+     - Grade
+   * - ``core_clk`` and ``axi_clk`` in ``func``
+     - 943 ps and 1886 ps
+     - 833 ps and 1666 ps
+   * - Bounds on the wires from the reset pins to their synchronizers
+     - 943 ps and 1886 ps
+     - 833 ps and 1666 ps
+   * - Minimum input delay at the lane's pins, provided by the top
+     - 0
+     - 60 ps at ``hdr_valid`` and ``hdr_data`` in both modes, 15 ps at
+       ``desc_ready`` in ``func``
+   * - Threshold flavours
+     - RVT and LVT
+     - RVT, LVT and SLVT
+   * - Timing views and netlists
+     - from the layouts of release 1.1
+     - from the grade's layouts, timed at its periods
+
+These minimum delays lie inside the block, between the top's cells and the
+lane's pins, and ask nothing of the chip top.
+
+``make handoff`` also writes ``build/handoff/1200/`` from the grade's routed
+layouts in ``build/g1200/flow/``. The folder holds the views of section
+*Deliverables* under the same names: GDS, LEF, Liberty at SS, TT and FF,
+netlists, SPEF, and a stand-alone SDC for each level and mode, checked as in
+section *Delivered constraints* before ``SHA256SUMS`` is written. A chip top
+that uses the grade takes every view from this folder.
+
+The 2.5% static drop per rail is shared out between the levels of the grade
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part of the path
+     - Share
+     - At 0.7 V
+   * - Top, M9 pins to its cells and to the lane pins
+     - 1.35%
+     - 9.45 mV
+   * - Lane, M6 pins to its cells
+     - 1.15%
+     - 8.05 mV

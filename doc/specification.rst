@@ -1021,6 +1021,158 @@ The changes tap these A0 registers. Top instances are named from
 Synthesis must keep the registers of these taps, bit 3 of the status data
 included, although A0 leaves some of them unused.
 
+Speed grade at 1.2 GHz
+----------------------
+
+The block has a second speed grade, for a core clock of 1.2 GHz (833 ps),
+beside release 1.1 at 1.06 GHz. The grade has the same function and the same
+cycle behaviour at every port of the block and of the lane, and is built from
+the same RTL, whose modules keep their names. The testbenches of both levels
+and the reference model are those of release 1.1. The lane's testbench checks
+the lane's ports cycle by cycle, so no register moves across the lane
+boundary.
+
+Clocks
+~~~~~~
+
+``axi_clk`` is divided by two from ``core_clk``, with its rising edges on
+every second rising edge of ``core_clk``, as in release 1.1. The shortest
+distance between an edge of one clock and the next edge of the other is
+833 ps. Every path closes at the slow corner with 30 ps of setup uncertainty
+and 5% OCV, which leaves at most 803 ps before derating. The lane's share of
+path 5 of section *Critical paths* at this period is derived in
+*Constraints*, section *Speed grade at 1.2 GHz*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.1
+     - Grade
+   * - Levels in sign-off
+     - ``irb_lane``, ``irb_host``
+     - ``irb_lane_1200``, ``irb_host_1200``
+   * - ``core_clk`` in ``func``
+     - 943 ps
+     - 833 ps
+   * - ``axi_clk`` in ``func``
+     - 1886 ps
+     - 1666 ps
+   * - Both clocks in ``shift``
+     - 10 ns
+     - 10 ns
+   * - Threshold flavours in the layout flow
+     - RVT, LVT
+     - RVT, LVT, SLVT
+
+Everything else is unchanged: the clock uncertainties, the 5% OCV, the
+corners, the port delays in picoseconds (380 ps on headers, 420 ps on
+descriptors, 850 ps on AXI4-Lite), scan with chains of at most 500 flops and
+none across a lane boundary, 3.2 headers per cycle, the latency of 11 cycles
+(12 with a lane table write) and its bound of 14, the outline and die areas,
+channels of at most 12 um, lanes at 53% utilization, the routing layers, and
+spare cells of at least 2% of cell area in each level.
+
+SLVT leaks about forty times as much as RVT at the slow corner, yet 35% SLVT
+adds only about 0.6 mW at the typical corner (estimate). The idle limit
+therefore does not bind the SLVT share.
+
+IR drop
+~~~~~~~
+
+The switching power of both levels rises with the clock by 943/833, about
+13%, and the drops rise with it. The 2.5% per rail is therefore shared as
+1.15% in the lane (8.05 mV at 0.7 V) and 1.35% in the top (9.45 mV), which
+gives both levels about the same headroom over the drops of release 1.1
+scaled by that factor. SRAM power for IR is scaled by the same factor and
+rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - SRAM power for IR
+     - Each
+     - Per level
+     - Block
+   * - ``fakeram_256x64``
+     - 0.91 mW
+     - 1.82 mW a lane
+     - 7.28 mW
+   * - ``fakeram_256x128``
+     - 1.36 mW
+     - 5.44 mW a lane
+     - 21.76 mW
+   * - ``fakeram7_256x256``
+     - 2.27 mW
+     - 18.16 mW
+     - 18.16 mW
+   * - Total
+     -
+     - 7.26 mW a lane, 18.16 mW top
+     - 47.2 mW
+
+Clock tree and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets of the project's own checks are derived again at 833 ps. The
+skew target is 10% of the period. The insertion and balance targets keep
+their release 1.1 values in picoseconds, so none is looser than in release
+1.1. The trees are held to them in ``func`` on the
+flat block, with arrivals as defined in section *Clock tree*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Figure
+     - Corners
+     - Target
+   * - Lane insertion delay, mean arrival at the lane's registers from its
+       clock pin
+     - SS
+     - at most 300 ps
+   * - Block insertion delay, mean arrival at every register from the
+       ``core_clk`` port
+     - SS
+     - at most 550 ps
+   * - Mean arrival at each lane's registers less that at the top's
+       ``core_clk`` registers
+     - SS, FF
+     - -30 to +30 ps
+   * - Mean arrival at the top's ``axi_clk`` registers less that at its
+       ``core_clk`` registers
+     - SS, FF
+     - -30 to +30 ps
+   * - Skew of ``core_clk`` between registers that share a path, for setup
+       and for hold
+     - SS, FF
+     - at most 83 ps (10% of the period)
+   * - SLVT cells, each level
+     -
+     - at most 35% of cells
+   * - Idle standard-cell power, share of full load
+     -
+     - at most 15%
+
+Sign-off holds each level's port registers within 41.7 ps (5% of the period)
+of its mean arrival.
+
+Build
+~~~~~
+
+The grade has flow configurations of its own (``flow/irb_lane_1200/`` and
+``flow/irb_host_1200/``), which take the settings of release 1.1 and change
+only what the grade needs, constraints of its own (*Constraints*, section
+*Speed grade at 1.2 GHz*), and sign-off configurations
+``signoff/irb_lane_1200.toml`` and ``signoff/irb_host_1200.toml`` with their
+locked limits. Its make targets are
+those of release 1.1 with ``-1200`` appended (``route-lane-1200``,
+``signoff-host-1200``, ``own-checks-1200``), and they build in
+``build/g1200/``. ``make signoff`` rebuilds release 1.1 and then the grade.
+Release 1.1 keeps its files and its build folder unchanged.
+
 Figures from the runs
 ---------------------
 
