@@ -224,7 +224,7 @@ grade_1200 = $(MAKE) --no-print-directory GRADE=_1200 FLOW_BUILD=$(G1200_BUILD)/
   CHECKS_BUILD=$(G1200_BUILD)/checks SIGN_BUILD=$(G1200_BUILD)/sign
 G1200_TARGETS := synth-lane synth-host place-lane place-host grt-lane grt-host route-lane route-host \
   gds-lane gds-host views-lane views-host ci-flow picture-lane picture-host congestion-host mouth-host \
-  check-floorplan check-floorplan-host early-lane early-host signoff-lane signoff-host own-checks handoff-grade
+  check-floorplan check-floorplan-host early-lane early-host signoff-lane signoff-host own-checks handoff-grade slack-taps
 .PHONY: $(addsuffix -1200,$(G1200_TARGETS))
 $(addsuffix -1200,$(G1200_TARGETS)): %-1200:
 	$(grade_1200) $*

@@ -27,9 +27,10 @@ set core [at_mean_arrival core_clk]
 
 # headers
 # The input slots are clocked behind their clock gates, up to 36 ps after the mean arrival at the fast
-# corner, and an earlier gate would take that time from hdr_valid's enable setup. The top holds the
-# data 60 ps after the mean instead: lanes 1 and 3 take about 100 ps to cross the band, and the short
-# paths of lanes 0 and 2 get their delay in the top, where they have setup slack to spare.
+# corner, and an earlier gate would take that time from hdr_valid's enable setup. The lane's repair
+# counts 60 ps of the top's path instead, which lanes 1 and 3 exceed (about 100 ps across the band).
+# Where the top delivers less, on the short paths of lanes 0 and 2 (about 27 ps), the hold that the
+# lane still needs stands in its timing view at the pin, and the top's repair and sign-off hold it.
 set_input_delay {*}$core -min 60 [get_ports {hdr_valid hdr_data[*]}]
 # The top's part is 380 ps outside, its port buffer and the crossing of lanes 1 and 3 (303 ps in
 # release 1.1, about 225 ps once those buffers are SLVT) and 35 ps in hand.

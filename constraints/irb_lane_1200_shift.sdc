@@ -27,5 +27,5 @@ set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_input_delay {*}$core -max 3440 [all_inputs -no_clocks]
 set_output_delay {*}$core -min 0 [all_outputs]
 set_output_delay {*}$core -max 3440 [all_outputs]
-# the top holds the header inputs 60 ps after the mean in either mode, by the same wires and buffers
+# the header inputs count 60 ps of the top's path in either mode, as in func
 set_input_delay {*}$core -min 60 [get_ports {hdr_valid hdr_data[*]}]

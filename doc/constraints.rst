@@ -549,14 +549,15 @@ therefore carry a minimum input delay of 60 ps in both modes.
 
 The lane's input slots are clocked behind their clock gates, up to 36 ps
 after the mean arrival at FF. Clocking them earlier would take that time from
-the setup of ``hdr_valid`` at the gate enables. The lane therefore keeps its
-clocks, and the top provides the delay. The top's shortest path to the header pins of
-lanes 0 and 2 was 20 ps at FF in release 1.1, while lanes 1 and 3 cross the
-band in about 100 ps at FF. The top puts the hold delay on the short
-crossings of lanes 0 and 2, where setup slack is spare, and it does so by the
-same wires and buffers in ``shift``. The lane's timing view carries the
-resulting hold requirement at its pins, so the top's repair and sign-off hold
-it, and the flat timing check covers the two levels together.
+the setup of ``hdr_valid`` at the gate enables, so the lane keeps its clocks
+and its repair counts 60 ps of the top's path. Lanes 1 and 3 cross the band
+in about 100 ps at FF and exceed it. The top's short paths to the header pins
+of lanes 0 and 2 deliver about 27 ps (20 ps in release 1.1), less than the
+60 ps counted. The hold that the lane still needs there stands in its timing
+view, whose hold arcs at the pins come from its own routed paths, and the
+top's repair and sign-off hold it on that view in both modes. The flat
+timing check does not judge these paths, because it leaves the block's port
+paths to each level.
 
 Bounds of the layout flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -387,22 +387,25 @@ review. The fixes below are those of the grade as built.
        register moves across the lane boundary, because the locked lane
        testbench checks the lane's ports cycle by cycle.
      - Grade sign-off of both levels, slack at SS and FF on the port paths
-       and the clocks check, and the lane testbench on the grade. Own flat
-       timing and clock tree checks. Run record ``runs/073_grade_1200.rst``.
+       and the clocks check, and the lane testbench on the grade. Own clock
+       tree check. Run record ``runs/073_grade_1200.rst``.
    * - ``hdr_data[54]`` meets hold at FF by 4.8 ps through two RVT hold
        buffers and would miss setup by about 58 ps at 833 ps.
        ``hdr_data[160]`` is four hold buffers (153 ps at SS) and nothing
        else. Faster cells only make hold worse.
      - high
-     - The top holds ``hdr_valid`` and ``hdr_data`` 60 ps after the mean
-       arrival in both modes, on the short crossings of lanes 0 and 2, where
-       setup slack is spare. The input registers' clock is not moved
-       earlier, because the input slots are clocked behind their gates, up
-       to 36 ps after the mean arrival at FF, and an earlier gate would take
-       that time from the enable setup of ``hdr_valid``.
+     - The lane's header inputs count 60 ps of the top's path at FF in both
+       modes (release 1.1: 0 ps), so the lane's repair puts no hold buffers
+       where the top's path covers the hold. The input registers' clock is
+       not moved earlier, because the input slots are clocked behind their
+       gates, up to 36 ps after the mean arrival at FF, and an earlier gate
+       would take that time from the enable setup of ``hdr_valid``. Where
+       the top delivers less (about 27 ps on lanes 0 and 2), the lane's
+       timing view carries the hold that it still needs, and the top holds
+       it on that view.
      - Grade sign-off of both levels, hold at FF and setup at SS on the
-       lane's inputs and the top's header paths. Own flat timing check in
-       both modes.
+       lane's inputs and the top's header paths, the top reading the lane by
+       its fast view.
    * - The layout flow bounds lane ``cfg_status[3]`` to the AXI read data at
        400 ps, which left A1 about 65 ps at 943 ps. At 833 ps the same
        layout misses by about 45 ps, and a metal-only respin cannot resize.
@@ -433,8 +436,100 @@ review. The fixes below are those of the grade as built.
        2.5% together.
      - Grade sign-off of both levels, the ir check.
 
-Checked and found sound for the grade: the stall path (+212 ps at 833 ps),
+The review held, on the moved figures, the stall path (+212 ps at 833 ps),
 bank read to response (+56 ps) and adjacency read to hit (+19 ps), the AXI
 paths at 1666 ps, the lane's other inputs, the skew of 42.9 ps against
 83 ps, the lane balance within 6 ps, the SLVT share against the idle ratio,
 and the spare cells, since a change of threshold flavour keeps the footprint.
+
+First layouts of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the grade's first layouts existed, the budgets were worked through
+them again by a reading with no part in the grade's layout. It took the
+routed lane of layout run 078 and the routed top of run 081 (before the
+repair on estimates from the extraction rules), timed them at SS and FF on
+the flow's extraction, and traced the crossings and the header minimum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - The descriptors of lanes 0 and 2 miss at the top by up to 85.8 ps
+       (``u_lane0/desc_data[112]`` to ``desc0_data[112]``, 317 ps from the
+       lane pin to the port against the 230 ps that the 650 ps budget
+       leaves), and the headers of lanes 1 and 3 by up to 45.0 ps
+       (``hdr3_data[159]``, 278 to 287 ps against 260 ps). The repeaters are
+       RVT and LVT, mostly on M2 and M4.
+     - high
+     - The top's repair after the tree ran on placement estimates 40 to
+       80 ps short of the extracted long wires. It now runs on estimates
+       from the extraction rules and aims 40 ps above setup (layout run
+       082), and it put SLVT repeaters on the crossings.
+     - Layout run 084 meets every class routed, by at least 24.2 ps on the
+       flow's extraction. Sign-off's timing checks of the grade's top
+       (``runs/073_grade_1200.rst``).
+   * - The top's part of the response crossbar reaches
+       ``u_lane1/mrsp_egress[10]`` 623 ps after the lane's reference, against
+       the lane's 460 ps budget, and ``u_lane3/cfg_wr_data[152]`` 527 ps
+       against 420 ps. The lane budgets kept in picoseconds from release 1.1
+       are not met by the top.
+     - high
+     - No change of budget. Each level's budgets steer its own repair. The
+       top is timed through the lanes' timing views, which carry what each
+       lane really needs at its pins, so a sum that does not fit fails the
+       top's sign-off. The lanes meet their budgets with room (``mrsp`` in
+       at +63.7 ps), which the top uses.
+     - Sign-off's slack check of the grade's top. Listed as a weakness in
+       the README, because no check holds the two levels' budgets to each
+       other.
+   * - On ``desc0_ready`` the top's part is 594.7 ps, 15 ps inside the 610 ps
+       budget, and the lane meets by +0.1 ps, yet the top misses by 4.7 ps.
+       The lane clock pin's early and late arrivals are 29.9 ps apart at SS
+       in the top, a loss that the lane, timed from an ideal clock pin,
+       never sees. Header pins also see 60 to 64 ps of slew against the
+       BUFx2 drive that the lane is timed with.
+     - medium
+     - No budget change. The top's sign-off times the whole path through
+       the lane's views with the real clock spread and slews, and its repair
+       aims 40 ps above setup to cover such losses.
+     - Sign-off's slack check of the grade's top (run 084: +17.9 ps at SS).
+   * - The 60 ps header minimum is not delivered on lanes 0 and 2
+       (``hdr2_valid`` gets one BUFx2, 27 ps after the lane's reference at
+       FF). Hold there holds through hold buffers that the lane's repair
+       still put on some inputs, and through the lane's fast view at the top
+       (+15.9 ps on ``u_lane0/hdr_data[84]``). The flat timing check leaves
+       port paths out of its verdict.
+     - medium
+     - The lane's constraints and the documents now say that the lane
+       counts 60 ps, and that the top holds what the lane's view asks for.
+       No check of its own is added, since the top's hold check on the
+       lane's fast view judges the real requirement.
+     - Sign-off's hold check of the grade's top at FF in both modes.
+       Listed as a weakness in the README.
+   * - In run 081, 30 hold buffers sit on top paths that miss setup, each
+       with at least 117 ps of hold slack at FF (7 of them, 239 ps at SS,
+       on ``u_config.mac_write_bank[2]`` to bank 0's ``addr_in[0]``).
+     - medium
+     - Run 084 meets setup on these paths with the buffers in place. The
+       buffers cost area alone, and are left.
+     - Sign-off's slack check of the grade's top.
+   * - The report of path classes read the constraints before the wires, so
+       the budgets' reference register was chosen without them, and the
+       lane's ``desc_ready`` read -7.8 ps where it meets by +0.1 ps.
+     - low
+     - The report reads the wires first, and the run record says which of
+       its figures came before the fix.
+     - ``flow/scripts/path_classes.tcl`` on layout run 083.
+
+The reading held the lane alone at SS (every port class met), the lane's
+hold at FF, the top's hold at FF (+8.6 ps), the port registers of both
+levels within 15 ps of their mean arrival, the lanes 4 to 12 ps ahead of the
+top's registers at SS, the A1 flag wires within their 290 ps bound (220.8 ps
+at worst), the change-a bound at 753 ps (+39.5 ps at worst), and the drop
+split by arithmetic. It did not judge IR drop, setup in ``shift`` or an A1
+of the grade, which is not built.

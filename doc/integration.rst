@@ -415,12 +415,14 @@ Speed grade at 1.2 GHz
 
 The block is also delivered as a speed grade at 1.2 GHz, beside release 1.1.
 The grade has the same function and the same cycle behaviour at every port,
-and is built from the same RTL as revision A0. Its ports, pin places, outline,
-LEF abstract and supply straps are those of release 1.1, because its layouts
-are made by the same floorplan scripts. The grade therefore takes the place of
-release 1.1 in the chip top without a change to the floorplan. The port budgets of
-section *Ports by edge* and the drivers and loads that sign-off assumes are
-unchanged.
+and is built from the same RTL as revision A0. Its ports, pin sides, block
+outline (440.208 x 338.580 um) and supply straps are those of release 1.1,
+because its layouts are made by the same floorplan scripts. The lane is sized
+by those scripts from its own netlist, so the grade's lane is 175.23 um wide
+where release 1.1's is 175.338 um, and the lane pins and the top's channels
+move by a fraction of a micron. The chip top reads the grade's own LEF. The
+port budgets of section *Ports by edge* and the drivers and loads that
+sign-off assumes are unchanged.
 
 ``axi_clk`` is divided by two from ``core_clk`` outside the block with its
 rising edges aligned, as in release 1.1. Paths between the two clocks are
@@ -441,10 +443,11 @@ release 1.1 as follows.
    * - Bounds on the wires from the reset pins to their synchronizers
      - 943 ps and 1886 ps
      - 833 ps and 1666 ps
-   * - Minimum input delay at the lane's pins, provided by the top
+   * - Minimum input delay counted at the lane's pins
      - 0
      - 60 ps at ``hdr_valid`` and ``hdr_data`` in both modes, 15 ps at
-       ``desc_ready`` in ``func``
+       ``desc_ready`` in ``func``, held at the top by the lane's timing
+       views
    * - Threshold flavours
      - RVT and LVT
      - RVT, LVT and SLVT

@@ -1032,8 +1032,8 @@ and the reference model are those of release 1.1. The lane's testbench checks
 the lane's ports cycle by cycle, so no register moves across the lane
 boundary.
 
-Clocks
-~~~~~~
+Clocks at 833 ps
+~~~~~~~~~~~~~~~~
 
 ``axi_clk`` is divided by two from ``core_clk``, with its rising edges on
 every second rising edge of ``core_clk``, as in release 1.1. The shortest
@@ -1078,8 +1078,8 @@ SLVT leaks about forty times as much as RVT at the slow corner, yet 35% SLVT
 adds only about 0.6 mW at the typical corner (estimate). The idle limit
 therefore does not bind the SLVT share.
 
-IR drop
-~~~~~~~
+IR drop at 833 ps
+~~~~~~~~~~~~~~~~~
 
 The switching power of both levels rises with the clock by 943/833, about
 13%, and the drops rise with it. The 2.5% per rail is therefore shared as
@@ -1113,8 +1113,8 @@ rounded up.
      - 7.26 mW a lane, 18.16 mW top
      - 47.2 mW
 
-Clock tree and own checks
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Own checks at 833 ps
+~~~~~~~~~~~~~~~~~~~~
 
 The targets of the project's own checks are derived again at 833 ps. The
 skew target is 10% of the period. The insertion and balance targets keep
@@ -1159,8 +1159,8 @@ flat block, with arrivals as defined in section *Clock tree*.
 Sign-off holds each level's port registers within 41.7 ps (5% of the period)
 of its mean arrival.
 
-Build
-~~~~~
+Building the grade
+~~~~~~~~~~~~~~~~~~
 
 The grade has flow configurations of its own (``flow/irb_lane_1200/`` and
 ``flow/irb_host_1200/``), which take the settings of release 1.1 and change

@@ -83,7 +83,7 @@ $(ECO_HOST)/6_final.gds: $(ECO_HOST)/6_final.odb $(ECO_LANE)/6_final.gds
 # $(call tap_slack,LEVEL,RESULTS,LIBS,CORNER,PINS,PORTS,LOG)
 ECO_SLACK := build/a1/slack
 tap_slack = env SLACK_LIBS="$(3)" SLACK_DB=$(2)/6_final.odb SLACK_SPEF=$(2)/6_final.spef \
-  SLACK_SDC=constraints/$(1)_func.sdc SLACK_CORNER=$(4) SLACK_PINS="$(5)" SLACK_PORTS="$(6)" \
+  SLACK_SDC=$(call level_sdc,$(1),func) SLACK_CORNER=$(4) SLACK_PINS="$(5)" SLACK_PORTS="$(6)" \
   $(PNR_EXE) -threads $(ECO_THREADS) -exit eco/tap_slack.tcl > $(7) 2>&1 && grep -H '^slack' $(7);
 LANE_TAPS := spare_*/D
 LANE_TAP_PORTS := cfg_status[3]
@@ -97,6 +97,16 @@ slack-a1: $(ECO_LANE)/6_final.odb $(ECO_HOST)/6_final.odb
 	  $(call tap_slack,irb_lane,$(ECO_LANE),$(call orfs_var,irb_lane,$(corner)_LIB_FILES),$(corner),$(LANE_TAPS),$(LANE_TAP_PORTS),$(ECO_SLACK)/lane_a1_$(corner).log) \
 	  $(call tap_slack,irb_host,$(ECO_A0_HOST),$(call orfs_var,irb_host,$(corner)_LIB_FILES),$(corner),$(HOST_TAPS),,$(ECO_SLACK)/host_a0_$(corner).log) \
 	  $(call tap_slack,irb_host,$(ECO_HOST),$(call eco_var,irb_host,$(corner)_LIB_FILES),$(corner),$(HOST_TAPS),,$(ECO_SLACK)/host_a1_$(corner).log))
+
+# the same taps on the A0 layouts of the build in hand alone; the 1.2 GHz grade (make slack-taps-1200)
+# has no A1 of its own, so this is the time that a metal-only respin of it would find there
+TAP_SLACK = $(dir $(FLOW_BUILD))slack
+.PHONY: slack-taps
+slack-taps:
+	mkdir -p $(TAP_SLACK)
+	$(foreach corner,SLOW FAST, \
+	  $(call tap_slack,irb_lane,$(ECO_A0_LANE),$(call orfs_var,irb_lane,$(corner)_LIB_FILES),$(corner),$(LANE_TAPS),$(LANE_TAP_PORTS),$(TAP_SLACK)/lane_$(corner).log) \
+	  $(call tap_slack,irb_host,$(ECO_A0_HOST),$(call orfs_var,irb_host,$(corner)_LIB_FILES),$(corner),$(HOST_TAPS),,$(TAP_SLACK)/host_$(corner).log))
 
 # each A1 netlist, scan held off, proved equal to the patched RTL by the step
 # that A0 takes. the A1 synthesis does not guide the search: the A1 layouts

@@ -9,6 +9,15 @@ read_db $::env(CLASS_DB)
 foreach lib $::env(CLASS_LIBS) {
   read_liberty $lib
 }
+# the wires come first, since the port budgets' reference register is chosen
+# by the arrivals when the constraints are read
+if { [info exists ::env(CLASS_SPEF)] } {
+  read_spef $::env(CLASS_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
 # from the tree on, port budgets count from the mean register arrival
 if { [info exists ::env(CLASS_TREE)] } {
   set ::clock_tree_built 1
@@ -17,11 +26,9 @@ read_sdc $::env(CLASS_SDC)
 if { [info exists ::env(CLASS_TREE)] } {
   set_propagated_clock [all_clocks]
 }
+# the output loads that the constraints set are timed only once the wires are read again
 if { [info exists ::env(CLASS_SPEF)] } {
   read_spef $::env(CLASS_SPEF)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
 }
 
 proc filter_list {objects property value} {
