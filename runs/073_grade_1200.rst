@@ -10,7 +10,11 @@ the clock offset of the registers on port paths from the mean arrival, and
 the share of each threshold voltage. Figures before the tree are on ideal
 clocks; later ones are on propagated clocks with the port budgets counted
 from the mean arrival, as sign-off counts them. SRAM paths rest on the
-SRAMs' typical-only views and are estimates.
+SRAMs' typical-only views and are estimates. Until run 083 the report
+read the constraints before the wires, so the port budgets' reference
+register was chosen without them. Port classes on propagated clocks before
+run 083 therefore read up to 18 ps low (the routed lane's ``desc_ready`` read
+-7.8 ps where it meets by +0.1 ps); the other classes are not affected.
 
 First placement
 ---------------
