@@ -138,10 +138,10 @@ equiv-lane:
 # layout pictures and the top's congestion map
 .PHONY: picture-lane picture-host congestion-host
 picture-lane: $(LANE_RESULTS)/6_final.odb
-	$(call picture,irb_lane,$<,doc/images/irb_lane_routed.png,M6)
+	$(call picture,irb_lane,$<,doc/images/irb_lane$(GRADE)_routed.png,M6)
 
 picture-host: $(HOST_RESULTS)/6_final.odb
-	$(call picture,irb_host,$<,doc/images/irb_host_routed.png,M7)
+	$(call picture,irb_host,$<,doc/images/irb_host$(GRADE)_routed.png,M7)
 
 # nets that cross each channel mouth in the top's global route, by kind
 .PHONY: mouth-host
