@@ -228,3 +228,9 @@ G1200_TARGETS := synth-lane synth-host place-lane place-host grt-lane grt-host r
 .PHONY: $(addsuffix -1200,$(G1200_TARGETS))
 $(addsuffix -1200,$(G1200_TARGETS)): %-1200:
 	$(grade_1200) $*
+
+# digests of each routed level's DEF and GDS, the GDS without its dates, to compare builds
+.PHONY: digests
+digests: $(LANE_RESULTS)/6_final.gds $(HOST_RESULTS)/6_final.gds
+	$(PYTHON) flow/scripts/layout_digests.py $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds \
+	  $(HOST_RESULTS)/6_final.def $(HOST_RESULTS)/6_final.gds

@@ -105,6 +105,18 @@ release_host_002,irb_host,release,10.2,0,12.0,0,0,28346,3664.8,66.0,signoff run 
 070,irb_host,GDS,9.5,0,10.5,0,0,,,,run 069 and a 400 ps bound in the layout flow on each lane's cfg_status[3] wire; A1 top +10.2 ps; own clock_balance 29.3 ps; timing from sign-off runs of slack and electrical alone
 071,irb_host,GDS,14.7,0,9.0,0,0,,,,run 070 with no balance pads on the lane pins at the tree stage and the top's chains in the port group on the side of their end flops; south mouth 407 nets; A1 top +14.9 ps; own checks 15 of 15 (lanes -6.0 ps; skew 43.1 ps); kept (176cd85)
 072,irb_host,GDS,14.7,0,9.0,0,0,29886,3793.6,66.0,the inputs of run 071 built by make signoff in a fresh clone at 176cd85; DEF and global route byte for byte those of run 071; south mouth 407 nets; see 069_channels.rst
+073,irb_lane_1200,detailed placement,-21.1,-2433.7,,,,,,,first placement at 833 ps with SLVT allowed and release 1.1's lane budgets in ps; ideal clocks; SLVT 11.3% of cells; see 073_grade_1200.rst
+074,irb_lane_1200,global route,-20.4,-3578.2,,3,,,,,budgets derived again (640/580/640/660 ps) and a 15 ps header minimum; 73 ps of hold buffers left on hdr_data[162]
+075,irb_lane_1200,global route,-17.4,-3548.5,,1,,,,,a 60 ps header minimum counted at the lane; hdr_data from -20.4 to +24.4 ps; hdr_valid 570 and desc_ready 625 ps
+076,irb_lane_1200,global route,-26.0,-2666.2,,1,,,,,desc_ready 610 and descriptors out 650 ps; desc_ready to status[2] with its register clocked 73 ps before the reference
+077,irb_lane_1200,global route,-12.8,-1286.7,,1,,,,,balanced tree (no useful skew, 40 ps at most); port registers -9.6 to +14.6 ps from the mean
+078,irb_lane_1200,GDS,-0.3,-0.7,,1,0,,,,run 077 routed with one repair on extracted wires; sign-off timing setup -0.3 ps on 3 ends and shift hold -32.1 ps before the shift SDC held the header inputs
+079,irb_host_1200,global route,-42.2,,,2,,,,,first top at 833 ps on the views of lane run 078; desc0_ready -42.2 ps and hdr1_valid -21.5 ps; request crossbar +22.1 ps; SLVT 19.7%
+080,irb_host_1200,global route,-31.2,,,1,,,,,the eight crossing handshake nets on M6 and M7; hdr3_valid -1.7 ps
+081,irb_host_1200,GDS,-80.4,-4771.3,,1,0,,,,run 080 routed; descriptor ports -80.4 ps and request crossbar -56.2 ps on the flow's extraction against placement estimates
+082,irb_host_1200,GDS,16.0,,,1,0,,,,the repair after the tree on estimates from the extraction rules and 40 ps above setup; every class met at global route and routed
+083,irb_lane_1200,GDS,7.5,0,5.6,1,0,,,,the lane's repair after the tree on estimates from the extraction rules; sign-off timing checks pass (setup +7.5 ps SS, hold +5.6 ps)
+084,irb_host_1200,GDS,17.9,0,8.2,1,0,,,,run 082 on the views of lane run 083; sign-off timing checks pass (setup +17.9 ps SS, hold +8.2 ps FF); own checks 15 of 15 (clock_balance -29.3 ps, skew 57.2 ps, idle 9.58%, SLVT 9.03% and 20.97%)
 signoff_lane_009,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run on layout run 048 in make signoff from a clean checkout (176cd85) with the lane's own bench as its main bench: SIGNOFF PASS, 28 checks; power 33.5 mW and drop 0.87% from the lane bench's workload
 signoff_host_010,irb_host,sign-off,14.7,0,9.0,0,0,29886,3793.6,66.0,whole run on layout run 072 in the same make signoff: SIGNOFF PASS, 29 checks; drop 1.02% and 1.05%; own checks 15 of 15
 signoff_lane_a1_007,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run on the A1 lane (ECO on run 048) in the same make signoff: SIGNOFF PASS, 29 checks

@@ -18,6 +18,25 @@ irb_host,setup_slack_ns,0.014724
 irb_host,synth_cells,11549
 irb_host,timed_endpoints,25048
 irb_host,wire_length_um,826581
+irb_host_1200,bench_headers_per_cycle,3.279
+irb_host_1200,bench_idle_end_ns,17616.3
+irb_host_1200,bench_idle_start_ns,15950.3
+irb_host_1200,bench_latency_cycles,12
+irb_host_1200,bench_load_end_ns,15933.6
+irb_host_1200,bench_load_start_ns,10935.6
+irb_host_1200,cell_area_um2,3917.91
+irb_host_1200,core_area_um2,149046
+irb_host_1200,die_area_um2,149046
+irb_host_1200,excepted_endpoints,10
+irb_host_1200,exceptions,7
+irb_host_1200,hold_slack_ns,0.008223
+irb_host_1200,max_delays_ns,2.499
+irb_host_1200,period_ns,0.833
+irb_host_1200,power_mw,212.956
+irb_host_1200,setup_slack_ns,0.01785
+irb_host_1200,synth_cells,11369
+irb_host_1200,timed_endpoints,25048
+irb_host_1200,wire_length_um,858482
 irb_host_a1,bench_headers_per_cycle,3.279
 irb_host_a1,bench_idle_end_ns,19942.6
 irb_host_a1,bench_idle_start_ns,18056.6
@@ -55,6 +74,24 @@ irb_lane,setup_slack_ns,0.009351
 irb_lane,synth_cells,9775
 irb_lane,timed_endpoints,18300
 irb_lane,wire_length_um,189637
+irb_lane_1200,bench_headers_per_cycle,1
+irb_lane_1200,bench_idle_end_ns,8342.5
+irb_lane_1200,bench_idle_start_ns,6676.49
+irb_lane_1200,bench_latency_cycles,12
+irb_lane_1200,bench_load_end_ns,6662.33
+irb_lane_1200,bench_load_start_ns,1664.33
+irb_lane_1200,cell_area_um2,2594.07
+irb_lane_1200,core_area_um2,17383.2
+irb_lane_1200,die_area_um2,17978.6
+irb_lane_1200,excepted_endpoints,0
+irb_lane_1200,exceptions,4
+irb_lane_1200,hold_slack_ns,0.00555
+irb_lane_1200,period_ns,0.833
+irb_lane_1200,power_mw,37.7111
+irb_lane_1200,setup_slack_ns,0.007536
+irb_lane_1200,synth_cells,9342
+irb_lane_1200,timed_endpoints,18300
+irb_lane_1200,wire_length_um,186863
 irb_lane_a1,bench_headers_per_cycle,1
 irb_lane_a1,bench_idle_end_ns,9444.15
 irb_lane_a1,bench_idle_start_ns,7558.15
