@@ -388,7 +388,9 @@ review. The fixes below are those of the grade as built.
        testbench checks the lane's ports cycle by cycle.
      - Grade sign-off of both levels, slack at SS and FF on the port paths
        and the clocks check, and the lane testbench on the grade. Own clock
-       tree check. Run record ``runs/073_grade_1200.rst``.
+       tree check. Run record ``runs/073_grade_1200.rst``. In ``make
+       signoff`` at 3044eff: setup +7.5 ps (lane) and +17.9 ps (top) at SS,
+       port registers within 18.1 ps of the mean.
    * - ``hdr_data[54]`` meets hold at FF by 4.8 ps through two RVT hold
        buffers and would miss setup by about 58 ps at 833 ps.
        ``hdr_data[160]`` is four hold buffers (153 ps at SS) and nothing
@@ -405,7 +407,8 @@ review. The fixes below are those of the grade as built.
        it on that view.
      - Grade sign-off of both levels, hold at FF and setup at SS on the
        lane's inputs and the top's header paths, the top reading the lane by
-       its fast view.
+       its fast view. In ``make signoff`` at 3044eff: hold +8.7 ps (lane)
+       and +8.2 ps (top) in ``func``, +5.5 and +8.2 ps in ``shift``.
    * - The layout flow bounds lane ``cfg_status[3]`` to the AXI read data at
        400 ps, which left A1 about 65 ps at 943 ps. At 833 ps the same
        layout misses by about 45 ps, and a metal-only respin cannot resize.
@@ -413,7 +416,10 @@ review. The fixes below are those of the grade as built.
      - The bound is the period less 543 ps (290 ps at 833 ps, 400 ps at
        943 ps). The bound of change a already follows the period.
      - The tap-margin line of the grade's top layout flow, 290 ps at
-       833 ps. No A1 of the grade is built, so the new path itself is not
+       833 ps, and ``make slack-taps-1200`` on layout run 084: change a's
+       inputs keep at least +128.6 ps of setup at SS and +88.0 ps of hold at
+       FF, and the flag wires take 233 ps at worst, 57 ps inside the bound.
+       No A1 of the grade is built, so the new paths themselves are not
        timed.
    * - The levers were ranked on RVT figures, but the failing paths are
        already LVT. SLVT gains about 37% over RVT but only about 17% over
@@ -427,14 +433,17 @@ review. The fixes below are those of the grade as built.
        each path class.
      - Run record ``runs/073_grade_1200.rst``, worst slack per path class.
        Grade sign-off of both levels, slack at SS and FF and the clocks
-       check. Own clock tree and SLVT share checks.
+       check. Own clock tree and SLVT share checks (9.03% in the lane and
+       20.97% in the top in ``make signoff`` at 3044eff).
    * - At 13.2% more switching power the lane's 0.87% becomes about 0.99%
        and the top's 1.05% about 1.19%. With a 1.2% and 1.3% split the top
        keeps 0.11%.
      - medium
      - The grade's locked split is 1.15% in the lane and 1.35% in the top,
        2.5% together.
-     - Grade sign-off of both levels, the ir check.
+     - Grade sign-off of both levels, the ir check: lane 1.05% (VDD) and
+       top 1.19% (VSS) at worst in ``make signoff`` at 3044eff, 2.21% and
+       1.66% per rail for the block by their sum.
 
 The review held, on the moved figures, the stall path (+212 ps at 833 ps),
 bank read to response (+56 ps) and adjacency read to hit (+19 ps), the AXI

@@ -125,3 +125,9 @@ release_lane_004,irb_lane,release,9.4,0,4.8,1,0,15374,2623.4,56.0,signoff run --
 release_host_003,irb_host,release,14.7,0,9.0,0,0,29886,3793.6,66.0,signoff run --release at 176cd85: SIGNOFF PASS, 30 checks, record 21 of 21; release 1.1
 release_lane_a1_002,irb_lane_a1,release,8.5,0,3.9,,0,15374,,56.0,signoff run --release at 176cd85: SIGNOFF PASS, 30 checks, record 20 of 20
 release_host_a1_002,irb_host_a1,release,14.9,0,9.0,,0,29886,,66.0,signoff run --release at 176cd85: SIGNOFF PASS, 31 checks, record 21 of 21
+signoff_lane_010,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run in make signoff at 3044eff, fresh clone: SIGNOFF PASS, 27 checks (lock not applicable); layout run 048 rebuilt byte for byte
+signoff_host_011,irb_host,sign-off,14.7,0,9.0,0,0,29886,3793.6,66.0,whole run in the same make signoff: SIGNOFF PASS, 28 checks (lock not applicable); layout run 072 rebuilt byte for byte; own checks 15 of 15
+signoff_lane_a1_008,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run in the same make signoff: SIGNOFF PASS, 29 checks
+signoff_host_a1_007,irb_host_a1,sign-off,14.9,0,9.0,,0,29886,,66.0,whole run in the same make signoff: SIGNOFF PASS, 30 checks; A1 own checks 15 of 15, spare count 8 and 8, XOR 0 layers, both netlists equivalent
+signoff_lane_1200_001,irb_lane_1200,sign-off,7.5,0,5.5,1,0,15035,2594.1,56.0,whole run in the same make signoff at 833 ps (layout run 083): SIGNOFF PASS, 28 checks; hold +8.7 ps func, +5.5 ps shift; drop 1.05% VDD
+signoff_host_1200_001,irb_host_1200,sign-off,17.9,0,8.2,1,0,31731,3917.9,66.1,whole run in the same make signoff at 833 ps (layout run 084): SIGNOFF PASS, 29 checks; drop 1.19% VSS; grade own checks 15 of 15

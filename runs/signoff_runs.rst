@@ -674,3 +674,93 @@ bench as its main bench, the lane's release run counts 30 of 30 mutants and
 20 of 20 in control logic, where release 1.0 counted 18 of 20. Commit
 176cd85 is release 1.1. It replaces release 1.0, whose channels of
 13.974 um broke the outline's limit of 12 um.
+
+make signoff at commit 3044eff
+------------------------------
+
+``make signoff SIGNOFF_CORES=10 PNR_THREADS=8`` ran in a fresh clone of
+commit 3044eff with ``build/`` empty and an empty ``HOME``, from 07:06 to
+08:38 UTC, and ended with exit 0. It built release 1.1 (A0 and A1 at both
+levels) and then the 1.2 GHz grade at both levels, with a whole sign-off run
+of each level and the own checks of each revision and of the grade::
+
+  SIGNOFF PASS irb_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS irb_lane_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS irb_lane_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The locked files were copied beside the clone only after the A0 runs had
+started, so their lock check had nothing to compare and stood as not
+applicable; it passed in the four later runs. The own checks passed 15 of 15
+for A0, for A1 (with the spare count, 8 gates at each level, the XOR through
+V0, 0 layers at each level, and both A1 netlists equivalent) and for the
+grade. The runs are ``signoff_lane_010``, ``signoff_host_011``,
+``signoff_lane_a1_008``, ``signoff_host_a1_007``, ``signoff_lane_1200_001``
+and ``signoff_host_1200_001``, recorded in ``runs/signoff.csv``.
+
+Release 1.1 came out as at commit 176cd85. The DEF, routed netlist and SPEF
+of each level of A0, and the DEF and netlist of each A1 level, are byte for
+byte those of the build of commit 176cd85 in a fresh clone; the GDS files
+differ only in the dates of their library and structure records, and their
+digests without those dates (``make digests``) are equal, as KLayout's
+``strmcmp`` also finds::
+
+  5d21466b6b0b3e17  irb_lane 6_final.def   (176cd85 and 3044eff)
+  941de767dcb1abf9  irb_lane 6_final.gds   without dates
+  7893812d65806a0b  irb_host 6_final.def
+  cb9d745b3344ca4d  irb_host 6_final.gds   without dates
+
+The A0 and A1 figures equal those of the run at 176cd85: setup +9.4 and
++14.7 ps at SS, hold +4.8 and +9.0 ps at FF (A1 +8.5 / +14.9 and
++3.9 / +9.0 ps), drop 0.87% and 1.05%, own checks with skew 43.1 ps, lanes
+-6.0 ps, AXI -3.7 ps, flat timing +7.2 ps and idle ratio 9.77%.
+
+The grade's figures, ps at SS for setup and FF for hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``irb_lane_1200``
+     - ``irb_host_1200``
+   * - Setup, ``func`` and ``shift``
+     - +7.5, +6192.1
+     - +17.9, +6345.5
+   * - Hold, ``func`` and ``shift``
+     - +8.7, +5.5
+     - +8.2, +8.2
+   * - Port registers from the mean, clock skew, latency
+     - 18.1, 33.7, 240.6
+     - 8.7, 27.2, 521.7
+   * - Drop, VDD and VSS
+     - 1.05%, 0.47% (limit 1.15%)
+     - 1.16%, 1.19% (limit 1.35%)
+   * - Power on the workload
+     - 37.7 mW
+     - 213.0 mW
+   * - Cells placed and synthesized, utilization
+     - 15,035 and 9,342, 56.0%
+     - 31,731 and 11,369, 66.1%
+   * - Die area
+     - 17,978.6 um2
+     - 149,045.6 um2
+
+The grade's own checks: flat timing +8.3 ps, insertion 239.8 ps (lane) and
+500.9 ps (block), lanes -29.3 ps and AXI -9.1 ps against the top's
+registers, skew 57.2 ps against 83 ps, SLVT 9.03% and 20.97%, spares 2.82%
+and 2.60%, idle ratio 9.58%, scan shift through every chain and no unknown
+control output after reset.
+
+Afterwards the clone was brought to commit 0bb16e2, whose only change to a
+layout input is a comment in the grade lane's constraints. ``make`` rebuilt
+the grade lane from synthesis and the top's final stage, and every DEF and
+GDS digest of both grades came out as at 3044eff.
+
+In a fresh clone of commit 0bb16e2 with an empty ``HOME``, ``bash .ci/run``
+ended with 17 passed, 0 failed in 271 s, the grade's steps included.
+``make handoff`` then wrote ``build/handoff/A0``, ``A1`` and ``1200`` in the
+clone of ``make signoff`` without running a layout stage, and all twelve SDC
+files passed their check.
