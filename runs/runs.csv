@@ -131,3 +131,9 @@ signoff_lane_a1_008,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run in t
 signoff_host_a1_007,irb_host_a1,sign-off,14.9,0,9.0,,0,29886,,66.0,whole run in the same make signoff: SIGNOFF PASS, 30 checks; A1 own checks 15 of 15, spare count 8 and 8, XOR 0 layers, both netlists equivalent
 signoff_lane_1200_001,irb_lane_1200,sign-off,7.5,0,5.5,1,0,15035,2594.1,56.0,whole run in the same make signoff at 833 ps (layout run 083): SIGNOFF PASS, 28 checks; hold +8.7 ps func, +5.5 ps shift; drop 1.05% VDD
 signoff_host_1200_001,irb_host_1200,sign-off,17.9,0,8.2,1,0,31731,3917.9,66.1,whole run in the same make signoff at 833 ps (layout run 084): SIGNOFF PASS, 29 checks; drop 1.19% VSS; grade own checks 15 of 15
+release_lane_005,irb_lane,release,9.4,0,4.8,,0,,,,signoff run --release at 0bb16e2: SIGNOFF PASS; 29 checks; record passed; release 1.2
+release_host_004,irb_host,release,14.7,0,9.0,,0,,,,signoff run --release at 0bb16e2: SIGNOFF PASS; 30 checks; record passed; release 1.2
+release_lane_a1_003,irb_lane_a1,release,8.5,0,3.9,,0,,,,signoff run --release at 0bb16e2: SIGNOFF PASS; 30 checks; record passed; release 1.2
+release_host_a1_003,irb_host_a1,release,14.9,0,9.0,,0,,,,signoff run --release at 0bb16e2: SIGNOFF PASS; 31 checks; record passed; release 1.2
+release_lane_1200_001,irb_lane_1200,release,7.5,0,5.5,,0,,,,signoff run --release at 0bb16e2: SIGNOFF PASS; 29 checks; record passed; release 1.2
+release_host_1200_001,irb_host_1200,release,17.9,0,8.2,,0,,,,signoff run --release at 0bb16e2: SIGNOFF PASS; 30 checks; record passed; release 1.2

@@ -764,3 +764,24 @@ ended with 17 passed, 0 failed in 271 s, the grade's steps included.
 ``make handoff`` then wrote ``build/handoff/A0``, ``A1`` and ``1200`` in the
 clone of ``make signoff`` without running a layout stage, and all twelve SDC
 files passed their check.
+
+Release runs at commit 0bb16e2
+------------------------------
+
+``make release SIGNOFF_CORES=10`` ran ``signoff run --release`` on each of the
+six configurations in the clone of ``make signoff``, brought to commit
+0bb16e2, after ``make handoff``, from 08:52 to 09:59 UTC, and ended with
+exit 0::
+
+  SIGNOFF PASS irb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS irb_host: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS irb_lane_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS irb_host_a1: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS irb_lane_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS irb_host_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each record check compared its figures with those of ``make signoff`` and
+passed (20 of 20 at the lanes, 21 of 21 at the tops), and every level
+counted 30 of 30 mutants and 20 of 20 in control logic with its main bench.
+Commit 0bb16e2 is release 1.2, which holds release 1.1 unchanged and the
+1.2 GHz grade at SIGNOFF PASS at both levels.
