@@ -6,6 +6,9 @@ SIMULATE ?= poppy sim --threads 4
 
 SYNTH_THREADS ?= 4
 PNR_THREADS ?= 8
+# the layout flow's own thread count is pinned, since its settings enter the stage digests: a machine
+# with another core count then reruns no stage
+LAYOUT_THREADS := 8
 SIGNOFF_HELPERS ?= /opt/signoff
 
 # run the layout flow of one level: $(call orfs,LEVEL,TARGETS)
@@ -17,7 +20,7 @@ orfs = if [ $(call results,$(1))/1_2_yosys.v -nt $(call results,$(1))/1_synth.od
   DESIGN_CONFIG=$(PROJECT_ROOT)/$(call level_config,$(1)) \
   WORK_HOME=$(PROJECT_ROOT)/$(FLOW_BUILD)/$(1) \
   PROJECT_ROOT=$(PROJECT_ROOT) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) \
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc \
   $(2)
 
