@@ -19,10 +19,12 @@ all: handoff
 include tools/tools.mk
 -include signoff/signoff.mk
 
+# a derivative builds a patched copy of the sources, named by SOURCE_ROOT (a folder ending in a slash)
+SOURCE_ROOT ?=
 PACKAGE := rtl/common/irb_pkg.sv
 COMMON_RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/common/*.sv)))
-LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
-HOST_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
+LANE_RTL := $(addprefix $(SOURCE_ROOT),$(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv)))
+HOST_RTL := $(LANE_RTL) $(addprefix $(SOURCE_ROOT),$(sort $(wildcard rtl/top/*.sv)))
 
 LANE_RESULTS := $(call results,irb_lane)
 HOST_RESULTS := $(call results,irb_host)
@@ -46,7 +48,7 @@ $(FLOW_BUILD)/$(1)/vars.sh: FORCE
 	$$(MAKE) --no-print-directory -s -f $$(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$$(PROJECT_ROOT)/$$(call level_config,$(1)) \
 	  WORK_HOME=$$(PROJECT_ROOT)/$$(FLOW_BUILD)/$(1) \
-	  PROJECT_ROOT=$$(PROJECT_ROOT) vars > /dev/null
+	  PROJECT_ROOT=$$(PROJECT_ROOT) NUM_CORES=$$(LAYOUT_THREADS) vars > /dev/null
 	cp $$(call objects,$(1))/vars.sh $$@
 
 $(FLOW_BUILD)/$(1)/stamps/%: $(FLOW_BUILD)/$(1)/vars.sh FORCE
@@ -158,6 +160,9 @@ congestion-host: $(HOST_RESULTS)/5_1_grt.odb
 # revision A1: patches, the metal-only layout changes and their checks
 -include eco/*.mk
 
+# the derivative with two adjacency ways
+-include derivative/*.mk
+
 # hand-off: each revision's views of both levels in a folder of its own, A0
 # from FLOW_BUILD and A1 from its ECO folder
 .PHONY: handoff handoff-a0 handoff-a1
@@ -234,3 +239,8 @@ $(addsuffix -1200,$(G1200_TARGETS)): %-1200:
 digests: $(LANE_RESULTS)/6_final.gds $(HOST_RESULTS)/6_final.gds
 	$(PYTHON) flow/scripts/layout_digests.py $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds \
 	  $(HOST_RESULTS)/6_final.def $(HOST_RESULTS)/6_final.gds
+
+# throughput and table-load figures of the reference models
+.PHONY: model
+model:
+	$(MAKE) --no-print-directory -C model model

@@ -12,8 +12,9 @@ HOST_SPEF ?= $(call results,irb_host)/$(CHECKS_STAGE).spef
 RUN_CHECK := checks/run_check.sh
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# limits of the specification; the 1.2 GHz grade keeps them but for the skew, 10% of its period
-CORE_PERIOD_NS := $(if $(GRADE),0.833,0.943)
+# limits of the specification; the 1.2 GHz grade keeps them but for the skew, 10% of its period, and
+# the derivative keeps them all
+CORE_PERIOD_NS := $(if $(filter _1200,$(GRADE)),0.833,0.943)
 SLVT_SHARE_LIMIT := 35
 SPARE_AREA_LIMIT := 2
 IDLE_RATIO_LIMIT := 15
@@ -121,7 +122,7 @@ CLOCK_TREE_RESULTS := clock_insertion_lane clock_insertion_block clock_balance c
 LANE_INSERTION_LIMIT := 300
 BLOCK_INSERTION_LIMIT := 550
 CLOCK_BALANCE_LIMIT := 30
-CLOCK_SKEW_LIMIT := $(if $(GRADE),83,94)
+CLOCK_SKEW_LIMIT := $(if $(filter _1200,$(GRADE)),83,94)
 limit_clock_insertion_lane = $(LANE_INSERTION_LIMIT)
 limit_clock_insertion_block = $(BLOCK_INSERTION_LIMIT)
 limit_clock_balance = -$(CLOCK_BALANCE_LIMIT) to $(CLOCK_BALANCE_LIMIT)

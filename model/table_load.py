@@ -6,7 +6,6 @@ import random
 import statistics
 from collections import deque
 
-ADJ_WAYS = 4
 INDICES = 256
 MAC_BUCKETS = 2048
 BUCKET_ENTRIES = 2
@@ -35,9 +34,9 @@ def mac_hash(key):
 class AdjacencyTable:
     """Slots are (way, index) for IPv4 words and (pair, index) for IPv6 pairs."""
 
-    def __init__(self, ipv6):
+    def __init__(self, ways, ipv6):
         self.ipv6 = ipv6
-        self.slot_count = ADJ_WAYS // 2 if ipv6 else ADJ_WAYS
+        self.slot_count = ways // 2 if ipv6 else ways
         self.slots = {}
 
     def candidates(self, key):
@@ -107,34 +106,55 @@ def fill(table, draw, capacity):
     return first_failure, failures
 
 
-def summary(label, results, capacity):
+def spread(values, percentiles, form):
+    if percentiles:
+        deciles = statistics.quantiles(values, n=10, method="inclusive")
+        return f"10th {deciles[0]:{form}} 90th {deciles[-1]:{form}}"
+    return f"min {min(values):{form}} max {max(values):{form}}"
+
+
+def summary(label, results, capacity, percentiles):
     loads = [load for load, _ in results]
     shares = [failures / capacity for _, failures in results]
     print(f"{label} entries at first insert failure: median {statistics.median(loads):.0f} "
-          f"min {min(loads)} max {max(loads)} of {capacity} ({statistics.median(loads) / capacity:.1%})")
+          f"{spread(loads, percentiles, '.0f')} of {capacity} ({statistics.median(loads) / capacity:.1%})")
     print(f"{label} share not placed at {capacity} entries: median {statistics.median(shares):.2%} "
-          f"min {min(shares):.2%} max {max(shares):.2%} over {len(results)} fills")
+          f"{spread(shares, percentiles, '.2%')} over {len(results)} fills")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--fills", type=int, default=12)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--ways", type=int, default=4, choices=range(2, 5), help="adjacency ways (ADJ_WAYS)")
+    parser.add_argument("--percentiles", action="store_true",
+                        help="give the 10th and 90th percentiles over the fills instead of min and max")
+    parser.add_argument("--adjacency-only", action="store_true")
     arguments = parser.parse_args()
+    if arguments.percentiles and arguments.fills < 2:
+        parser.error("--percentiles needs at least 2 fills")
     rng = random.Random(arguments.seed)
+    ways = arguments.ways
+    pairs = ways // 2
 
-    ipv4_capacity = ADJ_WAYS * INDICES
-    ipv6_capacity = ADJ_WAYS // 2 * INDICES
+    ipv4_capacity = ways * INDICES
+    ipv6_capacity = pairs * INDICES
     mac_capacity = MAC_BUCKETS * BUCKET_ENTRIES
 
-    results = [fill(AdjacencyTable(False), lambda: random_adjacency_key(rng, False), ipv4_capacity)
+    results = [fill(AdjacencyTable(ways, False), lambda: random_adjacency_key(rng, False), ipv4_capacity)
                for _ in range(arguments.fills)]
-    summary("adjacency IPv4, 4 ways, relocation,", results, ipv4_capacity)
-    results = [fill(AdjacencyTable(True), lambda: random_adjacency_key(rng, True), ipv6_capacity)
+    summary(f"adjacency IPv4, {ways} ways, relocation,", results, ipv4_capacity, arguments.percentiles)
+
+    # one pair leaves an IPv6 host a single candidate index, so no move can make room for it
+    ipv6_label = "2 pairs, relocation," if pairs == 2 else "1 pair, one candidate index,"
+    results = [fill(AdjacencyTable(ways, True), lambda: random_adjacency_key(rng, True), ipv6_capacity)
                for _ in range(arguments.fills)]
-    summary("adjacency IPv6, 2 pairs, relocation,", results, ipv6_capacity)
+    summary(f"adjacency IPv6, {ipv6_label}", results, ipv6_capacity, arguments.percentiles)
+
+    if arguments.adjacency_only:
+        return
     results = [fill(MacTable(), lambda: random_mac_key(rng), mac_capacity) for _ in range(arguments.fills)]
-    summary("MAC-VRF, one hash, 2-entry buckets,", results, mac_capacity)
+    summary("MAC-VRF, one hash, 2-entry buckets,", results, mac_capacity, arguments.percentiles)
 
 
 if __name__ == "__main__":

@@ -5,8 +5,12 @@
 # the floorplan.
 
 set utilization 0.53
-set band_strip 16.0
 set margin 1.08
+# a derivative with fewer SRAM pairs keeps its logic beside them and sets a lower strip
+set band_strip 16.0
+if { [info exists ::env(LANE_BAND_STRIP)] } {
+  set band_strip $::env(LANE_BAND_STRIP)
+}
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,0 +1,42 @@
+# derivative with two adjacency ways: revision A1's sources with ADJ_WAYS set to 2, built by the rules
+# of release 1.1 with flow settings, constraints and sign-off configurations of its own (GRADE=_2way)
+# in a build folder of its own
+
+D2_BUILD := build/2way
+D2_SRC := $(D2_BUILD)/src
+D2_PATCHES := $(A1_PATCHES) derivative/adj_ways.patch
+
+.PHONY: sources-2way
+sources-2way: $(D2_SRC)/.patched
+
+# the frozen sources copied and patched, never edited in place
+$(D2_SRC)/.patched: $(D2_PATCHES) $(A1_INPUTS)
+	rm -rf $(D2_SRC)
+	mkdir -p $(D2_SRC)
+	cp -r rtl tb model designs $(D2_SRC)/
+	for patch in $(D2_PATCHES); do \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(D2_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+derivative_2way = $(MAKE) --no-print-directory GRADE=_2way FLOW_BUILD=$(D2_BUILD)/flow \
+  CHECKS_BUILD=$(D2_BUILD)/checks SIGN_BUILD=$(D2_BUILD)/sign SOURCE_ROOT=$(D2_SRC)/ BENCH_ROOT=$(D2_SRC)/
+
+D2_TARGETS := synth-lane synth-host place-lane place-host grt-lane grt-host route-lane route-host \
+  gds-lane gds-host views-lane views-host ci-flow picture-lane picture-host congestion-host mouth-host \
+  check-floorplan check-floorplan-host early-lane early-host signoff-lane signoff-host own-checks \
+  equiv-lane
+.PHONY: $(addsuffix -2way,$(D2_TARGETS))
+$(addsuffix -2way,$(D2_TARGETS)): %-2way: sources-2way
+	$(derivative_2way) $*
+
+# lock, design and testbench of both levels within CI's time, and the whole bench with coverage and
+# mutants; the benches and model are release 1.1's with A1's patches, on the derivative's package
+.PHONY: ci-2way bench-2way
+ci-2way: sources-2way
+	$(SIGNOFF) run signoff/irb_lane_2way.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/irb_lane_2way.ci -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_host_2way.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/irb_host_2way.ci -j $(SIGNOFF_CORES)
+
+bench-2way: sources-2way
+	$(SIGNOFF) run signoff/irb_lane_2way.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/irb_lane_2way.bench -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/irb_host_2way.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/irb_host_2way.bench -j $(SIGNOFF_CORES)
