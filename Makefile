@@ -174,13 +174,15 @@ handoff-a0: $(LANE_RESULTS)/6_final.gds $(HOST_RESULTS)/6_final.gds $(LANE_VIEWS
 handoff-a1: $(ECO_LANE)/6_final.gds $(ECO_HOST)/6_final.gds $(ECO_LANE_VIEWS) $(ECO_HOST_VIEWS)
 	$(call handoff,A1,$(ECO_LANE),$(ECO_HOST),$(call eco_var,irb_host,SLOW_LIB_FILES),$(call eco_var,irb_host,FAST_LIB_FILES))
 
-# the grade's views of both levels, in build/handoff/1200
-.PHONY: handoff-grade handoff-1200
+# the views of both levels of the grade and of the derivative, each in a folder named by GRADE
+# (build/handoff/1200, build/handoff/2way)
+.PHONY: handoff-grade handoff-1200 handoff-2way
 handoff-grade: $(LANE_RESULTS)/6_final.gds $(HOST_RESULTS)/6_final.gds $(LANE_VIEWS) $(HOST_VIEWS)
-	$(call handoff,1200,$(LANE_RESULTS),$(HOST_RESULTS),$(call orfs_var,irb_host,SLOW_LIB_FILES),$(call orfs_var,irb_host,FAST_LIB_FILES))
+	$(call handoff,$(GRADE:_%=%),$(LANE_RESULTS),$(HOST_RESULTS),$(call orfs_var,irb_host,SLOW_LIB_FILES),$(call orfs_var,irb_host,FAST_LIB_FILES))
 
-handoff: handoff-1200
+handoff: handoff-1200 handoff-2way
 handoff-1200: handoff-grade-1200
+handoff-2way: handoff-grade-2way
 
 # The committed SDC sources sign-off's helper and reads its mode from the
 # environment, so each level and mode is written again from the routed

@@ -279,3 +279,52 @@ run-case-sdc_alone_case:
 
 check-sdc-alone-case:
 	@$(CHECKS_MAKE) own-checks-cases OWN_CASES=sdc_alone_case
+
+# the top's part of each lane port class on the routed top at SS, against the budgets of the lane's
+# constraints. its result line names the worst class, which run_check.sh does not read, so the time
+# limit and the verdict are kept here
+LANE_BUDGETS_LOG = $(CHECKS_LOGS)/lane_budgets.log
+
+.PHONY: lane-budgets
+lane-budgets:
+	@mkdir -p $(CHECKS_LOGS); status=0; \
+	timeout --kill-after=30 $(CHECK_SECONDS) env BUDGET_DB=$(call results,irb_host)/6_final.odb \
+	  BUDGET_SPEF=$(call results,irb_host)/6_final.spef \
+	  BUDGET_LIBS="$(call corner_libs,WC) $(call results,irb_lane)/irb_lane_slow.lib" \
+	  BUDGET_INSERTION=$(call results,irb_lane)/irb_lane_slow.insertion \
+	  BUDGET_SDC=$(call level_sdc,irb_host,func) BUDGET_LANE_SDC=$(call level_sdc,irb_lane,func) \
+	  $(PNR_EXE) -threads $(PNR_THREADS) -exit flow/scripts/lane_budgets.tcl > $(LANE_BUDGETS_LOG) 2>&1 || status=$$?; \
+	sed -n '/^class /,$$p' $(LANE_BUDGETS_LOG) | grep -v '^CHECK ' || true; \
+	line=$$(grep -E '^CHECK lane_budgets (PASS|FAIL)' $(LANE_BUDGETS_LOG) | tail -n 1 || true); \
+	if [ "$$status" -eq 124 ] || [ "$$status" -eq 137 ]; then \
+	  line="CHECK lane_budgets FAIL: timed out after $(CHECK_SECONDS) s"; \
+	elif [ -z "$$line" ]; then \
+	  last=$$(grep -v -E '^\[(INFO|WARNING)|^[[:space:]]*$$' $(LANE_BUDGETS_LOG) | tail -n 1 || true); \
+	  line="CHECK lane_budgets FAIL: no result line, exit $$status: $${last:-empty log}"; \
+	fi; \
+	echo "$$line"; \
+	case "$$line" in "CHECK lane_budgets PASS "*) exit $$status ;; *) exit 1 ;; esac
+
+# the derivative's lane budgets were derived from its own top, so the check is one of its own checks;
+# release 1.1 and the grade, whose budgets came before their tops, are listed as weaknesses instead
+ifeq ($(GRADE),_2way)
+OWN_CHECKS += lane-budgets
+endif
+
+# four lanes of a small timing view around four registers, against the lane's constraints with the
+# budget of the responses cut. the check's line is recast for run_check.sh, and only while mrsp is the
+# class that fails
+OWN_CASES += lane_budgets_cut
+.PHONY: run-case-lane_budgets_cut
+run-case-lane_budgets_cut:
+	mkdir -p $(CASES_BUILD)
+	env CASE_LEFS="$(CASE_LEFS) $(CASES)/lane_budgets_lane.lef" CASE_NETLIST=$(CASES)/lane_budgets_host.v \
+	  CASE_DB=$(CASES_BUILD)/lane_budgets_host.odb $(PNR_EXE) -exit $(CASES)/lane_budgets_db.tcl \
+	  > $(CASES_BUILD)/lane_budgets_host.log 2>&1
+	env BUDGET_DB=$(CASES_BUILD)/lane_budgets_host.odb BUDGET_SPEF=$(CASES)/lane_budgets_host.spef \
+	  BUDGET_LIBS="$(call corner_libs,WC) $(CASES)/lane_budgets_lane.lib" BUDGET_INSERTION=$(CASES)/lane_budgets_lane.insertion \
+	  BUDGET_SDC=$(CASES)/lane_budgets_host.sdc BUDGET_LANE_SDC=$(CASES)/lane_budgets_cut_lane.sdc \
+	  $(PNR_EXE) -threads 2 -exit flow/scripts/lane_budgets.tcl > $(CASES_BUILD)/lane_budgets_cut.check.log 2>&1 || true
+	@grep -v -E '^\[(INFO|WARNING)|^CHECK ' $(CASES_BUILD)/lane_budgets_cut.check.log || true
+	@sed -n -E 's/^CHECK lane_budgets (PASS|FAIL) worst margin (-?[0-9.]+) ps \(mrsp\)$$/CHECK lane_budgets_cut \1 \2 ps (limit 0)/p' \
+	  $(CASES_BUILD)/lane_budgets_cut.check.log

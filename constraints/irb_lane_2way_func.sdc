@@ -25,42 +25,51 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
+# Every budget below is the top's part of that pin's path, measured on the derivative's first routed top
+# (layout run 086) with the lane budget report, plus a margin of 5 to 60 ps for the top's next layout.
+# A budget is set per port where the top's part differs by more than about 50 ps within a class.
+
 # headers
 set_input_delay {*}$core -min 0 [get_ports {hdr_valid hdr_data[*]}]
-set_input_delay {*}$core -max 690 [get_ports {hdr_data[*]}]
-# hdr_valid acts in its own cycle on the input slots' clock gate enables, which are clocked ahead of the
-# mean arrival; the top's part of its path is the shorter one, so 70 ps of the budget move to the lane
-set_input_delay {*}$core -max 620 [get_ports hdr_valid]
+set_input_delay {*}$core -max 720 [get_ports {hdr_data[*]}]
+set_input_delay {*}$core -max 595 [get_ports hdr_valid]
 set_output_delay {*}$core -min 0 [get_ports hdr_ready]
-set_output_delay {*}$core -max 690 [get_ports hdr_ready]
+set_output_delay {*}$core -max 640 [get_ports hdr_ready]
 
 # descriptors
 set_input_delay {*}$core -min 0 [get_ports desc_ready]
-# desc_ready selects in its own cycle between loading and holding about 190 head registers; as for
-# hdr_valid, 70 ps of its budget move to the lane
-set_input_delay {*}$core -max 660 [get_ports desc_ready]
+set_input_delay {*}$core -max 650 [get_ports desc_ready]
 set_output_delay {*}$core -min 0 [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$core -max 730 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$core -max 775 [get_ports {desc_data[*]}]
+set_output_delay {*}$core -max 735 [get_ports desc_valid]
 
 # mac-vrf requests and credits
 set_output_delay {*}$core -min 0 [get_ports {mreq_valid mreq_bank[*] mreq_index[*] mreq_key[*] mreq_flags}]
-set_output_delay {*}$core -max 260 [get_ports {mreq_valid mreq_bank[*] mreq_index[*] mreq_key[*] mreq_flags}]
+set_output_delay {*}$core -max 480 [get_ports {mreq_valid mreq_bank[*] mreq_index[*] mreq_key[*] mreq_flags}]
 set_input_delay {*}$core -min 0 [get_ports mreq_credit]
-set_input_delay {*}$core -max 180 [get_ports mreq_credit]
+set_input_delay {*}$core -max 260 [get_ports mreq_credit]
 
 # mac-vrf responses
 set_input_delay {*}$core -min 0 [get_ports {mrsp_valid mrsp_action[*] mrsp_egress[*] mrsp_flags}]
-set_input_delay {*}$core -max 460 [get_ports {mrsp_valid mrsp_action[*] mrsp_egress[*] mrsp_flags}]
+set_input_delay {*}$core -max 700 [get_ports {mrsp_action[*] mrsp_egress[*] mrsp_flags}]
+set_input_delay {*}$core -max 330 [get_ports mrsp_valid]
 
 # configuration and status
 set_input_delay {*}$core -min 0 [get_ports {cfg_wr_* cfg_glean_trap cfg_status_we cfg_status_wdata[*]}]
-set_input_delay {*}$core -max 420 [get_ports {cfg_wr_* cfg_glean_trap cfg_status_we cfg_status_wdata[*]}]
+set_input_delay {*}$core -max 610 [get_ports {cfg_wr_data[*]}]
+set_input_delay {*}$core -max 590 [get_ports {cfg_wr_index[*]}]
+set_input_delay {*}$core -max 570 [get_ports {cfg_wr_way[*]}]
+set_input_delay {*}$core -max 380 [get_ports {cfg_wr_table[*]}]
+set_input_delay {*}$core -max 515 [get_ports cfg_wr_valid]
+set_input_delay {*}$core -max 640 [get_ports cfg_glean_trap]
+set_input_delay {*}$core -max 490 [get_ports cfg_status_we]
+set_input_delay {*}$core -max 620 [get_ports {cfg_status_wdata[*]}]
 set_output_delay {*}$core -min 0 [get_ports {cfg_status[*]}]
-set_output_delay {*}$core -max 430 [get_ports {cfg_status[*]}]
+set_output_delay {*}$core -max 585 [get_ports {cfg_status[*]}]
 
 # reset
 set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$core -max 420 [get_ports rst_n]
+set_input_delay {*}$core -max 440 [get_ports rst_n]
 
 # scan
 # Scan pins are idle in functional operation. Their nominal budget of one port buffer leaves the flow

@@ -25,7 +25,7 @@ derivative_2way = $(MAKE) --no-print-directory GRADE=_2way FLOW_BUILD=$(D2_BUILD
 D2_TARGETS := synth-lane synth-host place-lane place-host grt-lane grt-host route-lane route-host \
   gds-lane gds-host views-lane views-host ci-flow picture-lane picture-host congestion-host mouth-host \
   check-floorplan check-floorplan-host early-lane early-host signoff-lane signoff-host own-checks \
-  equiv-lane
+  equiv-lane handoff-grade lane-budgets drop-placed-lane
 .PHONY: $(addsuffix -2way,$(D2_TARGETS))
 $(addsuffix -2way,$(D2_TARGETS)): %-2way: sources-2way
 	$(derivative_2way) $*
@@ -40,3 +40,14 @@ ci-2way: sources-2way
 bench-2way: sources-2way
 	$(SIGNOFF) run signoff/irb_lane_2way.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/irb_lane_2way.bench -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/irb_host_2way.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/irb_host_2way.bench -j $(SIGNOFF_CORES)
+
+# static drop of a placed lane before routing, at a uniform switching activity of 10% and the
+# specification's SRAM power, to compare grids and placements; the signed-off drop is sign-off's
+.PHONY: drop-placed-lane
+drop-placed-lane:
+	mkdir -p $(FLOW_BUILD)/irb_lane/drop
+	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DROP_DB=$(LANE_RESULTS)/3_place.odb \
+	  DROP_LIBS="$(call orfs_var,irb_lane,TYPICAL_LIB_FILES)" DROP_SDC=$(call level_sdc,irb_lane,func) \
+	  DROP_ACTIVITY=0.1 DROP_SRAM_MW="fakeram_256x64 0.8 fakeram_256x128 1.2" DROP_OUT=$(FLOW_BUILD)/irb_lane/drop \
+	  $(PNR_EXE) -threads $(PNR_THREADS) -exit flow/scripts/placed_drop.tcl 2>&1 | tee $(FLOW_BUILD)/irb_lane/drop/drop.log
+	grep -E 'Worstcase IR drop|Percentage drop' $(FLOW_BUILD)/irb_lane/drop/drop.log

@@ -18,71 +18,145 @@ sdc = ["constraints/irb_lane_2way_func.sdc"]
 name = "shift"
 sdc = ["constraints/irb_lane_2way_shift.sdc"]
 
-# port budgets of the partition, derived in doc/constraints.rst; the two inputs that act in their
-# own cycle come first, since the first entry that matches a port binds it
+# port budgets of the partition, derived from the derivative's first routed top in doc/constraints.rst;
+# the first entry that matches a port binds it, so single ports come before their class
 [[timing.port]]
 name = "hdr_valid"
 modes = ["func"]
-input_ns = [0.0, 0.620]
+input_ns = [0.0, 0.595]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = "desc_ready"
+name = "hdr_ready"
 modes = ["func"]
-input_ns = [0.0, 0.660]
+output_ns = [0.0, 0.640]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "hdr*"
 modes = ["func"]
-input_ns = [0.0, 0.690]
-output_ns = [0.0, 0.690]
+input_ns = [0.0, 0.720]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "desc_ready"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "desc_valid"
+modes = ["func"]
+output_ns = [0.0, 0.735]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "desc*"
 modes = ["func"]
-input_ns = [0.0, 0.730]
-output_ns = [0.0, 0.730]
+output_ns = [0.0, 0.775]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "mreq_credit"
 modes = ["func"]
-input_ns = [0.0, 0.180]
+input_ns = [0.0, 0.260]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "mreq*"
 modes = ["func"]
-output_ns = [0.0, 0.260]
+output_ns = [0.0, 0.480]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "mrsp_valid"
+modes = ["func"]
+input_ns = [0.0, 0.330]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "mrsp*"
 modes = ["func"]
-input_ns = [0.0, 0.460]
+input_ns = [0.0, 0.700]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = "cfg*"
+name = "cfg_wr_data*"
 modes = ["func"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.430]
+input_ns = [0.0, 0.610]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_wr_index*"
+modes = ["func"]
+input_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_wr_way*"
+modes = ["func"]
+input_ns = [0.0, 0.570]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_wr_table*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_wr_valid"
+modes = ["func"]
+input_ns = [0.0, 0.515]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_glean_trap"
+modes = ["func"]
+input_ns = [0.0, 0.640]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_status_we"
+modes = ["func"]
+input_ns = [0.0, 0.490]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_status_wdata*"
+modes = ["func"]
+input_ns = [0.0, 0.620]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_status*"
+modes = ["func"]
+output_ns = [0.0, 0.585]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [0.0, 0.440]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

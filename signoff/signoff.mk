@@ -17,10 +17,10 @@ HOST_SYNTH = $(call results,irb_host)/1_2_yosys.v
 
 .PHONY: signoff
 
-# every level of both revisions and of the 1.2 GHz grade rebuilt to GDS, A1 by its scripts on the A0
-# layouts, whole runs one at a time (the lane before the top, since the top's levels check reads its
-# report), and the project's own checks after each revision and the grade; every step runs, and the
-# target fails if any failed
+# every level of both revisions, of the 1.2 GHz grade and of the two-way derivative rebuilt to GDS, A1
+# by its scripts on the A0 layouts, whole runs one at a time (the lane before the top, since the top's
+# levels check reads its report), and the project's own checks after each revision, the grade and the
+# derivative; every step runs, and the target fails if any failed
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory gds-lane gds-host views-lane || status=1; \
@@ -36,6 +36,10 @@ signoff:
 	$(MAKE) --no-print-directory signoff-lane-1200 || status=1; \
 	$(MAKE) --no-print-directory signoff-host-1200 || status=1; \
 	$(MAKE) --no-print-directory own-checks-1200 || status=1; \
+	$(MAKE) --no-print-directory gds-lane-2way views-lane-2way gds-host-2way || status=1; \
+	$(MAKE) --no-print-directory signoff-lane-2way || status=1; \
+	$(MAKE) --no-print-directory signoff-host-2way || status=1; \
+	$(MAKE) --no-print-directory own-checks-2way || status=1; \
 	exit $$status
 
 # whole runs, one at a time on the machine; the lane first, since the top's levels check reads its report
@@ -112,7 +116,7 @@ check-floorplan-case:
 .PHONY: release
 release:
 	status=0; \
-	for config in irb_lane irb_host irb_lane_a1 irb_host_a1 irb_lane_1200 irb_host_1200; do \
+	for config in irb_lane irb_host irb_lane_a1 irb_host_a1 irb_lane_1200 irb_host_1200 irb_lane_2way irb_host_2way; do \
 	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	exit $$status

@@ -56,7 +56,10 @@ set lead [choose_clock_pad_cells axi_lead $pads]
 puts [format "axi trunk: %d pad buffers, axi_clk %.1f ps ahead of core_clk once their cells are chosen" [llength $pads] $lead]
 
 # the pads have moved setup and hold
-source [file join [file dirname [info script]] a1_tap_margin.tcl]
+# a level that carries A1 in its RTL has no taps to keep in hand
+if { ![info exists ::env(A1_TAP_BOUNDS)] || $::env(A1_TAP_BOUNDS) } {
+  source [file join [file dirname [info script]] a1_tap_margin.tcl]
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

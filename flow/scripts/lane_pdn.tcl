@@ -20,8 +20,14 @@ add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
 # M5 straps over the SRAMs cross their M4 supply bars and meet the M6 straps above
+# the core grid's straps stop at this halo; a lane whose SRAMs stand on the strip along its band edge
+# sets no halo below them, or the strip's top rail runs 23 um under an SRAM with no via to M5
+set sram_halo {1.0 1.0 1.0 1.0}
+if { [info exists ::env(LANE_SRAM_HALO)] } {
+  set sram_halo $::env(LANE_SRAM_HALO)
+}
 define_pdn_grid -name lane_sram -macro -cells {fakeram_256x64 fakeram_256x128} -voltage_domains CORE \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo $sram_halo
 add_pdn_stripe -grid lane_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid lane_sram -layers {M4 M5}
 add_pdn_connect -grid lane_sram -layers {M5 M6}
