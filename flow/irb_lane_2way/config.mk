@@ -19,3 +19,7 @@ export LANE_BAND_STRIP = 4.0
 # SRAMs, so that the core grid's straps reach the top rail of the strip below them
 export LANE_M5_PITCH = 4.608
 export LANE_SRAM_HALO = 1.0 0.0 1.0 1.0
+
+# detailed route: the grade's round of repair on the extracted wires, for the header inputs that the
+# budgets derived from the top leave within a few ps of both setup and hold
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/lane_routed_repair.tcl
