@@ -101,6 +101,36 @@ foreach lane $lanes {
     + ([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2.0 }]
 }
 
+# half the spread between late and early clock arrival at the top register that launches the worst
+# path into an input pin, or captures the worst path out of an output pin; a port has none
+proc top_clock_spread { pin direction edge } {
+  set ends [expr { $edge eq "rise" ? "-rise_through" : "-fall_through" }]
+  set paths [find_timing_paths -path_delay max -group_path_count 1 $ends $pin]
+  if { [llength $paths] == 0 } {
+    return 0.0
+  }
+  set path [lindex $paths 0]
+  set register_pin [get_property $path [expr { $direction eq "in" ? "startpoint" : "endpoint" }]]
+  if { [get_property $register_pin is_port] } {
+    return 0.0
+  }
+  # a clock gate's clock pin is a clock but no register clock
+  set instance [get_property $register_pin instance]
+  set clock_pin [get_pins -quiet -of_objects $instance -filter "is_register_clock"]
+  if { [llength $clock_pin] == 0 } {
+    set clock_pin [get_pins -quiet -of_objects $instance -filter "is_clock && direction == input"]
+  }
+  if { [llength $clock_pin] != 1 || [get_property $clock_pin is_port] } {
+    return 0.0
+  }
+  set late [get_property $clock_pin arrival_max_rise]
+  set early [get_property $clock_pin arrival_min_rise]
+  if { ![finite $late] || ![finite $early] } {
+    return 0.0
+  }
+  return [expr { ($late - $early) / 2.0 }]
+}
+
 set classes {
   hdr_data    in  {hdr_data[*]}
   hdr_valid   in  {hdr_valid}
@@ -157,6 +187,13 @@ foreach {class direction patterns} $classes {
           set part [expr { $arrival - $reference([get_full_name $lane]) }]
         } else {
           set part [expr { $period - $uncertainty - ($arrival + $slack - $reference([get_full_name $lane])) }]
+        }
+        # The lane's reference is its clock pin midway between early and late, while the arrival
+        # above leaves from the launch register's late clock and the requirement closes on the
+        # capture register's early clock. Within 60 ps of the budget the top's register is
+        # therefore counted at its own mean arrival as well.
+        if { $budget - $part < 60.0 } {
+          set part [expr { $part - [top_clock_spread $pin $direction $edge] }]
         }
         set margin [expr { $budget - $part }]
         if { !$found || $margin < $class_margin } {
