@@ -51,3 +51,20 @@ drop-placed-lane:
 	  DROP_ACTIVITY=0.1 DROP_SRAM_MW="fakeram_256x64 0.8 fakeram_256x128 1.2" DROP_OUT=$(FLOW_BUILD)/irb_lane/drop \
 	  $(PNR_EXE) -threads $(PNR_THREADS) -exit flow/scripts/placed_drop.tcl 2>&1 | tee $(FLOW_BUILD)/irb_lane/drop/drop.log
 	grep -E 'Worstcase IR drop|Percentage drop' $(FLOW_BUILD)/irb_lane/drop/drop.log
+
+# the lane bench of the multi-hit flag with the ways that the package gives, on the derivative's
+# sources and on A1's, since the locked benches' multi_hit runs hold four ways
+WAYS_BENCH_FILES = rtl/common/irb_pkg.sv rtl/common/irb_clock_gate.sv rtl/common/irb_sram_256x64.sv \
+  rtl/common/irb_sram_256x128.sv $(sort $(wildcard rtl/lane/*.sv)) rtl/models/fakeram_256x64.sv \
+  rtl/models/fakeram_256x128.sv model/irb_model_pkg.sv tb/irb_bench_pkg.sv
+WAYS_BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+.PHONY: bench-ways
+bench-ways: sources-2way a1-sources
+	mkdir -p $(D2_BUILD)/ways
+	status=0; for source in $(D2_SRC) $(A1_SRC); do \
+	  log=$(D2_BUILD)/ways/$$(basename $$(dirname $$source)).log; \
+	  $(SIMULATE) -top irb_lane_ways_tb $(WAYS_BENCH_CELLS) $(addprefix $$source/,$(WAYS_BENCH_FILES)) tb/irb_lane_ways_tb.sv \
+	    +test=multi_hit_ways +seed=1 +period_ns=0.943 > $$log 2>&1 || true; \
+	  if tail -n 5 $$log | grep -q '^BENCH PASS'; then echo "bench-ways on $$source: BENCH PASS"; \
+	  else echo "bench-ways on $$source: no BENCH PASS, see $$log"; tail -n 5 $$log; status=1; fi; \
+	done; exit $$status

@@ -137,3 +137,20 @@ release_lane_a1_003,irb_lane_a1,release,8.5,0,3.9,,0,,,,signoff run --release at
 release_host_a1_003,irb_host_a1,release,14.9,0,9.0,,0,,,,signoff run --release at 0bb16e2: SIGNOFF PASS; 31 checks; record passed; release 1.2
 release_lane_1200_001,irb_lane_1200,release,7.5,0,5.5,,0,,,,signoff run --release at 0bb16e2: SIGNOFF PASS; 29 checks; record passed; release 1.2
 release_host_1200_001,irb_host_1200,release,17.9,0,8.2,,0,,,,signoff run --release at 0bb16e2: SIGNOFF PASS; 30 checks; record passed; release 1.2
+085,irb_lane_2way,GDS,19.9,0,1.4,1,0,8959,,53,derivative's first layout: RTL of A1 with ADJ_WAYS 2 and release 1.1's lane budgets; 8959 cells synthesized; lane 137.322 x 90.180 um with a 4 um strip under the SRAMs; sign-off slack and ir only: setup +19.9 ps SS, hold +1.4 ps; drop 1.03% at 24.7 mW
+086,irb_host_2way,GDS,9.1,,,1,0,11392,,,first top on the views of lane 085; die 407.916 x 313.740 um; every path class met on the flow's extraction (headers +9.1 ps, descriptors +6.4, request crossbar +14.2, response crossbar +15.8); lane budget report as first written: top's part above release 1.1's lane budgets in 7 of 11 classes (mrsp -232.6 ps, cfg -191.8 ps)
+087,irb_lane_2way,global route,,,,1,,,,,strip of 5 um under the SRAMs (lane 91.26 um tall): still 1 track over, tightest area moved over the east adjacency SRAM
+088,irb_lane_2way,global route,,,,1,,,,,strip of 6 um (lane 92.34 um tall): 1 track over
+089,irb_lane_2way,global route,,,,2,,,,,band-side pin groups moved under logic rows (test pins into the SRAM pin channel; requests and responses east of the SRAMs): 2 tracks over
+090,irb_lane_2way,global route,,,,1,,,,,SRAM pin channels of 14 um: 1 track over
+091,irb_lane_2way,global route,,,,3,,,,,SRAM pin channels of 16 um: 3 tracks over
+092,irb_lane_2way,GDS,-20.3,,,6,0,,,,lane budgets derived from top 086; RVT and LVT: hdr_valid -20.3 ps to its clock gate enables; 30 hold misses in the flow's report
+093,irb_lane_2way,GDS,5.5,0,,1,0,,,,run 092 with SLVT allowed (hdr_valid budget 595 ps): every class met in the flow
+094,irb_lane_2way,GDS,1.1,0,-3.9,1,0,,,,run 093 with no SRAM grid halo below the SRAMs: drop 0.445% (was 1.03%); sign-off hold -3.9 ps at FF on hdr_data[175]
+095,irb_lane_2way,GDS,2.0,0,1.5,1,0,,,,run 094 with the grade's repair on the routed lane's extracted wires: sign-off slack setup +2.0 ps SS and hold +1.5 ps FF
+096,irb_host_2way,GDS,10.4,0,,1,0,11392,,,top on the views of lane 095 with SLVT and no release A1 tap bounds; lane budget report worst -34.6 ps (cfg) as first written and -6.8 ps (desc) with the top's registers at their mean clock arrival
+097,irb_host_2way,GDS,11.0,0,,1,0,,,,run 096 with the repair after the tree on extraction-rule estimates aiming 40 ps above setup: lane budget report worse (-80.2 ps cfg as first written); not kept
+098,irb_lane_2way,GDS,6.7,0,,1,0,,,,lane budgets desc_data 785 ps cfg_wr_data 620 ps rst_n 460 ps
+099,irb_host_2way,GDS,,,,1,0,,,,top on lane 098: lane budget report -41.3 ps (cfg_wr_table) with hdr_ready -37.4 ps; the top's part of a class moved by up to 100 ps; not kept
+100,irb_host_2way,GDS,0.5,0,,1,0,,,,lane budgets raised to what lane 098 could take less 10 ps where it had room: report -38.8 ps (cfg_wr_data) and lane flow setup -5.8 ps; not kept
+101,irb_host_2way,GDS,-272.4,-110861,,1,0,,,,each lane pin path bounded in the top's flow at the period less the lane's slack there: the bounds through the lanes' outputs miss by 272 ps and the report reads -88.4 ps (mrsp); not kept; runs 095 and 096 rebuilt as the derivative's layouts
