@@ -607,3 +607,106 @@ that are not constraints, given in ``flow/irb_lane_1200/config.mk`` and
 - The top's repair after the clock tree aims 40 ps above setup.
 - The routed lane gets one round of repair on its extracted wires, after its
   constraints are read again on them.
+
+Derivative with two adjacency ways
+----------------------------------
+
+The derivative with two adjacency ways is constrained by files of its own,
+``constraints/irb_lane_2way_func.sdc``,
+``constraints/irb_lane_2way_shift.sdc``,
+``constraints/irb_host_2way_func.sdc`` and
+``constraints/irb_host_2way_shift.sdc``, read by its synthesis, layout flow
+and sign-off in the same way as those of release 1.1. Three of them match
+release 1.1's files line for line. The lane's ``func`` file differs only in
+the lane's port budgets, which are derived from the derivative's own routed
+top.
+
+Lane port budgets with two ways
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane budget report (``flow/scripts/lane_budgets.tcl``, run by ``make
+lane-budgets-2way``) times a routed top at SS and measures the top's part of
+the path at every lane pin. It counts from the lane's clock pin arrival plus
+the lane's insertion delay from its timing view, the reference from which the
+lane's budgets count, reports each class of ports against the lane's budget,
+and fails on a negative margin. Each budget below is the top's part on the
+derivative's first routed top (layout run 086), rounded up, with release 1.1's
+budget beside it. The ports of a class get budgets of their own where their
+parts differ by more than about 50 ps, except the request outputs, whose one
+budget still leaves the lane over 400 ps. What is left of the period after the
+30 ps uncertainty belongs to the lane. Times are in ps.
+
+===========================  ===  ==========  ======  ===========  ===========
+Ports                        Dir  Top's part  Budget  In the lane  Release 1.1
+===========================  ===  ==========  ======  ===========  ===========
+``hdr_data``                 in   715.4       720     193          690
+``hdr_valid``                in   583.2       595     318          620
+``hdr_ready``                out  604.1       640     273          690
+``desc_ready``               in   618.7       650     263          660
+``desc_data``                out  766.1       775     138          730
+``desc_valid``               out  719.9       735     178          730
+``mreq_valid``               out  417.7       480     433          260
+other ``mreq_*`` outputs     out  295.4       480     433          260
+``mreq_credit``              in   202.6       260     653          180
+``mrsp_valid``               in   277.4       330     583          460
+other ``mrsp_*`` inputs      in   692.6       700     213          460
+``cfg_wr_data``              in   600.1       610     303          420
+``cfg_wr_index``             in   549.1       590     323          420
+``cfg_wr_way``               in   541.8       570     343          420
+``cfg_wr_table``             in   322.2       380     533          420
+``cfg_wr_valid``             in   478.2       515     398          420
+``cfg_glean_trap``           in   611.8       640     273          420
+``cfg_status_we``            in   452.3       490     423          420
+``cfg_status_wdata``         in   591.2       620     293          420
+``cfg_status``               out  577.2       585     328          430
+``rst_n``                    in   408.9       440     473          420
+===========================  ===  ==========  ======  ===========  ===========
+
+The same budgets stand as the lane's limits in ``signoff/irb_lane_2way.toml``.
+They leave the lane's header and descriptor paths within a few ps of the
+period with RVT and LVT cells alone. Both levels of the derivative therefore
+allow SLVT as well, the lane for those paths and the top for the port buffers
+and repeaters of the crossings, whose part sets the same budgets. The parts in
+the table above were read before the report counted the top's registers at
+their mean clock arrival (below), so the input classes among them read 10 to
+30 ps high.
+
+The report is one of the derivative's own checks. It counts each lane's
+reference at the lane's clock pin, midway between early and late, plus the
+insertion delay written with its view. Within 60 ps of a budget it also
+counts the top's register that launches or captures the worst path at its own
+mean arrival, since the arrival at a lane input leaves from the late launch
+clock and the requirement at a lane output closes on the early capture clock.
+On the derivative's routed top (layout run 096) it gives these margins, in
+ps.
+
+===================  ===  ==========  ======  ======
+Class                Dir  Top's part  Budget  Margin
+===================  ===  ==========  ======  ======
+``hdr_data``         in   712.3       720     +7.7
+``hdr_valid``        in   545.9       595     +49.1
+``hdr_ready``        out  601.9       640     +38.1
+``desc_ready``       in   561.6       650     +88.4
+descriptors          out  781.8       775     -6.8
+requests             out  467.8       480     +12.2
+``mreq_credit``      in   228.2       260     +31.8
+responses            in   695.0       700     +5.0
+configuration        in   610.8       610     -0.8
+``cfg_status``       out  523.5       585     +61.5
+``rst_n``            in   445.3       440     -5.3
+===================  ===  ==========  ======  ======
+
+The top's repair is steered by the lanes' timing views, so it spends on its
+own part whatever a lane leaves at a pin, and its part of a class moved by up
+to 100 ps between layouts. The three misses stand open in ``signoff/pending``
+after three attempts to hold the split, recorded in
+``runs/085_derivative_2way.rst``.
+
+Release 1.1 and the 1.2 GHz grade keep their budgets. On the routed top of
+release 1.1 (layout run 072) the same report finds the top's part above the
+budget in 10 of 11 classes, among them the request outputs at 499.2 ps
+against 260 ps, the responses at 682.5 ps against 460 ps and the
+configuration inputs at 612.4 ps against 420 ps. The top's sign-off does not
+see this, because it times each lane through its timing view and so judges
+each path whole. The derivative's budgets are derived from its own top so
+that the report holds the two levels to each other.

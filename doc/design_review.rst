@@ -542,3 +542,170 @@ top's registers at SS, the A1 flag wires within their 290 ps bound (220.8 ps
 at worst), the change-a bound at 753 ps (+39.5 ps at worst), and the drop
 split by arithmetic. It did not judge IR drop, setup in ``shift`` or an A1
 of the grade, which is not built.
+
+Derivative with two adjacency ways
+----------------------------------
+
+The derivative's plan (*Specification*, section *Derivative with two
+adjacency ways*) was read against the requirements, the plan and the
+specification, interface and constraints chapters of release 1.1 by one
+reviewer who had no part in it, by reading and arithmetic with one small
+placement model of the adjacency table. All five findings are medium.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - D1. The plan let the strips west and east of the lanes take the outer
+       lanes' request queues, response multiplexers and the configuration
+       registers. Lane 0's queue in the west strip makes the payload to bank
+       7's address pins about 384 um, and lane 3's copy of the arbitration
+       broadcast about 437 um against about 300 um, so the request crossbar
+       path, about +24 ps at SS, misses by 43 to 85 ps.
+     - medium
+     - The option is struck. The queues, credit registers and response
+       multiplexers stay in the band's edge rows beside each lane's pins and
+       the configuration registers with the AXI slave, in release 1.1's
+       fences, and the strips hold port buffers only.
+     - On the first placed top (layout run 086) the strips hold 416 cells
+       west (402 of them input port buffers) and 379 east (364 output port
+       buffers), and the request crossbar class meets by +52.9 ps after the
+       clock tree. Routed: +10.4 ps on the routed top of run 096 at SS on the flow's extraction (the table write data to bank 7), and sign-off's slack check of the top. Floorplan check of the top.
+   * - D2. The crossings are about 250 um (the die width is set by its
+       height, so the strips widen as the lanes narrow). Budgets derived at
+       200 um leave the lane about 40 ps of the top's part, ``desc_data`` at
+       680 ps against about 708 ps that the top needs.
+     - medium
+     - Every lane pin class was derived again from the top's part measured
+       on the first routed derivative top (layout run 086), with budgets per
+       port where a class spreads by more than about 50 ps
+       (*Constraints*, section *Lane port budgets with two ways*). The lane
+       budget report holds the two levels to each other, and is one of the
+       derivative's own checks.
+     - ``make lane-budgets-2way`` on the routed top: every class met but the descriptors (-6.8 ps), ``rst_n`` (-5.3 ps) and the configuration inputs (-0.8 ps), listed open after three attempts to hold the split (*Constraints*, section *Lane port budgets with two ways*).
+       Sign-off's port paths of both levels and the flat timing check.
+   * - D3. The plan's halved capacity figures were about 1.7 times (IPv4)
+       and 6.5 times (IPv6) too high: with two ways the first IPv4 insert
+       fails at about 287 hosts, and an IPv6 host has one candidate index,
+       so the first fails after about 20 hosts.
+     - medium
+     - The capacity model fills two ways, the specification states the
+       usable load from it, and the integration notes say that IPv6 has a
+       single candidate index in this part.
+     - ``make model``: IPv4 first failure at 280 of 512 (235 to 316), 16.0%
+       not placed; IPv6 after 19 of 256 (8 to 34), 36.7% not placed. The
+       top bench's ``adjacency_load`` run on the derivative placed 403 of 512
+       words (78%) with 57 failed inserts.
+   * - D4. The plan took the lane at 80% of release 1.1's cell area, where
+       two ways save about 5%, so a 132 x 90 um lane would sit at 56%.
+     - medium
+     - The lane is sized by release 1.1's floorplan script from the
+       derivative's first synthesis (8,959 cells against 9,781), with a
+       strip of 4 um under its SRAMs: 137.322 x 90.180 um.
+     - Floorplan check of the lane: 54.6% of the core at global placement, against 53% within 2 points, and 18 of 18 items passed.
+   * - D5. Both grids are fed over their whole area, so the lane's logic,
+       30% to 40% denser at 53%, would raise release 1.1's 0.87% lane drop to
+       about 1.13% to 1.23%, past the 1.0% share.
+     - medium
+     - The split is 1.1% in the lane and 1.4% in the top, and the lane's M5
+       straps over its logic stand at 4.608 um instead of 5.4 um. The first
+       placed lane was run for static drop before routing (``make
+       drop-placed-lane-2way``, 10% activity): 2.53% VDD and 1.84% VSS
+       against 1.93% and 1.52% for release 1.1's placed lane, both peaking
+       at a clock gate that drives its registers unbuffered.
+     - Sign-off's ir check of both levels and the block sum:
+       lane 0.445% (VDD) and 0.402% (VSS) against 1.1%, top 0.949% and 0.933% against 1.4%, block 1.394% and 1.335% against 2.5% (layout runs 095 and 096).
+
+First placement of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the first placement of both levels existed, the outline, budgets and
+drop were worked through again by a reading with no part in the layout. It
+timed the placed and clock-tree tops of layout run 086 and the routed lane of
+run 085 against release 1.1's at the same stages, and reran sign-off's drop
+script on a copy of the lane with its grid changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - The lane's 1.03% drop (VDD 7.23 mV at ``clkbuf_leaf_0__04423_``,
+       59.67, 4.05 um) is the top rail of the strip under the adjacency
+       SRAMs, 23 um of it with no via to M5: the core grid's M5 straps stop
+       at 3.533 um, short of the SRAM grid's halo. With the vias copied up
+       the same run gives 0.51%. Release 1.1's 0.87% peak is the same fault
+       under its way-3 SRAM.
+     - medium
+     - The derivative's lane grid sets no halo below its SRAMs
+       (``LANE_SRAM_HALO``), so the core straps reach that rail. Release 1.1
+       keeps its grid, which meets its limit.
+     - Sign-off's ir check of the lane: 0.445% (3.11 mV) on layout run
+       095, against 1.03% before.
+   * - The header and descriptor budgets can move by less than the plan's
+       13 ps, since lane 3's ``hdr_data`` kept 9.7 ps of its 690 ps budget
+       after the clock tree.
+     - low
+     - The budgets were derived again on the routed top (D2 above), not by a
+       fixed step.
+     - As D2.
+   * - The non-crossing lane budgets of release 1.1 (``mreq`` 260 ps,
+       ``mrsp`` 460 ps, ``cfg`` 420 ps) are far below the top's part (300 to
+       385, 559 to 630, 594 to 655 ps), and with a minimum input delay of 0
+       the lane puts up to 237 ps of hold buffers on ``cfg_wr_data``.
+     - medium
+     - The budgets were derived again (D2). The minimum input delays stay
+       at 0: at FF the top delivers ``hdr_data`` to lane 0's pins 1.6 ps
+       after the lane's reference, so no minimum can be claimed on the
+       headers, and the hold buffers on the other inputs cost area alone.
+     - Sign-off's hold check of both levels at FF.
+   * - The lane reset register ``u_reset.lane_rst_n`` stands beside lane 3,
+       274.5 um from lane 0's ``rst_n`` (442.1 ps after the tree against the
+       420 ps budget).
+     - low
+     - The ``rst_n`` budget is the routed top's part plus margin (440 ps).
+     - Lane budget report, ``rst_n`` class.
+   * - The configuration fence between the western bank pairs is 5.48 um
+       wide (13.55 um in release 1.1), 87% full after the clock tree.
+     - low
+     - None: the routed top has no DRC violation and no global route
+       overflow there.
+     - Detailed route DRC and global route of the top.
+   * - The layout flow's bounds for release 1.1's A1 taps applied to the
+       derivative top, which has A1 in its RTL and no A1 spare taps.
+     - low
+     - The derivative's top sets ``A1_TAP_BOUNDS`` to 0, so the bounds are
+       left out.
+     - The top's clock tree log has no A1 bound.
+   * - The flow's worst path at the tree stage is ``scan_en`` to
+       ``u_lane1/scan_en`` (-132.7 ps), which sign-off does not time in
+       ``func``.
+     - low
+     - None: sign-off holds ``scan_en`` at 0 in ``func``, and shift is timed
+       at 10 ns.
+     - Sign-off's slack check of the top in both modes.
+   * - The north edge strip of 5 um holds no port and no cell; without it
+       the die would be 401.4 x 308.8 um (3.1% smaller).
+     - low
+     - Not taken: the die's height also sets the configuration fence's
+       width through the band pairs' quarters, which is 5.48 um already, and
+       release 1.1's floorplan script is shared.
+     - Listed open in the README as a possible saving.
+
+The reading held the outline (407.916 x 313.740 um at 1.300:1, channels of
+11.958 um, side strips of 60.6 um holding 402 input and 364 output port
+buffers and no band logic), the crossings (229.9 to 249.0 um for the headers
+of lanes 1 and 3, 216.7 to 251.1 um for the descriptors of lanes 0 and 2),
+the scan chains (402 to 410 flops in the lane, 365 to 387 in the top), the
+SRAM pin channels (12.0 um in the lane, 14.0 um between the banks), the lanes'
+clock arrival 19 to 23 ps ahead of the top's registers, and the lane's power
+density, 2.0 mW per 1,000 um² against 1.86 in release 1.1, so 7.5% and not
+30% to 40% higher. It did not judge the top's routed drop, setup in
+``shift`` or the derivative's spare cells.

@@ -481,3 +481,99 @@ as follows.
    * - Lane, M6 pins to its cells
      - 1.15%
      - 8.05 mV
+
+Derivative with two adjacency ways
+----------------------------------
+
+The block is also delivered as a derivative with two adjacency ways, beside
+release 1.1 and the 1.2 GHz grade. It has the function of revision A1 (section
+*Revision A1*), a smaller outline, and the ports, pin sides and port groups of
+release 1.1. The port budgets of section *Ports by edge*, the clocks, resets
+and scan chains, the routing layers, and the drivers and loads that sign-off
+assumes are unchanged. The derivative is a separate mask set, and the chip
+top takes every view of it from the derivative's folder (below).
+
+The pins lie at these places in the derivative's routed top, measured from
+the lower left corner of the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Place
+   * - ``hdr0_*``, ``hdr1_*``
+     - west edge, y = 219.4 to 238.7 um and 199.4 to 218.5 um
+   * - ``hdr2_*``, ``hdr3_*``
+     - west edge, y = 75.2 to 94.5 um and 95.2 to 114.3 um
+   * - ``desc0_*``, ``desc1_*``
+     - east edge, y = 201.3 to 218.5 um and 221.1 to 242.5 um
+   * - ``desc2_*``, ``desc3_*``
+     - east edge, y = 95.2 to 112.4 um and 71.2 to 92.7 um
+   * - AXI4-Lite
+     - south edge, x = 97.7 to 104.1 um
+   * - ``scan_in``, ``scan_out`` of lanes 0 and 2 and of the top's chains
+       40 to 44 and 49
+     - south edge, x = 124.8 to 129.7 um
+   * - ``axi_clk``, ``axi_rst_n``, ``core_rst_n``, ``scan_en``,
+       ``test_mode``, ``core_clk``
+     - south edge, x = 199.1 to 199.3 um and 203.0 um
+   * - ``scan_in``, ``scan_out`` of lanes 1 and 3 and of the top's chains
+       45 to 48
+     - south edge, x = 285.6 to 291.6 um
+
+The derivative differs from release 1.1 as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1
+     - Derivative
+   * - Outline of the block and of a lane
+     - 440.208 x 338.580 um and 175.338 x 102.6 um
+     - 407.916 x 313.740 um and 137.322 x 90.180 um
+   * - Adjacency ways (``ADJ_WAYS``) and SRAMs in the block
+     - 4 and 32
+     - 2 and 24
+   * - Function of revision A1
+     - rewired spare cells of A0
+     - in the RTL
+   * - ``COMMIT`` to adjacency way 2 or 3 or to pair 1
+     - written to the table
+     - answered with ``SLVERR`` (*Interface*, section *Responses*)
+   * - Spare cells for metal-only changes
+     - those of A0, in part used by A1
+     - its own, at least 2% of cell area at each level
+   * - Static drop, top and lane
+     - 1.5% and 1.0%
+     - 1.4% (9.8 mV) and 1.1% (7.7 mV)
+   * - Threshold flavours
+     - RVT and LVT
+     - RVT, LVT and SLVT
+
+The static drops of the derivative in sign-off are 0.445% on VDD and 0.402% on VSS in the lane at 24.95 mW, and 0.949% and 0.933% in the top with each lane at that power (153.1 mW in all), 1.394% and 1.335% for the block by sum (layout runs 095 and 096). The block's
+limit per rail is that of section *Power*, and the chip budget must still
+leave all of it to the block.
+
+The adjacency table holds far fewer hosts. With uniformly hashed hosts the
+first IPv4 insert fails after about 280 of 512 hosts, and about 16% of 512
+cannot be placed. IPv6 has a single candidate index in this part, because a
+lane of two ways has only one pair, so far fewer IPv6 hosts fit. The first
+IPv6 insert fails after about 20 hosts, and about 37% of 256 cannot be
+placed. A host that cannot be placed takes the miss action. The chip's table
+software must plan on these loads and keep ``SELECT`` within the two ways and
+the one pair. The figures and their runs are given in *Specification*,
+section *Derivative with two adjacency ways*.
+
+``make handoff`` also writes ``build/handoff/2way/`` from the derivative's
+routed layouts in ``build/2way/flow/``. The folder holds the views of section
+*Deliverables* under the same names, and each stand-alone SDC is checked as
+in section *Delivered constraints* before ``SHA256SUMS`` is written.
+
+The derivative is not signed off. The ``multi_hit`` runs of both levels'
+testbenches, which are those of release 1.1, store a second copy of a key in
+an adjacency way or pair that a lane of two ways does not have, and fail on
+the derivative. It stays unsigned while those runs stand open (see the
+README).

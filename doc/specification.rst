@@ -1238,3 +1238,162 @@ function, logic and coverage checks in the whole runs of layout runs 037 and
 report, a design review finding or a failing test, and the run record names
 it. Revision A1 leaves this RTL as it stands: its changes are patches that
 are applied to a copy.
+
+Derivative with two adjacency ways
+----------------------------------
+
+The block has a cost-down derivative beside release 1.1 and the 1.2 GHz
+grade. It has the function of revision A1 with ``ADJ_WAYS`` at 2, so each lane
+holds 2 x ``fakeram_256x64`` and 2 x ``fakeram_256x128``, and the block 24
+SRAMs with the eight banks of the top. The derivative is a separate mask
+set, so the two changes of section *Revision A1 provisions* are in its RTL
+rather than in spare cells. For later metal-only changes it carries its own
+spare gates and spare scan flops, at least 2% of cell area at each level,
+placed by the spare scripts of release 1.1. The RTL modules keep their
+names. Clocks, modes, ports, pin sides, scan ports, uncertainties, OCV,
+corners and the block's port delays are those of release 1.1, and so are the
+targets, except for the split of the static drop.
+
+The top's select check takes ``ADJ_WAYS`` from the package, so a ``COMMIT``
+to adjacency way 2 or 3 or to pair 1 is out of range and is answered as
+*Interface*, section *Responses*, states.
+
+Floorplan with two ways
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane is sized by the floorplan script of release 1.1 from the
+derivative's first synthesis (layout run 085), whose cells, each register
+counted at its scan flop's size, cover 2,001.4 um², beside 4,213.4 um² of
+SRAM. The subnet pair stands at the lane's north-west corner and the
+adjacency pair beside it (x = 52.5 to 98.0 um), with the logic below the
+subnet pair and east of the adjacency pair. The strip under the SRAMs then
+carries only the wiring to the band-side pins and is 4 um high, against 16 um
+in release 1.1. The lane is as tall as the 84 um adjacency SRAMs and that
+strip, in whole row pairs, and as wide as 53% utilization needs. Its core is
+135.162 x 88.020 um and its die 137.322 x 90.180 um (12,384 um²).
+Utilization rises to 54% after global placement and 55% after the
+placement's repair.
+
+The top's floorplan script derives the die from the lane as in release 1.1.
+The height is two lanes, the 123 um band and two edge strips of 5 um,
+2 x 90.180 + 123 + 10 = 313.36 um, rounded up to 313.740 um in whole row
+pairs. The 1.3:1 outline sets the width at 407.916 um, so the die covers
+127,980 um², 14.1% less than that of release 1.1. The lanes of a row stand
+11.958 um apart, which leaves strips of about 60 um west and east of them for
+the port buffers alone. The request queues, credit registers and response
+multiplexers stay in the band's edge rows beside each lane's pins, and the
+configuration registers stay with the AXI slave, in the fences of release 1.1
+(``flow/scripts/host_regions.tcl``), because moving them into a strip would
+lengthen path 1 of section *Critical paths* by 100 um or more.
+
+IR drop with two ways
+~~~~~~~~~~~~~~~~~~~~~
+
+Both grids are fed over their whole area, so the static drop follows current
+density rather than total current. With fewer macros at the same utilization
+the lane's logic is 30% to 40% denser than in release 1.1, so the lane drop of
+0.87% in release 1.1 would be about 1.13% to 1.23% on the same grid, and the
+top's drop over the lanes rises with it. The 2.5% per rail is therefore shared
+as 1.1% in the lane (7.7 mV at 0.7 V) and 1.4% in the top (9.8 mV). To keep
+the lane within its share, its M5 straps over the logic stand at a pitch of
+4.608 um in place of 5.4 um, about 15% closer, and the drop falls with the
+square of the pitch. SRAM power for IR is planned per macro as in release 1.1.
+
+The first routed lane (layout run 085) still read 1.03%, and its peak was not
+the denser logic. It lay on the top rail of the strip under the adjacency
+SRAMs, 23 um of which had no via to M5, because the core grid's straps stopped
+short of the SRAM grid's halo. The derivative's lane grid therefore sets no
+halo below its SRAMs (``LANE_SRAM_HALO``), so that the core straps reach that
+rail, and the lane's drop fell to 0.445%. The lane's power density is 2.0 mW
+per 1,000 um², 7.5% above release 1.1's, not 30% to 40%.
+
+Building the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sources-2way`` makes the derivative's sources in ``build/2way/src/``,
+a copy of the frozen RTL, testbenches and model with A1's three patches
+(``eco/a1/``) and ``derivative/adj_ways.patch``, which sets ``ADJ_WAYS`` to 2
+in ``irb_pkg``. The flow configurations ``flow/irb_lane_2way/`` and
+``flow/irb_host_2way/`` include those of release 1.1 and change only what is
+stated here and in *Constraints*, section *Derivative with two adjacency
+ways*. The sign-off configurations are ``signoff/irb_lane_2way.toml`` and
+``signoff/irb_host_2way.toml`` with their locked limits. The make targets are
+those of release 1.1 with ``-2way`` appended (``route-lane-2way``,
+``signoff-host-2way``, ``own-checks-2way``), and they build in
+``build/2way/``. ``make signoff`` rebuilds the derivative after the grade.
+
+The flow configurations differ from release 1.1's in these settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Setting
+     - Derivative
+   * - Strip under the lane's SRAMs (``LANE_BAND_STRIP``)
+     - 4 um, against 16 um
+   * - Lane M5 strap pitch (``LANE_M5_PITCH``)
+     - 4.608 um, against 5.4 um
+   * - Lane SRAM grid halo (``LANE_SRAM_HALO``)
+     - none below the SRAMs
+   * - Threshold flavours, both levels
+     - RVT, LVT and SLVT
+   * - Lane after detailed routing
+     - the grade's round of repair on the extracted wires
+   * - Top's bounds for release 1.1's A1 taps (``A1_TAP_BOUNDS``)
+     - left out, since A1 is in the RTL
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The usable load is stated as in section *Table capacity*, for a table filled
+to its full size of 512 IPv4 or 256 IPv6 hosts, with the two families filled
+separately. Two ways leave an entry fewer places to move to, so the first
+IPv4 insert fails at about half of the table. An IPv6 host has only pair 0,
+read at H(0), so it has exactly one candidate index and relocation cannot
+help. A host that cannot be placed takes the miss action. Capacity is the
+median of 1,000 fills of ``make model`` (target ``tables-2way``, seed 1), with
+the 10th to 90th percentiles in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 26 24
+
+   * - Figure
+     - Target
+     - Run
+     - Value
+   * - ``headers_per_cycle``
+     - at least 3.2
+     - testbench ``workload``
+     - 3.435, on the RTL in sign-off's bench check
+   * - ``latency_cycles``
+     - at most 14
+     - testbench ``latency``
+     - 12 (11 without a table write), on the RTL in sign-off's bench check
+   * - Adjacency table, entries at first insert failure
+     -
+     - ``make model``
+     - 280 of 512 IPv4 (235 to 316), 19 of 256 IPv6 (8 to 34)
+   * - Adjacency table, share not placed in a full table
+     -
+     - ``make model``
+     - 16.0% IPv4 (14.65% to 17.58%), 36.7% IPv6 (34.4% to 39.1%)
+   * - Cells synthesized
+     -
+     - synthesis, layout runs 085 and 086
+     - 8,959 in the lane (4,020 registers), 11,392 in the top
+   * - Static drop of the lane
+     - at most 1.1%
+     - sign-off power and IR
+     - 0.445% at 24.9 mW (layout run 095); 1.03% in run 085, before the
+       grid change below
+
+The testbenches of both levels and the reference model are those of release
+1.1 with A1's patches, compiled against the derivative's package. Every run
+passes on the derivative's RTL except the ``multi_hit`` run of each level,
+which stores the second copy of a key in way 3, and at the top also in pair 1,
+which a lane of two ways does not have. A second lane testbench
+(``tb/irb_lane_ways_tb.sv``) checks ``MULTI_HIT`` with the ways that the
+package gives. The derivative is not signed off while the two runs stand in
+``signoff/pending``.
