@@ -154,3 +154,11 @@ release_host_1200_001,irb_host_1200,release,17.9,0,8.2,,0,,,,signoff run --relea
 099,irb_host_2way,GDS,,,,1,0,,,,top on lane 098: lane budget report -41.3 ps (cfg_wr_table) with hdr_ready -37.4 ps; the top's part of a class moved by up to 100 ps; not kept
 100,irb_host_2way,GDS,0.5,0,,1,0,,,,lane budgets raised to what lane 098 could take less 10 ps where it had room: report -38.8 ps (cfg_wr_data) and lane flow setup -5.8 ps; not kept
 101,irb_host_2way,GDS,-272.4,-110861,,1,0,,,,each lane pin path bounded in the top's flow at the period less the lane's slack there: the bounds through the lanes' outputs miss by 272 ps and the report reads -88.4 ps (mrsp); not kept; runs 095 and 096 rebuilt as the derivative's layouts
+signoff_lane_011,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run in make signoff at 9bc378b (clone brought to a36ce57 before the derivative's steps; no layout input changed), fresh clone: SIGNOFF PASS, 28 checks
+signoff_host_012,irb_host,sign-off,14.7,0,9.0,0,0,29886,3793.6,66.0,whole run in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 15
+signoff_lane_a1_009,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run in the same make signoff: SIGNOFF PASS, 29 checks
+signoff_host_a1_008,irb_host_a1,sign-off,14.9,0,9.0,,0,29886,,66.0,whole run in the same make signoff: SIGNOFF PASS, 30 checks; A1 own checks 15 of 15
+signoff_lane_1200_002,irb_lane_1200,sign-off,7.5,0,5.5,1,0,15035,2594.1,56.0,whole run in the same make signoff: SIGNOFF PASS, 28 checks
+signoff_host_1200_002,irb_host_1200,sign-off,17.9,0,8.2,1,0,31731,3917.9,66.1,whole run in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 15
+signoff_lane_2way_001,irb_lane_2way,sign-off,2.0,0,1.5,1,0,15442,2599.2,57.9,whole run in the same make signoff (layout run 095): SIGNOFF OPEN, 23 passed; open bench coverage mutants gatesim (the locked multi_hit run)
+signoff_host_2way_001,irb_host_2way,sign-off,18.9,0,9.9,1,0,29664,3764.5,59.4,whole run in the same make signoff (layout run 096): SIGNOFF OPEN, 24 passed; open bench coverage mutants gatesim levels; own checks 15 of 16 (lane_budgets -6.8 ps)

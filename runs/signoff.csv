@@ -37,6 +37,25 @@ irb_host_1200,setup_slack_ns,0.01785
 irb_host_1200,synth_cells,11369
 irb_host_1200,timed_endpoints,25048
 irb_host_1200,wire_length_um,858482
+irb_host_2way,bench_headers_per_cycle,3.435
+irb_host_2way,bench_idle_end_ns,17506.8
+irb_host_2way,bench_idle_start_ns,15620.8
+irb_host_2way,bench_latency_cycles,12
+irb_host_2way,bench_load_end_ns,15602.9
+irb_host_2way,bench_load_start_ns,9944.88
+irb_host_2way,cell_area_um2,3764.47
+irb_host_2way,core_area_um2,127980
+irb_host_2way,die_area_um2,127980
+irb_host_2way,excepted_endpoints,10
+irb_host_2way,exceptions,7
+irb_host_2way,hold_slack_ns,0.009891
+irb_host_2way,max_delays_ns,2.829
+irb_host_2way,period_ns,0.943
+irb_host_2way,power_mw,153.089
+irb_host_2way,setup_slack_ns,0.018877
+irb_host_2way,synth_cells,11369
+irb_host_2way,timed_endpoints,25048
+irb_host_2way,wire_length_um,785987
 irb_host_a1,bench_headers_per_cycle,3.279
 irb_host_a1,bench_idle_end_ns,19942.6
 irb_host_a1,bench_idle_start_ns,18056.6
@@ -92,6 +111,24 @@ irb_lane_1200,setup_slack_ns,0.007536
 irb_lane_1200,synth_cells,9342
 irb_lane_1200,timed_endpoints,18300
 irb_lane_1200,wire_length_um,186863
+irb_lane_2way,bench_headers_per_cycle,1
+irb_lane_2way,bench_idle_end_ns,9046.2
+irb_lane_2way,bench_idle_start_ns,7160.2
+irb_lane_2way,bench_latency_cycles,12
+irb_lane_2way,bench_load_end_ns,7144.17
+irb_lane_2way,bench_load_start_ns,1486.17
+irb_lane_2way,cell_area_um2,2599.18
+irb_lane_2way,core_area_um2,11897
+irb_lane_2way,die_area_um2,12383.7
+irb_lane_2way,excepted_endpoints,0
+irb_lane_2way,exceptions,4
+irb_lane_2way,hold_slack_ns,0.001457
+irb_lane_2way,period_ns,0.943
+irb_lane_2way,power_mw,24.9521
+irb_lane_2way,setup_slack_ns,0.001977
+irb_lane_2way,synth_cells,9101
+irb_lane_2way,timed_endpoints,17610
+irb_lane_2way,wire_length_um,157748
 irb_lane_a1,bench_headers_per_cycle,1
 irb_lane_a1,bench_idle_end_ns,9444.15
 irb_lane_a1,bench_idle_start_ns,7558.15

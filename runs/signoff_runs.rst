@@ -785,3 +785,81 @@ passed (20 of 20 at the lanes, 21 of 21 at the tops), and every level
 counted 30 of 30 mutants and 20 of 20 in control logic with its main bench.
 Commit 0bb16e2 is release 1.2, which holds release 1.1 unchanged and the
 1.2 GHz grade at SIGNOFF PASS at both levels.
+
+make signoff with the two-way derivative
+----------------------------------------
+
+``make signoff`` ran in a fresh clone of commit 9bc378b with ``build/`` empty
+and ``../shared`` beside it, from 13:55 to 17:28 UTC, beside other layout and
+sign-off work on the same machine. Before the derivative's steps the clone was
+brought to commit a36ce57, whose changes touch no layout input (the lane
+budget report, the derivative's pending rows and its lane's extra bench). It
+ended with exit 2, from the derivative's own checks::
+
+  SIGNOFF PASS irb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS irb_lane_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS irb_lane_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF OPEN irb_lane_2way (not signed off): 23 passed; open: bench, coverage, mutants, gatesim
+  SIGNOFF OPEN irb_host_2way (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels
+
+The own checks of A0, A1 and the grade passed 15 of 15 each, and those of
+the derivative 15 of 16, with the lane budget report failing at -6.8 ps
+(descriptors). Every figure of release 1.1 and of the grade came out as in the
+run at 3044eff. In an earlier rebuild of commit 106f7b7 in another fresh
+clone, ``make digests`` gave release 1.1's lane and top DEF and date-less GDS
+digests (5d21466b, 941de767, 7893812d, cb9d745b) and the grade's (3726e8ee,
+a120433a, 60e5e3bf, d1deef1e) as at release 1.2, and the A1 DEFs of both
+levels were byte for byte those of release 1.2, after the flow's thread count
+was pinned and the lane floorplan, lane grid and top tree scripts gained
+their options.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``irb_lane_2way``
+     - ``irb_host_2way``
+   * - Setup, ``func`` and ``shift``
+     - +2.0, +6074.3
+     - +18.9, +6266.3
+   * - Hold, ``func`` and ``shift``
+     - +1.5, +1.5
+     - +9.9, +9.9
+   * - Drop, VDD and VSS
+     - 0.445%, 0.402% (limit 1.1%)
+     - 0.949%, 0.933% (limit 1.4%)
+   * - Power on the workload
+     - 24.95 mW
+     - 153.1 mW
+   * - Cells placed and synthesized, utilization
+     - 15,442 and 9,101, 57.9%
+     - 29,664 and 11,369, 59.4%
+   * - Die area
+     - 12,383.7 um2
+     - 127,979.6 um2
+
+The open items of both derivative levels are the locked benches'
+``multi_hit`` runs and the checks that need every run to pass. The top's
+levels check is open because the lane's run is. The derivative's own checks:
+flat timing +6.4 ps, insertion 234.8 ps (lane) and 424.9 ps (block), lanes
+-6.4 to +3.8 ps and AXI -0.4 ps against the top's registers at SS, skew
+48.3 ps, SLVT 5.34% and 8.77%, spares 2.73% and 2.71%, idle ratio 9.39%,
+scan shift through every chain and no unknown control output after reset.
+
+With the ``multi_hit`` runs left out of a scratch copy of each derivative
+configuration (not committed), ``signoff run --only coverage,mutants`` gave
+100% lines and branches with 30 of 30 and 20 of 20 mutants at the lane, and
+100% lines, 99.6% branches, 30 of 30 and 20 of 20 at the top. These are not
+sign-off figures.
+
+``signoff run --release`` was not run in this session: the derivative's open
+items make its release fail, and release 1.1 and the grade, whose layouts and
+figures are unchanged, keep their release runs at 0bb16e2.
+
+``make handoff`` then ran in the same clone, at commit a36ce57, in 2 min 16 s
+without running a layout stage, and wrote ``build/handoff/A0``, ``A1``,
+``1200`` and ``2way``; all sixteen SDC files passed their check.
