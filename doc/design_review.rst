@@ -709,3 +709,37 @@ clock arrival 19 to 23 ps ahead of the top's registers, and the lane's power
 density, 2.0 mW per 1,000 um² against 1.86 in release 1.1, so 7.5% and not
 30% to 40% higher. It did not judge the top's routed drop, setup in
 ``shift`` or the derivative's spare cells.
+
+Multi-hit runs at two ways
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's first whole sign-off runs (``signoff_lane_2way_001`` and
+``signoff_host_2way_001``) failed one bench run at each level, and with it
+the coverage, mutant and netlist runs, which need every run to pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - A1's testbench patch stores the ``multi_hit`` runs' keys in fixed
+       places (lane bench: way 2, ways 1 and 3; top bench: way 2, pair 1,
+       ways 1 and 3, pairs 0 and 1). At two ways the second copy of a key
+       is never written, so the flag reads 0 where the run expects 1 (lane
+       bench at edge 277, top bench at edge 1715).
+     - high
+     - ``derivative/tb.patch``, applied after A1's to the derivative's copy
+       alone, takes the ways and pairs from ``ADJ_WAYS``. The two-pair IPv6
+       key and the IPv6 key with its even word alone in pair 1 cannot be
+       built with one pair, so the top's run prints that they are left out,
+       and its steps that set a lane's flag with the two-pair key use the
+       key in ways 0 and 1 (*Specification*, section *Building the
+       derivative*). Every expected flag value of A1's runs stands.
+     - Sign-off's bench, coverage, mutant and netlist checks of both
+       derivative levels. ``make tb-patch-2way``: the same log lines and
+       table writes as A1's runs at four ways, a moved key seen to differ,
+       and each run failing on a flag never set, set by a single hit or not
+       cleared by a write of 1.

@@ -1312,8 +1312,8 @@ Building the derivative
 
 ``make sources-2way`` makes the derivative's sources in ``build/2way/src/``,
 a copy of the frozen RTL, testbenches and model with A1's three patches
-(``eco/a1/``) and ``derivative/adj_ways.patch``, which sets ``ADJ_WAYS`` to 2
-in ``irb_pkg``. The flow configurations ``flow/irb_lane_2way/`` and
+(``eco/a1/``), ``derivative/adj_ways.patch``, which sets ``ADJ_WAYS`` to 2
+in ``irb_pkg``, and ``derivative/tb.patch`` (below). The flow configurations ``flow/irb_lane_2way/`` and
 ``flow/irb_host_2way/`` include those of release 1.1 and change only what is
 stated here and in *Constraints*, section *Derivative with two adjacency
 ways*. The sign-off configurations are ``signoff/irb_lane_2way.toml`` and
@@ -1390,10 +1390,69 @@ the 10th to 90th percentiles in parentheses.
        grid change below
 
 The testbenches of both levels and the reference model are those of release
-1.1 with A1's patches, compiled against the derivative's package. Every run
-passes on the derivative's RTL except the ``multi_hit`` run of each level,
-which stores the second copy of a key in way 3, and at the top also in pair 1,
-which a lane of two ways does not have. A second lane testbench
-(``tb/irb_lane_ways_tb.sv``) checks ``MULTI_HIT`` with the ways that the
-package gives. The derivative is not signed off while the two runs stand in
-``signoff/pending``.
+1.1 with A1's patches, compiled against the derivative's package, and one
+testbench patch of the derivative's own (``derivative/tb.patch``). A1's
+``multi_hit`` runs store their keys in fixed ways and pairs, and at two ways
+way 2, way 3 and pair 1 do not exist. The patch takes those places from
+``ADJ_WAYS`` instead, and at four ways every one of them is the way or pair
+that A1's runs name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Key of the ``multi_hit`` run
+     - Place
+     - Four ways
+     - Two ways
+   * - lane bench, single IPv4 hit
+     - way ``ADJ_WAYS/2``
+     - way 2
+     - way 1
+   * - lane bench, two IPv4 hits
+     - ways ``ADJ_WAYS/2-1`` and ``ADJ_WAYS-1``
+     - ways 1 and 3
+     - ways 0 and 1
+   * - top bench, single IPv4 hit
+     - way ``ADJ_WAYS/2``
+     - way 2
+     - way 1
+   * - top bench, single IPv6 hit
+     - pair ``ADJ_WAYS/2-1``
+     - pair 1
+     - pair 0
+   * - top bench, two IPv4 hits
+     - ways ``ADJ_WAYS/2-1`` and ``ADJ_WAYS-1``
+     - ways 1 and 3
+     - ways 0 and 1
+   * - top bench, two IPv6 hits
+     - pairs 0 and 1
+     - pairs 0 and 1
+     - left out
+   * - top bench, IPv6 key with its even word alone in pair 1
+     - pairs 0 and 1
+     - pairs 0 and 1
+     - left out
+   * - top bench, plain IPv4 key
+     - way 0
+     - way 0
+     - way 0
+
+Two cases of the top's run cannot be built at two ways, since an IPv6 entry
+fills both ways of its only index and a second copy would need a second pair.
+The run prints each case that it leaves out and why. The steps that set a
+lane's flag with the two-pair key (lane 2's set, the core reset and the AXI
+reset) use the key in ways 0 and 1 instead, so that every expected flag value
+of A1's run stands. At two ways ``MULTI_HIT`` is therefore judged for IPv4
+alone, and IPv6 is judged only as a single hit that must leave it clear.
+
+``make tb-patch-2way`` shows what the patch changes. With every table write
+printed, the patched runs on A1's sources print exactly the lines of A1's own
+runs (16 lines and 11 table writes in the lane bench, 35 and 27 in the top
+bench, ``runs/102_multi_hit_two_ways.rst``), and a copy with one key moved to
+another way differs. On the
+derivative's sources each run fails with a flag that is never set, one set by
+a single hit and one that a write of 1 does not clear. A second lane
+testbench (``tb/irb_lane_ways_tb.sv``) checks ``MULTI_HIT`` over every
+combination of the ways that the package gives. The patch joins the locked
+files when the derivative is released.

@@ -75,3 +75,7 @@ min = 3.2
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 127990

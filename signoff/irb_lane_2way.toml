@@ -213,8 +213,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# the multi-hit flag with the ways that the package gives, since the locked bench's multi_hit run holds
-# four ways; it counts for coverage and mutants, not at a release
+# the multi-hit flag over every combination of the ways that the package gives; it counts for coverage
+# and mutants, not at a release
 [[extra_bench]]
 top = "irb_lane_ways_tb"
 files = ["$src/model/irb_model_pkg.sv", "$src/tb/irb_bench_pkg.sv", "tb/irb_lane_ways_tb.sv"]
