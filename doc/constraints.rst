@@ -677,30 +677,38 @@ insertion delay written with its view. Within 60 ps of a budget it also
 counts the top's register that launches or captures the worst path at its own
 mean arrival, since the arrival at a lane input leaves from the late launch
 clock and the requirement at a lane output closes on the early capture clock.
-On the derivative's routed top (layout run 096) it gives these margins, in
-ps.
+That step leaves out the early and late spread of the top's clock at its
+own register, which flat timing takes, so the report's margin is the better
+of the two figures. The report therefore prints the margin without the step
+as well, in the last column below. On the derivative's routed top (layout
+run 096) it gives these margins, in ps.
 
-===================  ===  ==========  ======  ======
-Class                Dir  Top's part  Budget  Margin
-===================  ===  ==========  ======  ======
-``hdr_data``         in   712.3       720     +7.7
-``hdr_valid``        in   545.9       595     +49.1
-``hdr_ready``        out  601.9       640     +38.1
-``desc_ready``       in   561.6       650     +88.4
-descriptors          out  781.8       775     -6.8
-requests             out  467.8       480     +12.2
-``mreq_credit``      in   228.2       260     +31.8
-responses            in   695.0       700     +5.0
-configuration        in   610.8       610     -0.8
-``cfg_status``       out  523.5       585     +61.5
-``rst_n``            in   445.3       440     -5.3
-===================  ===  ==========  ======  ======
+===================  ===  ==========  ======  ======  ===========
+Class                Dir  Top's part  Budget  Margin  With spread
+===================  ===  ==========  ======  ======  ===========
+``hdr_data``         in   712.3       720     +7.7    +7.7
+``hdr_valid``        in   545.9       595     +49.1   +49.1
+``hdr_ready``        out  601.9       640     +38.1   +38.1
+``desc_ready``       in   561.6       650     +88.4   +88.4
+descriptors          out  781.8       775     -6.8    -6.8
+requests             out  467.8       480     +12.2   -9.2
+``mreq_credit``      in   228.2       260     +31.8   +1.3
+responses            in   695.0       700     +5.0    -26.6
+configuration        in   610.8       610     -0.8    -34.6
+``cfg_status``       out  523.5       585     +61.5   +36.4
+``rst_n``            in   445.3       440     -5.3    -34.1
+===================  ===  ==========  ======  ======  ===========
+
+The report's verdict reads the margin column. With the top clock's spread
+counted, five classes miss, by up to 34.6 ps on ``cfg_wr_data``.
 
 The top's repair is steered by the lanes' timing views, so it spends on its
 own part whatever a lane leaves at a pin, and its part of a class moved by up
 to 100 ps between layouts. The three misses stand open in ``signoff/pending``
 after three attempts to hold the split, recorded in
-``runs/085_derivative_2way.rst``.
+``runs/085_derivative_2way.rst``. One cause has not been tried: a lane view
+whose arcs at each pin are the lane's budgets, rather than its extracted
+timing, would hold the top's repair to its part.
 
 Release 1.1 and the 1.2 GHz grade keep their budgets. On the routed top of
 release 1.1 (layout run 072) the same report finds the top's part above the

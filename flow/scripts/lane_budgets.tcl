@@ -145,7 +145,7 @@ set classes {
   rst_n       in  {rst_n}
 }
 
-puts [format "%-16s %9s %8s %8s  %s" class "top part" budget margin "worst pin"]
+puts [format "%-16s %9s %8s %8s %8s  %s" class "top part" budget margin spread "worst pin"]
 foreach {class direction patterns} $classes {
   set patterns [lmap pattern $patterns { string map {\[ \\\[ \] \\\]} $pattern }]
   set kind [expr { $direction eq "in" ? "input" : "output" }]
@@ -192,6 +192,11 @@ foreach {class direction patterns} $classes {
         # above leaves from the launch register's late clock and the requirement closes on the
         # capture register's early clock. Within 60 ps of the budget the top's register is
         # therefore counted at its own mean arrival as well.
+        # the margin without that step, with the top clock's spread, goes beside it
+        set spread_margin [expr { $budget - $part }]
+        if { !$found || $spread_margin < $class_spread } {
+          set class_spread $spread_margin
+        }
         if { $budget - $part < 60.0 } {
           set part [expr { $part - [top_clock_spread $pin $direction $edge] }]
         }
@@ -212,13 +217,19 @@ foreach {class direction patterns} $classes {
   if { !$found } {
     fail "no timed path through the $class pins of any lane"
   }
-  puts [format "%-16s %9.1f %8.1f %8.1f  %s" "$class $direction" $class_part $class_budget $class_margin $class_pin]
+  puts [format "%-16s %9.1f %8.1f %8.1f %8.1f  %s" "$class $direction" $class_part $class_budget $class_margin \
+          $class_spread $class_pin]
+  if { ![info exists worst_spread] || $class_spread < $worst_spread } {
+    set worst_spread $class_spread
+    set worst_spread_class $class
+  }
   if { ![info exists worst_margin] || $class_margin < $worst_margin } {
     set worst_margin $class_margin
     set worst_class $class
   }
 }
 
+puts [format "worst margin with the top clock's spread %.1f ps (%s)" $worst_spread $worst_spread_class]
 set verdict [expr { $worst_margin >= 0 ? "PASS" : "FAIL" }]
 puts [format "CHECK lane_budgets %s worst margin %.1f ps (%s)" $verdict $worst_margin $worst_class]
 if { $verdict eq "FAIL" } {
