@@ -572,8 +572,8 @@ routed layouts in ``build/2way/flow/``. The folder holds the views of section
 *Deliverables* under the same names, and each stand-alone SDC is checked as
 in section *Delivered constraints* before ``SHA256SUMS`` is written.
 
-The derivative is not signed off. The ``multi_hit`` runs of both levels'
-testbenches, which are those of release 1.1, store a second copy of a key in
-an adjacency way or pair that a lane of two ways does not have, and fail on
-the derivative. It stays unsigned while those runs stand open (see the
-README).
+Both derivative levels are signed off. Their testbenches are release 1.1's
+with A1's patches and the derivative's own patch, which places the keys of
+the multi-hit runs within the two ways. Because a lane of two ways has one
+pair, no IPv6 key can hit twice, so ``MULTI_HIT`` is set by IPv4 keys
+alone in this part.

@@ -160,5 +160,13 @@ signoff_lane_a1_009,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run in t
 signoff_host_a1_008,irb_host_a1,sign-off,14.9,0,9.0,,0,29886,,66.0,whole run in the same make signoff: SIGNOFF PASS, 30 checks; A1 own checks 15 of 15
 signoff_lane_1200_002,irb_lane_1200,sign-off,7.5,0,5.5,1,0,15035,2594.1,56.0,whole run in the same make signoff: SIGNOFF PASS, 28 checks
 signoff_host_1200_002,irb_host_1200,sign-off,17.9,0,8.2,1,0,31731,3917.9,66.1,whole run in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 15
-signoff_lane_2way_001,irb_lane_2way,sign-off,2.0,0,1.5,1,0,15442,2599.2,57.9,whole run in the same make signoff (layout run 095): SIGNOFF OPEN, 23 passed; open bench coverage mutants gatesim (the locked multi_hit run)
-signoff_host_2way_001,irb_host_2way,sign-off,18.9,0,9.9,1,0,29664,3764.5,59.4,whole run in the same make signoff (layout run 096): SIGNOFF OPEN, 24 passed; open bench coverage mutants gatesim levels; own checks 15 of 16 (lane_budgets -6.8 ps)
+signoff_lane_2way_001,irb_lane_2way,sign-off,2.0,0,1.5,1,0,15442,2599.2,57.9,whole run in the same make signoff (layout run 095): SIGNOFF OPEN, 23 passed; open bench coverage mutants gatesim (the multi_hit run of A1's testbench patch)
+signoff_host_2way_001,irb_host_2way,sign-off,18.9,0,9.9,1,0,29664,3764.5,59.4,whole run in the same make signoff (layout run 096): SIGNOFF OPEN, 24 passed; open bench coverage mutants gatesim levels (the multi_hit run of A1's testbench patch); own checks 15 of 16 (lane_budgets -6.8 ps)
+signoff_lane_012,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run in make signoff at 72bdd61, fresh clone: SIGNOFF PASS, 28 checks
+signoff_host_013,irb_host,sign-off,14.7,0,9.0,0,0,29886,3793.6,66.0,whole run in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 15
+signoff_lane_a1_010,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run in the same make signoff: SIGNOFF PASS, 29 checks
+signoff_host_a1_009,irb_host_a1,sign-off,14.9,0,9.0,,0,29886,,66.0,whole run in the same make signoff: SIGNOFF PASS, 30 checks; A1 own checks 15 of 15
+signoff_lane_1200_003,irb_lane_1200,sign-off,7.5,0,5.5,1,0,15035,2594.1,56.0,whole run in the same make signoff: SIGNOFF PASS, 28 checks
+signoff_host_1200_003,irb_host_1200,sign-off,17.9,0,8.2,1,0,31731,3917.9,66.1,whole run in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 15
+signoff_lane_2way_002,irb_lane_2way,sign-off,2.0,0,1.5,1,0,15442,2599.2,57.9,whole run in the same make signoff with the derivative's testbench patch (layouts of runs 095 and 096 byte for byte): SIGNOFF PASS, 28 checks
+signoff_host_2way_002,irb_host_2way,sign-off,18.9,0,9.9,1,0,29664,3764.5,59.4,whole run in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 16 (lane_budgets -6.8 ps, listed open)

@@ -842,8 +842,10 @@ their options.
      - 12,383.7 um2
      - 127,979.6 um2
 
-The open items of both derivative levels are the locked benches'
-``multi_hit`` runs and the checks that need every run to pass. The top's
+The open items of both derivative levels are the ``multi_hit`` runs, which
+come from A1's testbench patch (``eco/a1/tb.patch``, not a locked file) and
+store keys in way 3 and pair 1, and the checks that need every run to pass
+(``runs/102_multi_hit_two_ways.rst`` gives the fix). The top's
 levels check is open because the lane's run is. The derivative's own checks:
 flat timing +6.4 ps, insertion 234.8 ps (lane) and 424.9 ps (block), lanes
 -6.4 to +3.8 ps and AXI -0.4 ps against the top's registers at SS, skew
@@ -863,3 +865,64 @@ figures are unchanged, keep their release runs at 0bb16e2.
 ``make handoff`` then ran in the same clone, at commit a36ce57, in 2 min 16 s
 without running a layout stage, and wrote ``build/handoff/A0``, ``A1``,
 ``1200`` and ``2way``; all sixteen SDC files passed their check.
+
+make signoff at commit 72bdd61
+------------------------------
+
+``make signoff SIGNOFF_CORES=10 PNR_THREADS=8`` ran in a fresh clone of
+commit 72bdd61 with ``build/`` empty, an empty ``HOME`` and ``../shared``
+beside it, from 18:49 to 21:10 UTC (the first seven minutes beside CI), and
+ended with exit 2, from the derivative's lane budget report alone::
+
+  SIGNOFF PASS irb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS irb_lane_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS irb_lane_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS irb_lane_2way: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_2way: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  CHECK lane_budgets FAIL worst margin -6.8 ps (desc)
+
+The own checks passed 15 of 15 for A0, A1 (with the spare counts, the XOR
+through V0 and both equivalences) and the grade, and 15 of 16 for the
+derivative, whose lane budget report is listed open. The record check
+compared nothing new, since every figure came out as before, and
+``runs/signoff.csv`` was not changed. ``make digests`` gave release 1.1's lane
+and top DEF and date-less GDS digests 5d21466b, 941de767, 7893812d and
+cb9d745b and the grade's 3726e8ee, a120433a, 60e5e3bf and d1deef1e, as at
+release 1.2. The A1 DEFs and the derivative's DEFs were byte for byte those
+of the clone of a36ce57 (layout runs 095 and 096 for the derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``irb_lane_2way``
+     - ``irb_host_2way``
+   * - Setup at SS, ``func`` and ``shift``
+     - +2.0, +6074.3 ps
+     - +18.9, +6266.3 ps
+   * - Hold at FF, ``func`` and ``shift``
+     - +1.5, +1.5 ps
+     - +9.9, +9.9 ps
+   * - Drop, VDD and VSS
+     - 0.445%, 0.402%
+     - 0.949%, 0.933% (block 1.394%, 1.335%)
+   * - Die area against its goal
+     - 12,383.7 um2 (at most 12,390)
+     - 127,979.6 um2 (at most 127,990)
+   * - Bench, lines, branches
+     - 14 of 14 items, 100%, 100%
+     - 16 of 16 items, 100%, 99.6%
+   * - Mutants, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - Netlist runs (gatesim)
+     - 22 of 22 items
+     - 24 of 24 items
+
+``make handoff`` then ran in the same clone in 159 s without running a layout
+stage, and wrote ``build/handoff/A0``, ``A1``, ``1200`` and ``2way``; all
+sixteen SDC files passed their check.
