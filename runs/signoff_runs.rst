@@ -926,3 +926,26 @@ of the clone of a36ce57 (layout runs 095 and 096 for the derivative).
 ``make handoff`` then ran in the same clone in 159 s without running a layout
 stage, and wrote ``build/handoff/A0``, ``A1``, ``1200`` and ``2way``; all
 sixteen SDC files passed their check.
+
+Release runs at commit 72bdd61
+------------------------------
+
+``make release SIGNOFF_CORES=10`` ran ``signoff run --release`` on each of the
+eight configurations in the clone of ``make signoff`` at commit 72bdd61,
+after ``make handoff``, from 21:14 to 23:09 UTC, and ended with exit 0::
+
+  SIGNOFF PASS irb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS irb_host: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS irb_lane_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS irb_host_a1: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS irb_lane_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS irb_host_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS irb_lane_2way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS irb_host_2way: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each record check compared its figures with ``runs/signoff.csv`` and passed
+(20 of 20 at the lanes, 21 of 21 at the tops), and every level counted 30 of
+30 mutants and 20 of 20 in control logic with its main bench. The commits
+after 72bdd61 change documents and records only. The commit that records
+these runs is release 1.3, which holds release 1.1 and the 1.2 GHz grade
+unchanged and the two-way derivative at SIGNOFF PASS at both levels.
