@@ -495,8 +495,11 @@ A read answered with ``SLVERR`` returns 0, and a read of ``COMMIT`` returns 0
 with ``OKAY``. Every other access is answered with ``OKAY``.
 
 The slave handles one transaction at a time. It takes ``AW`` and ``W``
-separately, in either order, and holds the first until the second is there. Where a write and a read are both waiting, the write is served
-first. ``BVALID`` for a write to ``CONFIG``, ``COMMIT`` or a ``STATUS``
+separately, in either order, and holds the first until the second is there.
+The slave chooses at an AXI edge at which it is idle: a write whose ``AW`` or
+``W`` is valid there, or already taken, goes first, and a read valid there
+alone is taken at the next AXI edge even if a write arrives meanwhile.
+``BVALID`` for a write to ``CONFIG``, ``COMMIT`` or a ``STATUS``
 register is raised only after the write has taken effect in the core domain
 at every lane, so a header accepted after the ``B`` handshake sees it.
 
@@ -545,7 +548,10 @@ Each lane accepts one header per cycle. With no MAC-VRF bank conflict, the
 descriptor of a header accepted at edge 0 is offered with ``descK_valid``
 from edge 10 and can be taken at edge 11, so the latency is 11 cycles. A lane
 table write can hold one header for one cycle, which makes 12. Latency is
-never more than 14 cycles without bank conflicts. A header that sends no
+never more than 14 cycles without bank conflicts. A header is without bank
+conflicts when neither its own MAC-VRF request nor that of an earlier header
+of its lane still in flight loses an arbitration, to another lane or to a
+MAC-VRF commit, and ``descK_ready`` stays 1. A header that sends no
 MAC-VRF request takes the same 11 cycles. With all four lanes busy on
 uniformly hashed destinations and ``descK_ready`` held at 1, the block
 accepts at least 3.2 headers per cycle. ``descK_ready`` low never loses or
@@ -581,11 +587,11 @@ Core reset. Let E be the first edge of ``core_clk`` at which
 
 While the core control registers are in reset the AXI slave takes no address
 or data: no ``AW``, ``W`` or ``AR`` transfer takes place at an AXI edge after
-core edge E + 4 and before core edge R + 4 (R is defined below). A write taken before the
-reset that still needs the core domain takes effect after the core domain
-leaves reset, and is answered then. A write that the core domain had already
-carried out when the reset came is carried out once more after it, so
-``CONFIG`` can end at the written value rather than its reset value. Let R be the first edge at which
+core edge E + 4 and before core edge R + 4 (R is defined below). A write to ``CONFIG``,
+``COMMIT`` or a ``STATUS`` register whose ``BVALID`` has not risen by core
+edge E + 4 takes effect after the core domain leaves reset, once more if the
+core domain had already carried it out, and is answered then. One whose
+``BVALID`` rose by E + 4 is not repeated. Let R be the first edge at which
 ``core_rst_n`` is sampled high again. Control registers leave reset at edge
 R + 4, ``hdrK_ready`` is 1 from edge R + 3, and a header offered at edge
 R + 4 is accepted and looked up as usual. A core reset discards traffic in
@@ -601,8 +607,8 @@ hold different tables. A write to ``CONFIG`` or a ``STATUS`` register that has
 reached the core domain likewise takes effect, although it is not answered,
 so a clear cut off by an AXI reset has either cleared all of its bits or
 none. Headers keep flowing in every lane throughout. Let B
-be the first AXI edge at which ``axi_rst_n`` is sampled high again. The slave
-accepts an address from AXI edge B + 3. ``CONFIG`` and ``STATUSK`` are
+be the first AXI edge at which ``axi_rst_n`` is sampled high again. The first
+``AW``, ``W`` or ``AR`` transfer can take place at AXI edge B + 3. ``CONFIG`` and ``STATUSK`` are
 core domain registers and keep their values through an AXI reset. The staging buffer has no reset and
 is unknown after power-up until it is written.
 

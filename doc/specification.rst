@@ -394,9 +394,7 @@ complete is dropped without a response. A table commit that has reached the
 core domain completes at every lane, because the core side of the handshake
 and the lanes' write registers are in the core domain, which the AXI reset
 does not touch. The four lanes therefore never hold different tables. Headers
-keep flowing in every lane throughout. With B the first AXI edge at which
-``axi_rst_n`` is sampled high again, the slave accepts an address from AXI
-edge B+3.
+keep flowing in every lane throughout.
 
 *Interface*, section *Resets*, is the contract for these edges.
 
