@@ -163,26 +163,10 @@ congestion-host: $(HOST_RESULTS)/5_1_grt.odb
 # the derivative with two adjacency ways
 -include derivative/*.mk
 
-# hand-off: each revision's views of both levels in a folder of its own, A0
-# from FLOW_BUILD and A1 from its ECO folder
-.PHONY: handoff handoff-a0 handoff-a1
-handoff: handoff-a0 handoff-a1
-
-handoff-a0: $(LANE_RESULTS)/6_final.gds $(HOST_RESULTS)/6_final.gds $(LANE_VIEWS) $(HOST_VIEWS)
-	$(call handoff,A0,$(LANE_RESULTS),$(HOST_RESULTS),$(call orfs_var,irb_host,SLOW_LIB_FILES),$(call orfs_var,irb_host,FAST_LIB_FILES))
-
-handoff-a1: $(ECO_LANE)/6_final.gds $(ECO_HOST)/6_final.gds $(ECO_LANE_VIEWS) $(ECO_HOST_VIEWS)
-	$(call handoff,A1,$(ECO_LANE),$(ECO_HOST),$(call eco_var,irb_host,SLOW_LIB_FILES),$(call eco_var,irb_host,FAST_LIB_FILES))
-
-# the views of both levels of the grade and of the derivative, each in a folder named by GRADE
-# (build/handoff/1200, build/handoff/2way)
-.PHONY: handoff-grade handoff-1200 handoff-2way
-handoff-grade: $(LANE_RESULTS)/6_final.gds $(HOST_RESULTS)/6_final.gds $(LANE_VIEWS) $(HOST_VIEWS)
-	$(call handoff,$(GRADE:_%=%),$(LANE_RESULTS),$(HOST_RESULTS),$(call orfs_var,irb_host,SLOW_LIB_FILES),$(call orfs_var,irb_host,FAST_LIB_FILES))
-
-handoff: handoff-1200 handoff-2way
-handoff-1200: handoff-grade-1200
-handoff-2way: handoff-grade-2way
+# hand-off: the views of both levels of each revision, the grade and the derivative in a folder of its
+# own (build/handoff/A0, A1, 1200 and 2way), each with its top's AXI reset fix (eco/axi.mk)
+.PHONY: handoff
+handoff: axi-handoff-a0 axi-handoff-a1 axi-handoff-1200 axi-handoff-2way
 
 # The committed SDC sources sign-off's helper and reads its mode from the
 # environment, so each level and mode is written again from the routed
@@ -231,7 +215,7 @@ grade_1200 = $(MAKE) --no-print-directory GRADE=_1200 FLOW_BUILD=$(G1200_BUILD)/
   CHECKS_BUILD=$(G1200_BUILD)/checks SIGN_BUILD=$(G1200_BUILD)/sign
 G1200_TARGETS := synth-lane synth-host place-lane place-host grt-lane grt-host route-lane route-host \
   gds-lane gds-host views-lane views-host ci-flow picture-lane picture-host congestion-host mouth-host \
-  check-floorplan check-floorplan-host early-lane early-host signoff-lane signoff-host own-checks handoff-grade slack-taps
+  check-floorplan check-floorplan-host early-lane early-host signoff-lane signoff-host own-checks slack-taps
 .PHONY: $(addsuffix -1200,$(G1200_TARGETS))
 $(addsuffix -1200,$(G1200_TARGETS)): %-1200:
 	$(grade_1200) $*

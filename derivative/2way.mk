@@ -25,7 +25,7 @@ derivative_2way = $(MAKE) --no-print-directory GRADE=_2way FLOW_BUILD=$(D2_BUILD
 D2_TARGETS := synth-lane synth-host place-lane place-host grt-lane grt-host route-lane route-host \
   gds-lane gds-host views-lane views-host ci-flow picture-lane picture-host congestion-host mouth-host \
   check-floorplan check-floorplan-host early-lane early-host signoff-lane signoff-host own-checks \
-  equiv-lane handoff-grade lane-budgets drop-placed-lane
+  equiv-lane lane-budgets drop-placed-lane
 .PHONY: $(addsuffix -2way,$(D2_TARGETS))
 $(addsuffix -2way,$(D2_TARGETS)): %-2way: sources-2way
 	$(derivative_2way) $*

@@ -18,28 +18,41 @@ HOST_SYNTH = $(call results,irb_host)/1_2_yosys.v
 .PHONY: signoff
 
 # every level of both revisions, of the 1.2 GHz grade and of the two-way derivative rebuilt to GDS, A1
-# by its scripts on the A0 layouts, whole runs one at a time (the lane before the top, since the top's
-# levels check reads its report), and the project's own checks after each revision, the grade and the
-# derivative; every step runs, and the target fails if any failed
+# by its scripts on the A0 layouts and each top's AXI reset fix by its script on that top, whole runs one
+# at a time (the lane before the tops, since a top's levels check reads its report), and the project's
+# own checks after each revision, the grade, the derivative and each fix; every step runs, and the
+# target fails if any failed
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory gds-lane gds-host views-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-host || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory axi-a0 || status=1; \
+	$(MAKE) --no-print-directory signoff-axi-a0 || status=1; \
+	$(MAKE) --no-print-directory own-checks-axi-a0 || status=1; \
 	$(MAKE) --no-print-directory synth-a1-lane eco-lane views-a1-lane gds-a1-lane || status=1; \
 	$(MAKE) --no-print-directory synth-a1-host eco-host gds-a1-host || status=1; \
 	$(MAKE) --no-print-directory signoff-a1-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-a1-host || status=1; \
 	$(MAKE) --no-print-directory own-checks-a1 || status=1; \
+	$(MAKE) --no-print-directory axi-a1 || status=1; \
+	$(MAKE) --no-print-directory signoff-axi-a1 || status=1; \
+	$(MAKE) --no-print-directory own-checks-axi-a1 || status=1; \
 	$(MAKE) --no-print-directory gds-lane-1200 views-lane-1200 gds-host-1200 || status=1; \
 	$(MAKE) --no-print-directory signoff-lane-1200 || status=1; \
 	$(MAKE) --no-print-directory signoff-host-1200 || status=1; \
 	$(MAKE) --no-print-directory own-checks-1200 || status=1; \
+	$(MAKE) --no-print-directory axi-1200 || status=1; \
+	$(MAKE) --no-print-directory signoff-axi-1200 || status=1; \
+	$(MAKE) --no-print-directory own-checks-axi-1200 || status=1; \
 	$(MAKE) --no-print-directory gds-lane-2way views-lane-2way gds-host-2way || status=1; \
 	$(MAKE) --no-print-directory signoff-lane-2way || status=1; \
 	$(MAKE) --no-print-directory signoff-host-2way || status=1; \
 	$(MAKE) --no-print-directory own-checks-2way || status=1; \
+	$(MAKE) --no-print-directory axi-2way || status=1; \
+	$(MAKE) --no-print-directory signoff-axi-2way || status=1; \
+	$(MAKE) --no-print-directory own-checks-axi-2way || status=1; \
 	exit $$status
 
 # whole runs, one at a time on the machine; the lane first, since the top's levels check reads its report
@@ -116,7 +129,8 @@ check-floorplan-case:
 .PHONY: release
 release:
 	status=0; \
-	for config in irb_lane irb_host irb_lane_a1 irb_host_a1 irb_lane_1200 irb_host_1200 irb_lane_2way irb_host_2way; do \
+	for config in irb_lane irb_host irb_host_axi irb_lane_a1 irb_host_a1 irb_host_a1_axi irb_lane_1200 irb_host_1200 \
+	  irb_host_1200_axi irb_lane_2way irb_host_2way irb_host_2way_axi; do \
 	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	exit $$status
