@@ -28,6 +28,9 @@ $(foreach sources,a0 a1 2way,$(eval $(call axi_sources,$(sources))))
 .PHONY: axi-sources
 axi-sources: $(foreach sources,a0 a1 2way,$(AXI_BUILD)/$(sources)/src/.patched)
 
+# A1 with the fix is also compared with A0 itself
+AXI_XOR_A0_a1 := build/flow/irb_host/results/asap7/irb_host/base
+
 # one level: $(call axi_level,LEVEL,GRADE,SOURCES,UNFIXED LANE FLOW FOLDER,UNFIXED TOP RESULTS,LANE VIEWS TARGET,
 # SIGN-OFF CONFIGURATION,HAND-OFF FOLDER)
 define axi_level
@@ -72,9 +75,11 @@ own-checks-axi-$(1):
 	$$(axi_make_$(1)) CHECKS_BUILD=$(AXI_BUILD)/$(1)/checks/own SIGN_BUILD=$(AXI_BUILD)/$(1)/sign \
 	  BENCH_ROOT=$(AXI_BUILD)/$(3)/src/ own-checks || status=1; \
 	$$(RUN_CHECK) spare_count_axi_$(1) gates $$(SPARE_GATE_LIMIT) $$(CHECK_SECONDS) $(AXI_BUILD)/$(1)/checks/spare_count.log \
-	  $$(axi_make_$(1)) axi-spare-count || status=1; \
+	  $$(axi_make_$(1)) AXI_CHECK=spare_count_axi_$(1) axi-spare-count || status=1; \
 	$$(RUN_CHECK) gds_xor_axi_$(1) layers 0 $$(CHECK_SECONDS) $(AXI_BUILD)/$(1)/checks/gds_xor.log \
 	  $$(call gds_xor,axi_$(1),$(5)/6_final.gds,$$(AXI_HOST_$(1))/6_final.gds) || status=1; \
+	$$(if $$(AXI_XOR_A0_$(1)),$$(RUN_CHECK) gds_xor_axi_$(1)_a0 layers 0 $$(CHECK_SECONDS) $(AXI_BUILD)/$(1)/checks/gds_xor_a0.log \
+	  $$(call gds_xor,axi_$(1)_a0,$$(AXI_XOR_A0_$(1))/6_final.gds,$$(AXI_HOST_$(1))/6_final.gds) || status=1;) \
 	$$(axi_make_$(1)) axi-equiv || status=1; \
 	exit $$$$status
 endef
@@ -103,7 +108,7 @@ axi-change:
 	  $(PNR_EXE) -threads $(AXI_THREADS) -exit eco/axi_host.tcl 2>&1 | tee $(call logs,irb_host)/5_eco.log
 
 axi-spare-count:
-	$(call spare_count,spare_count_axi,axi,$(call results,irb_host)/6_final.def,$(call level_lefs,irb_host))
+	$(call spare_count,$(AXI_CHECK),axi,$(call results,irb_host)/6_final.def,$(call level_lefs,irb_host))
 
 axi-equiv:
 	$(call prove_equal,irb_host,$(call results,irb_host)/6_final.odb,$(HOST_RTL),core_clk axi_clk,unhinted)
