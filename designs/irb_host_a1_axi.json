@@ -45,7 +45,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=reset_core", "+test=reset_axi", "+test=axi_regs", "+test=table_writes", "+test=backpressure", "+test=adjacency_load", "+test=actions", "+test=bank_conflict", "+test=trap_miss", "+test=multi_hit", "+test=reset_axi_valid"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset_core", "+test=reset_axi", "+test=axi_regs", "+test=table_writes", "+test=backpressure", "+test=adjacency_load", "+test=actions", "+test=bank_conflict", "+test=trap_miss", "+test=multi_hit"]
   },
   "spec": "doc/specification.rst",
   "model": "build/axi/a1/src/model/irb_model_pkg.sv",

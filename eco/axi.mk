@@ -10,8 +10,10 @@ AXI_THREADS ?= 4
 
 # sources: release 1.1's with the fix (A0 and the grade), A1's, and the derivative's
 AXI_SOURCES_a0 := $(AXI_PATCHES)
-AXI_SOURCES_a1 := $(A1_PATCHES) $(AXI_PATCHES)
-AXI_SOURCES_2way := $(A1_PATCHES) derivative/adj_ways.patch derivative/tb.patch $(AXI_PATCHES)
+# A1's and the derivative's top benches already hold twelve runs, sign-off's limit, so there the
+# reset_axi run goes on into the new cases
+AXI_SOURCES_a1 := $(A1_PATCHES) $(AXI_PATCHES) eco/axi/tb_reset_axi.patch
+AXI_SOURCES_2way := $(A1_PATCHES) derivative/adj_ways.patch derivative/tb.patch $(AXI_PATCHES) eco/axi/tb_reset_axi.patch
 
 define axi_sources
 $(AXI_BUILD)/$(1)/src/.patched: $(AXI_SOURCES_$(1)) $(A1_INPUTS)
@@ -134,11 +136,10 @@ ci-axi: axi-sources
 	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/$$config.ci -j $(SIGNOFF_CORES) || status=1; \
 	done; exit $$status
 
-# the new run, reset_axi_valid, on each level's sources: with the testbench patch alone it must fail,
-# and with the fix it must pass
-AXI_RUN := reset_axi_valid
+# the new run, reset_axi_valid, on each level's sources, and on A1's and the derivative's the reset_axi
+# run that goes on into its cases: with the testbench patches alone each must fail, and with the fix pass
 axi_run = (cd $(1) && $(SIMULATE) -top irb_host_tb $(WAYS_BENCH_CELLS) -f tb/irb_host_tb.f \
-  +test=$(AXI_RUN) +seed=1 +period_ns=0.943) > $(2) 2>&1 || true
+  +test=$(2) +seed=1 +period_ns=0.943) > $(3) 2>&1 || true
 
 .PHONY: bench-axi-reset
 bench-axi-reset: axi-sources
@@ -147,12 +148,15 @@ bench-axi-reset: axi-sources
 	  unfixed=$(AXI_BUILD)/unfixed/$$sources; \
 	  mkdir -p $$unfixed; cp -r $(AXI_BUILD)/$$sources/src/rtl $(AXI_BUILD)/$$sources/src/tb $(AXI_BUILD)/$$sources/src/model $$unfixed/; \
 	  patch -p1 -R --batch --no-backup-if-mismatch -d $$unfixed < eco/axi/rtl.patch > /dev/null || exit 1; \
-	  $(call axi_run,$$unfixed,$$unfixed.log); \
-	  if $(call bench_passed,$$unfixed.log); then echo "$$sources without the fix: BENCH PASS, the run misses the fault"; status=1; \
-	  elif grep -q '^BENCH FAIL' $$unfixed.log; then echo "$$sources without the fix: $$(grep -m1 '^BENCH FAIL' $$unfixed.log)"; \
-	  else echo "$$sources without the fix: no verdict, see $$unfixed.log"; status=1; fi; \
-	  log=$(AXI_BUILD)/$$sources/$(AXI_RUN).log; \
-	  $(call axi_run,$(AXI_BUILD)/$$sources/src,$$log); \
-	  if $(call bench_passed,$$log); then echo "$$sources with the fix: BENCH PASS"; \
-	  else echo "$$sources with the fix: no BENCH PASS, see $$log"; tail -n 3 $$log; status=1; fi; \
+	  runs=reset_axi_valid; if [ $$sources != a0 ]; then runs="$$runs reset_axi"; fi; \
+	  for run in $$runs; do \
+	    $(call axi_run,$$unfixed,$$run,$$unfixed/$$run.log); \
+	    if $(call bench_passed,$$unfixed/$$run.log); then echo "$$sources, $$run without the fix: BENCH PASS, the run misses the fault"; status=1; \
+	    elif grep -q '^BENCH FAIL' $$unfixed/$$run.log; then echo "$$sources, $$run without the fix: $$(grep -m1 '^BENCH FAIL' $$unfixed/$$run.log)"; \
+	    else echo "$$sources, $$run without the fix: no verdict, see $$unfixed/$$run.log"; status=1; fi; \
+	    log=$(AXI_BUILD)/$$sources/$$run.log; \
+	    $(call axi_run,$(AXI_BUILD)/$$sources/src,$$run,$$log); \
+	    if $(call bench_passed,$$log); then echo "$$sources, $$run with the fix: BENCH PASS"; \
+	    else echo "$$sources, $$run with the fix: no BENCH PASS, see $$log"; tail -n 3 $$log; status=1; fi; \
+	  done; \
 	done; exit $$status
