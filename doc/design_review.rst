@@ -743,3 +743,47 @@ the coverage, mutant and netlist runs, which need every run to pass.
        table writes as A1's runs at four ways, a moved key seen to differ,
        and each run failing on a flag never set, set by a single hit or not
        cleared by a write of 1.
+
+Responses in an AXI reset and the derivative's workload
+-------------------------------------------------------
+
+Two faults were shown after the derivative's release by cases worked through
+the design against the AMBA AXI protocol specification (section on reset) and
+requirement 2. The AXI fix is the subject of *Specification*, section *AXI
+reset fix*, and of ``runs/103_axi_reset_fix.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - A ``CONFIG`` write is taken at AXI edge 0 and BREADY stays 0.
+       ``axi_rst_n`` falls between edges 4 and 5 (A = 5) and the master is
+       reset with the slave. ``BVALID`` rises at edge 5, is still 1 after
+       edge 6 and falls at edge 7, since only the synchronized reset clears
+       it. A ``STATUS`` read does the same with ``RVALID``. AXI requires both
+       low throughout a reset.
+     - high
+     - Both ports are gated with the pin on every top, by a metal-only
+       change of two spare AO22s on each routed top (A0, A1, the grade and
+       the derivative).
+     - Run ``reset_axi_valid``: 24 cases at distances of 0 to 11 AXI cycles,
+       each output checked after every edge that samples the pin low and for
+       12 edges after the release. Without the fix it fails on A0, A1 and
+       derivative sources (a response at 1 after 41 such edges, 3 rises),
+       and with it it passes (``make bench-axi-reset``). Whole sign-off of
+       the four fixed tops at SIGNOFF PASS (``runs/103_axi_reset_fix.rst``).
+   * - The derivative top's ``workload`` run sent headers to all 72 hosts,
+       placed or not. At two ways an IPv6 host has one candidate index, so
+       2 to 4 hosts found no place, and their headers missed, sent no MAC-VRF
+       request and met no bank. The measured 3.435 headers per cycle was not
+       the rate on uniformly hashed destinations.
+     - medium
+     - The derivative's testbench patch fills the lane pools with placed
+       hosts only, the same number from every bank.
+     - ``workload`` on the derivative's sources, seeds 1 to 3: 3.271, 3.275
+       and 3.288 headers per cycle, against 3.380, 3.355 and 3.418 before;
+       3.258 in sign-off's bench of the derivative's fixed top.

@@ -13,12 +13,13 @@ Deliverables
 ------------
 
 Both revisions, A0 and the metal-only stepping A1, are delivered as the same
-set of files, each revision in a folder of its own. ``make handoff`` writes
-``build/handoff/A0/`` from the routed layouts of the build folder
-(``FLOW_BUILD``) and ``build/handoff/A1/`` from the A1 layouts in
-``build/a1/flow/``, which the ECO scripts make from the A0 layouts. Each folder
-ends with ``SHA256SUMS``, which is written only after every SDC in the folder
-has passed its check.
+set of files, each revision in a folder of its own. Every delivered top
+carries the AXI reset fix (*Specification*, section *AXI reset fix*), a
+metal-only change of two spare gates on the routed top. ``make handoff``
+writes ``build/handoff/A0/`` from A0's lane and A0's fixed top in
+``build/axi/a0/flow/``, and ``build/handoff/A1/`` from the A1 lane and A1's
+fixed top in ``build/axi/a1/flow/``. Each folder ends with ``SHA256SUMS``,
+which is written only after every SDC in the folder has passed its check.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +222,9 @@ nothing. In ``func`` the wire from each pin to its synchronizer is bounded by
 one period of its clock (943 ps and 1886 ps) and has no hold check, so the
 chip top may drive the resets from any clock or from none. ``test_mode``
 bypasses both synchronizers, so in test the resets act straight from the pins
-and are timed as inputs on their clocks. What each reset does to traffic in
+and are timed as inputs on their clocks. ``s_axi_bvalid`` and
+``s_axi_rvalid`` are gated with ``axi_rst_n`` and fall with it, through a path
+that the same bound covers. What each reset does to traffic in
 flight, and when the ports accept transfers again, is given in *Interface*,
 section *Resets*.
 
@@ -459,7 +462,7 @@ These minimum delays lie inside the block, between the top's cells and the
 lane's pins, and ask nothing of the chip top.
 
 ``make handoff`` also writes ``build/handoff/1200/`` from the grade's routed
-layouts in ``build/g1200/flow/``. The folder holds the views of section
+lane in ``build/g1200/flow/`` and its fixed top in ``build/axi/1200/flow/``. The folder holds the views of section
 *Deliverables* under the same names: GDS, LEF, Liberty at SS, TT and FF,
 netlists, SPEF, and a stand-alone SDC for each level and mode, checked as in
 section *Delivered constraints* before ``SHA256SUMS`` is written. A chip top
@@ -568,7 +571,8 @@ the one pair. The figures and their runs are given in *Specification*,
 section *Derivative with two adjacency ways*.
 
 ``make handoff`` also writes ``build/handoff/2way/`` from the derivative's
-routed layouts in ``build/2way/flow/``. The folder holds the views of section
+routed lane in ``build/2way/flow/`` and its fixed top in
+``build/axi/2way/flow/``. The folder holds the views of section
 *Deliverables* under the same names, and each stand-alone SDC is checked as
 in section *Delivered constraints* before ``SHA256SUMS`` is written.
 

@@ -599,9 +599,12 @@ flight only. It does not change any table, so headers after the reset are
 looked up in the same tables.
 
 AXI reset. Let A be the first edge of ``axi_clk`` at which ``axi_rst_n``
-is sampled low. From AXI edge A + 2 the slave is idle, with ``awready``,
-``wready``, ``arready``, ``bvalid`` and ``rvalid`` at 0, and a transaction
-that was not complete is dropped without a response. A table commit that has
+is sampled low. ``bvalid`` and ``rvalid`` fall with the pin and are 0
+whenever ``axi_rst_n`` is low, so they are 0 after edge A and after every
+later edge of the reset, and no response rises during it. From AXI edge
+A + 2 the slave is idle, with ``awready``, ``wready`` and ``arready`` at 0 and
+no response waiting, and a transaction that was not complete is dropped
+without a response. A table commit that has
 reached the core domain is completed at every lane, so the four lanes never
 hold different tables. A write to ``CONFIG`` or a ``STATUS`` register that has
 reached the core domain likewise takes effect, although it is not answered,

@@ -388,7 +388,8 @@ at which ``core_rst_n`` is sampled high again, ``hdr_ready`` is 1 from edge
 R+3, and a header offered at R+4 is accepted and looked up in the unchanged
 tables.
 
-AXI reset alone. With A the first AXI edge at which ``axi_rst_n`` is sampled
+AXI reset alone. ``BVALID`` and ``RVALID`` fall with ``axi_rst_n`` (section
+*AXI reset fix*). With A the first AXI edge at which ``axi_rst_n`` is sampled
 low, the slave is idle from AXI edge A+2, and a transaction that was not
 complete is dropped without a response. A table commit that has reached the
 core domain completes at every lane, because the core side of the handshake
@@ -1364,7 +1365,8 @@ the 10th to 90th percentiles in parentheses.
    * - ``headers_per_cycle``
      - at least 3.2
      - testbench ``workload``
-     - 3.435, on the RTL in sign-off's bench check
+     - 3.258, headers to placed hosts alone, on the RTL in sign-off's bench
+       check (``signoff_host_2way_axi_002``)
    * - ``latency_cycles``
      - at most 14
      - testbench ``latency``
@@ -1393,7 +1395,12 @@ testbench patch of the derivative's own (``derivative/tb.patch``). A1's
 ``multi_hit`` runs store their keys in fixed ways and pairs, and at two ways
 way 2, way 3 and pair 1 do not exist. The patch takes those places from
 ``ADJ_WAYS`` instead, and at four ways every one of them is the way or pair
-that A1's runs name.
+that A1's runs name. The patch also holds the ``workload`` run to uniformly
+hashed traffic. At two ways some of its 72 hosts find no place, all of them
+IPv6, whose single candidate index may be taken. A header to such a host
+misses and sends no MAC-VRF request, so the run's lane pools take placed
+hosts only, the same number from every bank, and the run prints how many
+hosts it left out. At four ways every host is placed and the run is A1's.
 
 .. list-table::
    :header-rows: 1
@@ -1454,3 +1461,73 @@ a single hit and one that a write of 1 does not clear. A second lane
 testbench (``tb/irb_lane_ways_tb.sv``) checks ``MULTI_HIT`` over every
 combination of the ways that the package gives. The patch joins the locked
 files when the derivative is released.
+
+AXI reset fix
+-------------
+
+The slave's response registers are cleared by the synchronized AXI reset,
+which reaches them two AXI edges after ``axi_rst_n`` is sampled low. AXI
+requires ``BVALID`` and ``RVALID`` low throughout a reset, so the top gates
+both ports with the pin:
+
+``s_axi_bvalid = bvalid & axi_rst_n`` and ``s_axi_rvalid = rvalid & axi_rst_n``
+
+Both fall as the pin falls. The synchronized reset clears the registers
+behind them at AXI edge A+2, while the pin is still low for a pulse of the
+minimum length, so no response appears at the release. The path from the pin
+to the two ports is combinational, and the pin's existing bound
+(``set_max_delay`` of one AXI period with ``-ignore_clock_latency``, beside
+the 850 ps output delay of the ports) times it, so the fix needs no new
+exception.
+
+Every top carries the fix: A0 and A1 of release 1.1, the 1.2 GHz grade and
+the two-way derivative. The lanes are unchanged. Each of those tops is
+frozen, so the fix is a patch applied to a copy of the level's sources
+(``eco/axi/rtl.patch``, with the testbench run of ``eco/axi/tb.patch``) and a
+script on the level's routed top (``eco/axi_host.tcl``). The script is
+metal-only. For each response it takes a free spare AO22 of the top's spare
+groups, connects the gate's first pair to the response's net ahead of its
+buffers to the port and to the buffered pin, and leaves the second pair on
+its tie. It chooses the place on the response's chain, the net of the pin's
+chain and the spare that need the least wire, with the response's wires
+counted in full, since an x1 inverter of the slave and the spare drive them,
+and the pin's at half, since the pin's buffers drive it. No instance is added,
+moved or resized, so A1 with the fix still matches A0 through V0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - Sources
+     - Fixed top
+     - Sign-off configuration
+   * - A0
+     - A0's with ``eco/axi/``, ``build/axi/a0/src``
+     - ``build/axi/a0/flow``
+     - ``signoff/irb_host_axi.toml``
+   * - A1
+     - A1's with ``eco/axi/``, ``build/axi/a1/src``
+     - ``build/axi/a1/flow``
+     - ``signoff/irb_host_a1_axi.toml``
+   * - Grade
+     - those of A0 with the fix
+     - ``build/axi/1200/flow``
+     - ``signoff/irb_host_1200_axi.toml``
+   * - Derivative
+     - the derivative's with ``eco/axi/``, ``build/axi/2way/src``
+     - ``build/axi/2way/flow``
+     - ``signoff/irb_host_2way_axi.toml``
+
+``make axi-LEVEL`` (``a0``, ``a1``, ``1200`` or ``2way``) synthesizes the
+fixed top for its equivalence proof and makes the fixed layout, with a link
+to the level's lane beside it. ``make signoff-axi-LEVEL`` runs the level's
+whole sign-off, whose frozen table holds the fixed top to the placement,
+base layers, clock tree, pins and outline of the unfixed one.
+``make own-checks-axi-LEVEL`` runs the own checks of both levels with the
+fixed top, the spare count of the fix, the XOR against the unfixed top
+through V0 and the proof of the fixed top's netlist against its RTL.
+``make bench-axi-reset`` runs ``reset_axi_valid`` on the sources of A0, A1
+and the derivative with the testbench patch alone, where it must fail, and
+with the fix, where it must pass. ``make handoff`` hands off each fixed top
+with its level's lane.

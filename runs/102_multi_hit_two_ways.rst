@@ -114,4 +114,7 @@ The top's one branch not covered is the ``else`` of ``irb_axi_slave.sv``
 line 133. The lane's coverage and mutants count its second testbench
 (``tb/irb_lane_ways_tb.sv``) as well, and sign-off notes that the main bench
 alone gives 100% in all four figures, which is what a release counts. Throughput
-(3.435 headers per cycle) and latency (12 cycles) are unchanged.
+(3.435 headers per cycle) and latency (12 cycles) are unchanged. That
+throughput counted headers to hosts that were never placed, which send no
+MAC-VRF request; ``runs/103_axi_reset_fix.rst`` gives the figure measured
+with placed hosts alone.

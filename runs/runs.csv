@@ -170,3 +170,11 @@ signoff_lane_1200_003,irb_lane_1200,sign-off,7.5,0,5.5,1,0,15035,2594.1,56.0,who
 signoff_host_1200_003,irb_host_1200,sign-off,17.9,0,8.2,1,0,31731,3917.9,66.1,whole run in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 15
 signoff_lane_2way_002,irb_lane_2way,sign-off,2.0,0,1.5,1,0,15442,2599.2,57.9,whole run in the same make signoff with the derivative's testbench patch (layouts of runs 095 and 096 byte for byte): SIGNOFF PASS, 28 checks
 signoff_host_2way_002,irb_host_2way,sign-off,18.9,0,9.9,1,0,29664,3764.5,59.4,whole run in the same make signoff: SIGNOFF PASS, 29 checks; own checks 15 of 16 (lane_budgets -6.8 ps, listed open)
+103,irb_host,metal-only ECO,14.8,0,9.0,,0,29886,3793.6,66.0,AXI reset fix on the A0 top (eco/axi_host.tcl): 2 spare AO22s of the bank-0 group, 7 nets rerouted, no routing violation; signoff_host_axi_001 SIGNOFF PASS 30 checks
+104,irb_host_a1,metal-only ECO,14.8,0,9.0,,0,29886,,66.0,AXI reset fix on the A1 top: the same two spares, 7 nets; signoff_host_a1_axi_001 SIGNOFF PASS 30 checks
+105,irb_host_1200,metal-only ECO,19.2,0,8.2,,0,31731,,66.1,AXI reset fix on the grade's top: 2 spares into the port buffers, 7 nets; signoff_host_1200_axi_001 SIGNOFF PASS 30 checks
+106,irb_host_2way,metal-only ECO,18.9,0,9.9,,0,29664,3764.5,59.4,AXI reset fix on the derivative's top: 2 spares, 8 nets; signoff_host_2way_axi_002 SIGNOFF PASS 30 checks (001 stopped: 13 bench runs against 12); release run SIGNOFF PASS 31 checks; workload of placed hosts 3.258 headers per cycle
+signoff_lane_013,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run on the build from 9461ba3 with empty build/: SIGNOFF PASS 28 checks
+signoff_lane_a1_011,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run on the same build: SIGNOFF PASS 29 checks
+signoff_lane_1200_004,irb_lane_1200,sign-off,7.5,0,5.5,1,0,15035,2594.1,56.0,whole run on the same build: SIGNOFF PASS 28 checks
+signoff_lane_2way_003,irb_lane_2way,sign-off,2.0,0,1.5,1,0,15442,2599.2,57.9,whole run on the same build: SIGNOFF PASS 28 checks

@@ -37,6 +37,25 @@ irb_host_1200,setup_slack_ns,0.01785
 irb_host_1200,synth_cells,11369
 irb_host_1200,timed_endpoints,25048
 irb_host_1200,wire_length_um,858482
+irb_host_1200_axi,bench_headers_per_cycle,3.279
+irb_host_1200_axi,bench_idle_end_ns,17616.3
+irb_host_1200_axi,bench_idle_start_ns,15950.3
+irb_host_1200_axi,bench_latency_cycles,12
+irb_host_1200_axi,bench_load_end_ns,15933.6
+irb_host_1200_axi,bench_load_start_ns,10935.6
+irb_host_1200_axi,cell_area_um2,3917.91
+irb_host_1200_axi,core_area_um2,149046
+irb_host_1200_axi,die_area_um2,149046
+irb_host_1200_axi,excepted_endpoints,14
+irb_host_1200_axi,exceptions,7
+irb_host_1200_axi,hold_slack_ns,0.008223
+irb_host_1200_axi,max_delays_ns,2.499
+irb_host_1200_axi,period_ns,0.833
+irb_host_1200_axi,power_mw,212.957
+irb_host_1200_axi,setup_slack_ns,0.019221
+irb_host_1200_axi,synth_cells,11387
+irb_host_1200_axi,timed_endpoints,25048
+irb_host_1200_axi,wire_length_um,858753
 irb_host_2way,bench_headers_per_cycle,3.435
 irb_host_2way,bench_idle_end_ns,17506.8
 irb_host_2way,bench_idle_start_ns,15620.8
@@ -56,6 +75,25 @@ irb_host_2way,setup_slack_ns,0.018877
 irb_host_2way,synth_cells,11369
 irb_host_2way,timed_endpoints,25048
 irb_host_2way,wire_length_um,785987
+irb_host_2way_axi,bench_headers_per_cycle,3.258
+irb_host_2way_axi,bench_idle_end_ns,17509.6
+irb_host_2way_axi,bench_idle_start_ns,15623.6
+irb_host_2way_axi,bench_latency_cycles,12
+irb_host_2way_axi,bench_load_end_ns,15602.9
+irb_host_2way_axi,bench_load_start_ns,9944.88
+irb_host_2way_axi,cell_area_um2,3764.47
+irb_host_2way_axi,core_area_um2,127980
+irb_host_2way_axi,die_area_um2,127980
+irb_host_2way_axi,excepted_endpoints,14
+irb_host_2way_axi,exceptions,7
+irb_host_2way_axi,hold_slack_ns,0.009891
+irb_host_2way_axi,max_delays_ns,2.829
+irb_host_2way_axi,period_ns,0.943
+irb_host_2way_axi,power_mw,152.927
+irb_host_2way_axi,setup_slack_ns,0.018877
+irb_host_2way_axi,synth_cells,11410
+irb_host_2way_axi,timed_endpoints,25048
+irb_host_2way_axi,wire_length_um,786139
 irb_host_a1,bench_headers_per_cycle,3.279
 irb_host_a1,bench_idle_end_ns,19942.6
 irb_host_a1,bench_idle_start_ns,18056.6
@@ -75,6 +113,44 @@ irb_host_a1,setup_slack_ns,0.014874
 irb_host_a1,synth_cells,11388
 irb_host_a1,timed_endpoints,25048
 irb_host_a1,wire_length_um,827092
+irb_host_a1_axi,bench_headers_per_cycle,3.279
+irb_host_a1_axi,bench_idle_end_ns,19942.6
+irb_host_a1_axi,bench_idle_start_ns,18056.6
+irb_host_a1_axi,bench_latency_cycles,12
+irb_host_a1_axi,bench_load_end_ns,18037.7
+irb_host_a1_axi,bench_load_start_ns,12379.7
+irb_host_a1_axi,cell_area_um2,3793.57
+irb_host_a1_axi,core_area_um2,149046
+irb_host_a1_axi,die_area_um2,149046
+irb_host_a1_axi,excepted_endpoints,14
+irb_host_a1_axi,exceptions,7
+irb_host_a1_axi,hold_slack_ns,0.008988
+irb_host_a1_axi,max_delays_ns,2.829
+irb_host_a1_axi,period_ns,0.943
+irb_host_a1_axi,power_mw,187.577
+irb_host_a1_axi,setup_slack_ns,0.014831
+irb_host_a1_axi,synth_cells,11569
+irb_host_a1_axi,timed_endpoints,25048
+irb_host_a1_axi,wire_length_um,827414
+irb_host_axi,bench_headers_per_cycle,3.279
+irb_host_axi,bench_idle_end_ns,19942.6
+irb_host_axi,bench_idle_start_ns,18056.6
+irb_host_axi,bench_latency_cycles,12
+irb_host_axi,bench_load_end_ns,18037.7
+irb_host_axi,bench_load_start_ns,12379.7
+irb_host_axi,cell_area_um2,3793.57
+irb_host_axi,core_area_um2,149046
+irb_host_axi,die_area_um2,149046
+irb_host_axi,excepted_endpoints,14
+irb_host_axi,exceptions,7
+irb_host_axi,hold_slack_ns,0.008988
+irb_host_axi,max_delays_ns,2.829
+irb_host_axi,period_ns,0.943
+irb_host_axi,power_mw,187.547
+irb_host_axi,setup_slack_ns,0.014843
+irb_host_axi,synth_cells,11391
+irb_host_axi,timed_endpoints,25048
+irb_host_axi,wire_length_um,826903
 irb_lane,bench_headers_per_cycle,1
 irb_lane,bench_idle_end_ns,9444.15
 irb_lane,bench_idle_start_ns,7558.15

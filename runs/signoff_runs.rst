@@ -949,3 +949,30 @@ Each record check compared its figures with ``runs/signoff.csv`` and passed
 after 72bdd61 change documents and records only. The commit that records
 these runs is release 1.3, which holds release 1.1 and the 1.2 GHz grade
 unchanged and the two-way derivative at SIGNOFF PASS at both levels.
+
+Runs of the AXI reset fix
+-------------------------
+
+The build in ``build/`` started empty at commit 9461ba3. Every base layout
+was made again by the rules of ``make signoff``, and release 1.1's and the
+grade's DEF and GDS digests came out as at release 1.2 (lane 5d21466b and
+941de767, top 7893812d and cb9d745b; grade 3726e8ee, a120433a, 60e5e3bf and
+d1deef1e). The A1 digests were c5441c5b, 894dfad1, 807e1733 and 2c95fb19 and
+the derivative's 9a674836, c7b9a664, 001eb314 and 48d1b22a, in the same
+order. The whole runs then ran one at a time with ``--record``::
+
+  SIGNOFF PASS irb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_axi: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS irb_lane_2way: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_2way_axi: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS irb_lane_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_a1_axi: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS irb_lane_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_1200_axi: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The lanes wrote the figures that ``runs/signoff.csv`` already held. A top
+run took 30 to 50 minutes, most of it in DRC. ``signoff run --release`` on
+``irb_host_2way_axi`` then passed with 31 checks and its record check 21 of
+21. The unfixed tops, whose layouts and configurations are unchanged, were
+not run again; their figures are those of the run at 72bdd61. The figures of
+each fixed top are in ``runs/103_axi_reset_fix.rst``.
