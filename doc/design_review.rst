@@ -786,4 +786,5 @@ reset fix*, and of ``runs/103_axi_reset_fix.rst``.
        hosts only, the same number from every bank.
      - ``workload`` on the derivative's sources, seeds 1 to 3: 3.271, 3.275
        and 3.288 headers per cycle, against 3.380, 3.355 and 3.418 before;
-       3.258 in sign-off's bench of the derivative's fixed top.
+       3.258 in sign-off's bench of the derivative's fixed top and of its
+       original top (``signoff_host_2way_003``).

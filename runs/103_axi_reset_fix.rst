@@ -177,5 +177,11 @@ The first A0 run reported its spare count under another name than the one
 the wrapper looks for, and failed for that alone (2 gates); the make rule
 now passes the level's name. The A1 comparison with A0 was run by the same
 command before it joined ``make own-checks-axi-a1``. The release checks
-(``signoff run --release``) ran on the derivative's fixed top alone:
-SIGNOFF PASS with 31 checks, its record check 21 of 21 against the figures that ``signoff_host_2way_axi_002`` wrote; the other three fixed tops and the derivative's original top had no release run.
+(``signoff run --release``) then ran on each fixed top, and on the
+derivative's original top after a whole run that recorded its new bench
+(``signoff_host_2way_003``: 3.258 headers per cycle, 152.9 mW, 29 checks,
+own checks 15 of 16 with the idle ratio at 9.60%). Each fixed top ended in
+SIGNOFF PASS with 31 checks and the original top with 30, each record check
+21 of 21; A1's fixed top passed at its second release run, after its lane's
+GDS, written again by A1's script, had a whole run of its own
+(``runs/signoff_runs.rst``, section *Release runs of the AXI reset fix*).

@@ -178,3 +178,10 @@ signoff_lane_013,irb_lane,sign-off,9.4,0,4.8,1,0,15374,2623.4,56.0,whole run on 
 signoff_lane_a1_011,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run on the same build: SIGNOFF PASS 29 checks
 signoff_lane_1200_004,irb_lane_1200,sign-off,7.5,0,5.5,1,0,15035,2594.1,56.0,whole run on the same build: SIGNOFF PASS 28 checks
 signoff_lane_2way_003,irb_lane_2way,sign-off,2.0,0,1.5,1,0,15442,2599.2,57.9,whole run on the same build: SIGNOFF PASS 28 checks
+signoff_host_2way_003,irb_host_2way,sign-off,18.9,0,9.9,1,0,29664,3764.5,59.4,whole run at 02f0765 (build of 6b9d216) with the derivative's new workload bench: SIGNOFF PASS 29 checks; 3.258 headers per cycle; own checks 15 of 16 (lane_budgets -6.8 ps; idle 9.60%)
+release_host_axi_001,irb_host_axi,release,14.8,0,9.0,,0,29886,3793.6,66.0,signoff run --release at 02f0765: SIGNOFF PASS; 31 checks; record 21 of 21; release 1.4
+release_host_a1_axi_001,irb_host_a1_axi,release,14.8,0,9.0,,0,29886,,66.0,signoff run --release at 02f0765: SIGNOFF FAIL; levels (A1 lane GDS written again by its script) and record (power 53.67 mW without the lanes)
+signoff_lane_a1_012,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run at 02f0765 on the A1 lane GDS written again: SIGNOFF PASS 29 checks; figures as recorded
+release_host_1200_axi_001,irb_host_1200_axi,release,19.2,0,8.2,,0,31731,,66.1,signoff run --release at 02f0765: SIGNOFF PASS; 31 checks; record 21 of 21; release 1.4
+release_host_2way_001,irb_host_2way,release,18.9,0,9.9,,0,29664,3764.5,59.4,signoff run --release at 02f0765 after signoff_host_2way_003: SIGNOFF PASS; 30 checks; record 21 of 21; release 1.4
+release_host_a1_axi_002,irb_host_a1_axi,release,14.8,0,9.0,,0,29886,,66.0,signoff run --release at 02f0765 after signoff_lane_a1_012: SIGNOFF PASS; 31 checks; record 21 of 21; release 1.4

@@ -56,9 +56,9 @@ irb_host_1200_axi,setup_slack_ns,0.019221
 irb_host_1200_axi,synth_cells,11387
 irb_host_1200_axi,timed_endpoints,25048
 irb_host_1200_axi,wire_length_um,858753
-irb_host_2way,bench_headers_per_cycle,3.435
-irb_host_2way,bench_idle_end_ns,17506.8
-irb_host_2way,bench_idle_start_ns,15620.8
+irb_host_2way,bench_headers_per_cycle,3.258
+irb_host_2way,bench_idle_end_ns,17509.6
+irb_host_2way,bench_idle_start_ns,15623.6
 irb_host_2way,bench_latency_cycles,12
 irb_host_2way,bench_load_end_ns,15602.9
 irb_host_2way,bench_load_start_ns,9944.88
@@ -70,7 +70,7 @@ irb_host_2way,exceptions,7
 irb_host_2way,hold_slack_ns,0.009891
 irb_host_2way,max_delays_ns,2.829
 irb_host_2way,period_ns,0.943
-irb_host_2way,power_mw,153.089
+irb_host_2way,power_mw,152.926
 irb_host_2way,setup_slack_ns,0.018877
 irb_host_2way,synth_cells,11369
 irb_host_2way,timed_endpoints,25048

@@ -976,3 +976,52 @@ run took 30 to 50 minutes, most of it in DRC. ``signoff run --release`` on
 21. The unfixed tops, whose layouts and configurations are unchanged, were
 not run again; their figures are those of the run at 72bdd61. The figures of
 each fixed top are in ``runs/103_axi_reset_fix.rst``.
+
+Release runs of the AXI reset fix
+---------------------------------
+
+The build of the section above was used again at commit 02f0765. Every
+layout target of ``make signoff`` ran, and no DEF changed (base layouts as
+above; fixed tops c2ce00c3 for A0, a532e967 for A1, 05e6c5f0 for the grade
+and a9d45f14 for the derivative). The scripted steps of A1 and of the fix
+ran again, since no stage digest holds them, and wrote their GDS again with
+new record dates. The derivative's original top, whose bench had changed
+with the workload of placed hosts (``derivative/tb.patch``), then ran whole
+sign-off with ``--record``, and ``signoff run --release`` ran on the fixed
+tops and that top, one at a time, ``-j 12``::
+
+  SIGNOFF PASS irb_host_2way: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS irb_host_axi: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF FAIL irb_host_a1_axi (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS irb_host_1200_axi: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS irb_host_2way: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The A1 fixed top failed ``levels`` ("irb_lane: no run of its own has judged
+this GDS"): A1's lane script had written the lane's GDS again (digest
+94a3442b against 26320bdf in ``signoff_lane_a1_011``), and with the lane
+unjudged its power was counted without the lanes, 53.67 mW against the
+recorded 187.58 mW, which failed ``record``. The A1 lane then ran whole
+sign-off again with ``--record`` on that GDS, which wrote the figures that
+``runs/signoff.csv`` already held, and the A1 fixed top's release run was
+made again::
+
+  SIGNOFF PASS irb_lane_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS irb_host_a1_axi: 31 passed; not applicable: antenna, rebuilt, faults
+
+The derivative's fixed top's release run of the section above judged its
+GDS before the fix's script wrote it again; its DEF is unchanged.
+
+The derivative's original top now records 3.258 headers per cycle and
+152.9 mW at full load (``signoff_host_2way_003``), as its fixed top does;
+every other figure of its record is unchanged, and its own checks
+(``make own-checks-2way``) gave 15 of 16 with the idle ratio at 9.60% and
+the lane budget report at -6.8 ps, as before. In each passing release run
+the record check compared the run's figures with ``runs/signoff.csv`` and
+passed (21 of 21), and each top counted 30 of 30 mutants and 20 of 20 in
+control logic. A release run of a top took 36 to 45 minutes.
+
+The lanes, and the unfixed tops of A0, A1 and the grade, had no release run
+again: their DEF digests, configurations, benches and sources are those of
+their release runs at commit 72bdd61. The commit that records these runs
+is release 1.4. It holds release 1.1, the grade and the derivative as
+release 1.3 does, and each top with the AXI reset fix.
