@@ -185,3 +185,4 @@ signoff_lane_a1_012,irb_lane_a1,sign-off,8.5,0,3.9,,0,15374,,56.0,whole run at 0
 release_host_1200_axi_001,irb_host_1200_axi,release,19.2,0,8.2,,0,31731,,66.1,signoff run --release at 02f0765: SIGNOFF PASS; 31 checks; record 21 of 21; release 1.4
 release_host_2way_001,irb_host_2way,release,18.9,0,9.9,,0,29664,3764.5,59.4,signoff run --release at 02f0765 after signoff_host_2way_003: SIGNOFF PASS; 30 checks; record 21 of 21; release 1.4
 release_host_a1_axi_002,irb_host_a1_axi,release,14.8,0,9.0,,0,29886,,66.0,signoff run --release at 02f0765 after signoff_lane_a1_012: SIGNOFF PASS; 31 checks; record 21 of 21; release 1.4
+release_host_2way_axi_002,irb_host_2way_axi,release,18.9,0,9.9,,0,29664,3764.5,59.4,signoff run --release at efdcc11 on the fixed top's GDS as written again: SIGNOFF PASS; 31 checks; record 21 of 21; release 1.4

@@ -1008,8 +1008,11 @@ made again::
   SIGNOFF PASS irb_lane_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   SIGNOFF PASS irb_host_a1_axi: 31 passed; not applicable: antenna, rebuilt, faults
 
-The derivative's fixed top's release run of the section above judged its
-GDS before the fix's script wrote it again; its DEF is unchanged.
+The derivative's fixed top's release run of the section above had judged
+its GDS before the fix's script wrote it again (same DEF), so its release
+run was made again on the GDS as written, at commit efdcc11 (``-j 13``)::
+
+  SIGNOFF PASS irb_host_2way_axi: 31 passed; not applicable: antenna, rebuilt, faults
 
 The derivative's original top now records 3.258 headers per cycle and
 152.9 mW at full load (``signoff_host_2way_003``), as its fixed top does;
@@ -1018,7 +1021,7 @@ every other figure of its record is unchanged, and its own checks
 the lane budget report at -6.8 ps, as before. In each passing release run
 the record check compared the run's figures with ``runs/signoff.csv`` and
 passed (21 of 21), and each top counted 30 of 30 mutants and 20 of 20 in
-control logic. A release run of a top took 36 to 45 minutes.
+control logic. A release run of a top took 37 to 45 minutes.
 
 The lanes, and the unfixed tops of A0, A1 and the grade, had no release run
 again: their DEF digests, configurations, benches and sources are those of
